@@ -29,7 +29,8 @@ Port                            Dir  Width  Edge      Function
 ``reg_ack``                     out  1      south     acknowledge
 ``reg_rdata``                   out  32     south     read data while acknowledged
 ``clk``                         in   1      south     core clock, 133 MHz
-``rst_n``                       in   1      south     core reset, active low
+``rst_n``                       in   1      south     core reset, active low, 60 ns
+                                                          at least
 ``reg_clk``                     in   1      south     register port clock, 50 MHz
 ``reg_rst_n``                   in   1      south     register port reset, active low
 ``scan_en``                     in   1      south     scan shift enable
@@ -44,12 +45,43 @@ DAC interface. The register port has 10 ns of input and output delay on its
 20 ns clock. In the RTL the scan outputs are driven low and the scan inputs
 are unread until the chains are stitched in the layout.
 
+Clock latency at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input and output delays count from the mean arrival of ``clk`` at the
+block's registers, not from the ``clk`` pin, so the block and its neighbours
+must agree on that arrival. The nominal latency from the ``clk`` pin to the
+registers is given below for each sign-off corner. The block's clock tree is
+held within 0.1 ns of it, and a neighbour must clock its registers on the
+sample ports within 0.1 ns of the same figure. The port constraints carry
+the sum, 0.2 ns, in both directions: the inputs are timed with 3.2 ns of
+input delay and a minimum of -0.2 ns, and the outputs with 3.6 ns of output
+delay and a minimum of -0.2 ns. A neighbour built only to the 5.1 ns
+insertion limit would not be covered. For example, a DAC interface clocked
+2.7 ns later than this block at the slow corner sees the outputs change
+about 1 ns after the block's edge, which is before its own edge, and misses
+hold.
+
+==============  ===================  ==============
+Corner          Nominal latency      Tolerance
+==============  ===================  ==============
+slow            2.28 ns              0.10 ns
+fast            0.92 ns              0.10 ns
+==============  ===================  ==============
+
+The figures are the mean late arrival, with derates, over the 8,383
+registers of ``clk`` in the flat layout, from ``make clock-insertion``,
+which fails when the tree leaves the tolerance. The register port's budgets
+count from the mean arrival of ``reg_clk`` in the same way, and are wide
+enough that its 0.45 ns of latency does not matter.
+
 Samples
 ~~~~~~~
 
 A chain presents a sample of both bands when its valid is 1, at up to 15
-valid cycles in 16. Each chain must leave at least one cycle in 16 without a
-valid sample, because coefficient accesses are served in those gaps. The
+valid cycles in 16. Each chain must leave at least one cycle without a valid
+sample in every 16 consecutive cycles, because coefficient accesses are
+served in those gaps. The
 result appears 15 rising edges after the edge that takes the sample, with its
 valid and frame marker. On a cycle without valid, and on every cycle while
 the chain's loaded flag is clear, the data outputs are zero. ``out_frame`` is
@@ -106,9 +138,10 @@ Address  Name        Access  Reset           Fields
 0x01     CONTROL     WO      0               [0] arm chain 0, [1] arm chain 1,
                                              [4] disarm chain 0, [5] disarm
                                              chain 1
-0x02     STATUS      RO/W1C  0               [1:0] armed, [5:4] active bank,
-                                             [9:8] loaded, [13:12] sticky error
-                                             (write 1 to clear)
+0x02     STATUS      RO/W1C  0x0001_0000     [1:0] armed, [5:4] active bank,
+                                             [9:8] loaded, [13:12] sticky error,
+                                             [16] reset seen (both sticky,
+                                             write 1 to clear)
 0x03     COEF_ADDR   RW      0               [6:0] region, [10:8] index,
                                              [13:12] partition
 0x04     COEF_DATA   RW      none            [23:12] I, [11:0] Q of the
@@ -122,6 +155,11 @@ Address  Name        Access  Reset           Fields
 0x50+j   THRESH11    RW      0               chain 1 band 1 threshold j+1,
                                              j = 0 .. 6, [13:0]
 =======  ==========  ======  ==============  ===================================
+
+Every register is at most 24 bits wide. Bit 31 of ``reg_rdata`` is set only
+in the acknowledge of an access that failed: one that a core reset cut off,
+or a write refused while the reset-seen bit is set (see the handshake
+below).
 
 Threshold registers read and write the shadow bank of their chain. A write
 to COEF_DATA stores the coefficient in the shadow bank of the addressed
@@ -153,12 +191,63 @@ copies the fields, performs the access and raises its acknowledge, which
 crosses back through another ``sync_2ff``. The register side then raises
 ``reg_ack`` and drops its request, and the core drops its acknowledge once it
 sees the request low. The register side raises no new request until it sees
-the core's acknowledge low. An access with no wait takes about 6 ``reg_clk``
-cycles from ``reg_req`` to ``reg_ack``.
+the core's acknowledge low. The holding registers have no reset and are
+loaded only when a new request is raised, and the core's read data has no
+reset either, so neither reset can change a field or a read word while the
+other side may still copy it.
 
 Coefficient accesses (COEF_DATA) wait in the core for a cycle without a valid
-sample in the addressed chain, which comes within 16 clocks. Every other
-register is served in the cycle after the core takes the request.
+sample in the addressed partition's chain, and the access reaches the
+partition together with that gap. The other chain's samples do not matter,
+so the two chains' gaps need not coincide. Every other register is served in the cycle after the core takes
+the request, with no wait for a gap.
+
+Counted from the ``reg_clk`` edge that first sees ``reg_req`` high to the
+edge after which ``reg_ack`` is high, an access takes at most 5 edges for a
+register and at most 12 for a coefficient, as long as the chain keeps to the gap rule
+above.
+
+Core reset and the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register side watches the core's synchronized reset through a
+``reset_sync`` in its own domain. When the core reset is asserted, the
+register side drops its request to the core at once, without waiting for a
+``reg_clk`` edge, so the core never sees a request from before its reset
+after the reset ends.
+
+A request that is raised but not yet acknowledged when the register side sees
+the core reset ends as failed. Once the core is out of reset and its
+acknowledge is low, the port raises ``reg_ack`` with ``reg_rdata`` at
+``0x8000_0000``, for a read or a write alike. Bit 31 of ``reg_rdata`` is set
+only in such an acknowledge. A failed access has no effect that survives the
+reset: anything the core did for it is cleared by the reset, or lies in an
+SRAM whose contents are undefined after a core reset. An access whose
+acknowledge reached the register side first completes normally.
+
+While the core is in reset the register side takes no new request.
+``reg_req`` waits, and is taken at the fifth ``reg_clk`` edge after the core
+leaves reset at the earliest. The register side sees a core reset up to
+three ``reg_clk`` edges after ``rst_n`` falls, so ``rst_n`` must be held low
+for at least 60 ns (three ``reg_clk`` periods). After a shorter pulse, a
+request raised in the first cycles after the pin rises can be taken before
+the register side has seen the reset, and it then ends as failed.
+
+Either reset sets the reset-seen bit of STATUS (bit 16), which stays set
+until software writes 1 to it. While it is set the port performs reads and
+STATUS writes only. Every other write is acknowledged as failed (bit 31) and
+has no effect. After power-up, and whenever a read of STATUS shows the bit,
+software must clear it and then load both banks of each chain in full, since
+a core reset returns the thresholds, the bank pointers and COEF_ADDR to
+their reset values and leaves the SRAM contents undefined. A loading
+sequence that a core reset interrupts therefore cannot arm a half-written
+set: its next write fails.
+
+The requester is reset with the register side. ``reg_req`` must be low while
+``reg_rst_n`` is asserted, and a request that ``reg_rst_n`` cut off is not
+raised again by itself. Such an access was performed once or not at all, and
+software finds out which by reading back the register, or COEF_ADDR for a
+coefficient access.
 
 Where requests meet
 -------------------
@@ -186,35 +275,66 @@ the same cycle                                     chain armed, and such a write
                                                    is then refused.
 STATUS error clear in the same cycle as an error   Cannot happen: the port serves
 is set                                             one access at a time.
-``rst_n`` while a request is in flight             The core drops it and
-                                                   acknowledges nothing while in
-                                                   reset. The register side keeps
-                                                   its request up, and after the
-                                                   reset the core performs it once,
-                                                   on the state after the reset (a
-                                                   coefficient write goes to the
-                                                   COEF_ADDR of 0). Anything the
-                                                   core had done for it before is
-                                                   cleared by the reset, or lies
-                                                   in an SRAM whose contents are
-                                                   undefined after a core reset.
+``rst_n`` while a request is in flight             The request is withdrawn from
+                                                   the core at once and ends as
+                                                   failed (``reg_rdata`` bit 31
+                                                   set) once the core is out of
+                                                   reset. The core never performs
+                                                   it after the reset. A swap it
+                                                   would have armed stays
+                                                   unarmed, and the outputs stay
+                                                   zero until software loads and
+                                                   swaps again.
 ``reg_rst_n`` while a request is in flight         The register side drops its
-                                                   request and ``reg_ack``. A core
-                                                   access still waiting for a gap
-                                                   is dropped and never performed.
-                                                   One already performed stays
-                                                   done, and its acknowledge is
-                                                   withdrawn once the core sees
-                                                   the request low.
-A request in the first cycle after ``rst_n``       Taken and performed normally.
-rises                                              The core leaves reset at the
-                                                   second ``clk`` edge after the
-                                                   pin rises.
-A request in the first cycle after ``reg_rst_n``   Held by the requester. The
-rises                                              register side takes it at the
-                                                   third ``reg_clk`` edge after
-                                                   the pin rises, once it sees the
-                                                   core's acknowledge low.
+                                                   request and ``reg_ack``. The
+                                                   core performs the access, with
+                                                   the fields as sent, only if it
+                                                   reaches the access before it
+                                                   sees the request low (two
+                                                   ``clk`` edges); otherwise it
+                                                   drops it. A coefficient access
+                                                   still waiting for a gap by then
+                                                   is never performed. One already
+                                                   performed stays done, and its
+                                                   acknowledge is withdrawn once
+                                                   the core sees the request low.
+A request in the first cycle after ``rst_n``       After a pulse of 60 ns or more:
+rises                                              held until the register side
+                                                   sees the core out of reset,
+                                                   then performed normally if it
+                                                   is a read or a STATUS write;
+                                                   other writes fail until the
+                                                   reset-seen bit is cleared. The
+                                                   core leaves reset at the second
+                                                   ``clk`` edge after the pin
+                                                   rises, and the register side
+                                                   takes requests from the fifth
+                                                   ``reg_clk`` edge after that.
+                                                   After a shorter pulse it may
+                                                   end as failed instead.
+A request in the first cycle after ``reg_rst_n``   Held by the port. It is taken
+rises                                              at the fifth ``reg_clk`` edge
+                                                   after the pin rises at the
+                                                   earliest, once the core's
+                                                   acknowledge is seen low. The
+                                                   reset-seen bit is set, so only
+                                                   a read or a STATUS write is
+                                                   performed.
+Write while the reset-seen bit is set              Acknowledged as failed (bit 31)
+                                                   without reaching the core,
+                                                   except a write to STATUS.
+Coefficient access to one chain while the other    Served in the addressed chain's
+chain has no gap                                   own gap. The chains' gaps may
+                                                   fall in different cycles.
+Disarm while a marked sample reaches the           Decided in one ``clk`` cycle
+quantizer stage                                    at the quantizer stage. A marked
+                                                   sample there in the cycle the
+                                                   disarm is served, or earlier,
+                                                   takes the swap, and the disarm
+                                                   finds nothing left to clear.
+                                                   A later one does not swap.
+                                                   STATUS shows which happened
+                                                   (see below).
 Samples in the first cycles after ``rst_n``        Samples presented before the
 rises                                              third rising edge after the pin
                                                    rises are not taken. From then
@@ -223,6 +343,26 @@ rises                                              third rising edge after the p
                                                    chain's first swap.
 =================================================  =================================
 
-While the core is in reset the port acknowledges nothing, and the sample
+While the core is in reset the port acknowledges nothing new, and the sample
 outputs are held at zero. While the register side is in reset ``reg_ack`` is
 0 and no request is taken.
+
+Replacing an armed set
+~~~~~~~~~~~~~~~~~~~~~~
+
+A disarm can meet the frame marker that takes the swap, and its acknowledge
+looks the same either way. After a disarm, software must therefore read
+STATUS before it writes the shadow bank again. If the chain's active bank
+(STATUS bits 5:4) is still the one that was active when the swap was armed,
+the disarm won, and the corrected set can be written to the shadow bank and
+armed again. If the active bank has changed, the swap was taken: the armed
+set is now live, and the shadow bank holds the set it replaced.
+
+For example, chain 0 runs on bank 0, and a new set waits in bank 1 with the
+swap armed. Software finds one wrong coefficient and disarms. If STATUS then
+shows bank 0 active, the one coefficient is corrected in the shadow bank
+(bank 1) and the swap armed again. If STATUS shows bank 1 active, the set
+with the wrong coefficient is already live and bank 0 holds the old set, so
+the whole corrected set is written to the shadow bank (now bank 0) before
+arming again.
+

@@ -208,8 +208,9 @@ clears and which is set by the first valid sample that arrives with
 bank pointer from 0 to 1, the two flags agree sample for sample. Each sample
 carries its flag down the partition's pipeline to the output register.
 
-Software loads a chain as follows: write the shadow coefficients and
-thresholds, arm the swap, and wait for the next frame marker. Both banks of
+Software loads a chain as follows: clear the reset-seen bit of STATUS if it
+is set, write the shadow coefficients and thresholds, arm the swap, and wait
+for the next frame marker. Both banks of
 the chain change at the marked sample, so the first output with data is the
 marked sample's.
 
@@ -247,14 +248,24 @@ both are 1. Capture is timed in ``func``.
 asserted asynchronously and released by a ``reset_sync`` of two flops in its
 own clock domain, so the logic behind it leaves reset at the second rising
 edge after the pin rises. The top sends the synchronized core reset to each
-partition over two more register stages, the same for every partition. In
+partition over two more register stages, the same for every partition. The
+core reset clears both stages at once, so every partition enters reset with
+the top and leaves it two edges later. In
 ``scan_mode`` each synchronizer and each partition's last stage is bypassed by
 the ``rst_n`` or ``reg_rst_n`` pin, so a chain that shifts zeros never resets
 anything.
 
 A core reset alone clears the sample path, the thresholds, the bank pointers,
 the armed, loaded and error flags and the coefficient address, and drops any
-access in progress in the core. The register port's own state survives. A
+access in progress in the core. The register side sees the synchronized core
+reset through a ``reset_sync`` of its own, withdraws its request to the core
+as the reset is asserted, and ends that access as failed once the core is
+out of reset. Without that, a request held through the reset (an arm, say)
+would be performed again on the reset state and could make a chain live on
+undefined coefficients. Either reset also sets a sticky reset-seen bit on the
+register side, and until software clears it every write other than to
+STATUS fails. A loading sequence that a core reset cut short therefore
+cannot go on to arm a half-written bank. A
 register-port reset alone clears the port's handshake state and its read-data
 register. The sample path and all configuration live in the core domain, so
 it is not disturbed. The interface document gives the outcome of a request

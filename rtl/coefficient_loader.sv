@@ -141,6 +141,18 @@ module coefficient_loader
     end
   end
 
+  // Read data has no reset, so that a core reset cannot change it while the
+  // register side copies it after seeing the acknowledge.
+  always_ff @(posedge clk) begin
+    if (state == SERVE) begin
+      acknowledge_rdata <= write_q ? '0 : register_rdata;
+    end else if (state == WAIT_GAP && !chain_valid[coef_addr_chain] && (write_q || !coef_present)) begin
+      acknowledge_rdata <= '0;
+    end else if (state == WAIT_READ && read_count == READ_LATENCY) begin
+      acknowledge_rdata <= {8'd0, coef_rdata[coef_addr_partition]};
+    end
+  end
+
   // Access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,7 +162,6 @@ module coefficient_loader
       wdata_q             <= '0;
       read_count          <= '0;
       acknowledge         <= 1'b0;
-      acknowledge_rdata   <= '0;
       coef_addr_region    <= '0;
       coef_addr_index     <= '0;
       coef_addr_partition <= '0;
@@ -175,8 +186,6 @@ module coefficient_loader
         end
 
         SERVE: begin
-          acknowledge_rdata <= write_q ? '0 : register_rdata;
-
           if (threshold_refused) begin
             error[threshold_chain] <= 1'b1;
           end
@@ -227,7 +236,6 @@ module coefficient_loader
             end
 
             if (write_q || !coef_present) begin
-              acknowledge_rdata <= '0;
               acknowledge       <= 1'b1;
               state             <= DONE;
             end else begin
@@ -243,7 +251,6 @@ module coefficient_loader
           if (!request_sync) begin
             state <= IDLE;
           end else if (read_count == READ_LATENCY) begin
-            acknowledge_rdata <= {8'd0, coef_rdata[coef_addr_partition]};
             acknowledge       <= 1'b1;
             state             <= DONE;
           end else begin

@@ -50,6 +50,7 @@ module thornback_dpd (
 
   logic             core_rst_n;
   logic             register_rst_n;
+  logic             core_seen_rst_n;
   logic [3:0]       partition_reset_stage1;
   logic [3:0]       partition_reset_stage2;
   logic [3:0]       partition_rst_n;
@@ -120,6 +121,14 @@ module thornback_dpd (
     .rst_n     (reg_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (register_rst_n)
+  );
+
+  // The register side's view of the core reset
+  reset_sync u_core_reset_seen (
+    .clk       (reg_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_seen_rst_n)
   );
 
   // Partition resets, two stages behind the core
@@ -223,6 +232,7 @@ module thornback_dpd (
   register_port u_register_port (
     .reg_clk           (reg_clk),
     .reg_rst_n         (register_rst_n),
+    .core_rst_n        (core_seen_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

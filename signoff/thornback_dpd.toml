@@ -98,6 +98,12 @@ modes = ["func"]
 reason = "outside reset pins, each released through a reset_sync in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_q"]
+modes = ["func"]
+reason = "the core's synchronized reset, asserted into the register side's own reset_sync, which is released on reg_clk"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
