@@ -61,7 +61,9 @@
       "+test=reg_reset",
       "+test=armed_write",
       "+test=saturation",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=offset_gaps",
+      "+test=disarm_race"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,8 @@
 BENCH_TOP := thornback_dpd_tb
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS ?= 7.5
-BENCH_RUNS ?= workload loading swap startup core_reset reg_reset armed_write saturation scan_mode
+BENCH_RUNS ?= workload loading swap startup core_reset reg_reset armed_write saturation scan_mode \
+	offset_gaps disarm_race
 
 SRAM_VERILOG := $(KIT)/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG := $(KIT)/libs.ref/sg13g2_stdcell/verilog
@@ -11,11 +12,15 @@ BENCH_SRC := model/dpd_model_pkg.sv $(RTL) \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(CELL_VERILOG)/sg13g2_udp.v \
-	tb/thornback_dpd_tb.sv
+	tb/handshake_checks.sv tb/thornback_dpd_tb.sv
 
 # The cell models are read as a library, so that only the clock gate is built
 BENCH_CELLS := $(CELL_VERILOG)/sg13g2_stdcell.v
 BENCH_DEFINES := -DFUNCTIONAL
+
+# Checks inside the design are built into our own RTL runs only. Sign-off
+# runs the bench on netlists too, where these names are gone.
+BENCH_CHECK_DEFINES := -DRTL_CHECKS
 
 # A run is named TEST or TEST.SEED
 bench_plusargs = +test=$(word 1,$(subst ., ,$(1))) $(addprefix +seed=,$(word 2,$(subst ., ,$(1)))) \
@@ -31,7 +36,7 @@ bench-sim: $(BENCH_RUNS:%=$(BENCH_DIR)/sim/%.pass)
 
 $(BENCH_DIR)/files.f: $(BENCH_SRC) $(BENCH_CELLS)
 	mkdir -p $(@D)
-	printf '%s\n' $(BENCH_DEFINES) $(BENCH_SRC) -v $(BENCH_CELLS) > $@
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_CHECK_DEFINES) $(BENCH_SRC) -v $(BENCH_CELLS) > $@
 
 # Registers and memories start random, drawn from BENCH_START_SEED
 BENCH_START_SEED ?= 3
@@ -55,6 +60,28 @@ $(BENCH_DIR)/sim/%.pass: $(BENCH_DIR)/files.f mk/bench.mk
 	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,$*) > $(@:.pass=.log) 2>&1 || true
 	$(call bench_passed,$(@:.pass=.log)) || { echo "bench run $* failed in the simulator, see $(@:.pass=.log)"; exit 1; }
 	touch $@
+
+# The crossing check must catch holding registers that clear on reg_rst_n:
+# reg_reset runs on a patched copy of the RTL and must report the check
+BENCH_CHECKS_DIR := $(BUILD)/bench_checks
+BENCH_CHECKS_PATCH := tests/cases/register_port_field_reset.patch
+BENCH_CHECKS_MESSAGE := handshake check: fields moved under request_sync
+
+.PHONY: bench-checks-test
+bench-checks-test: $(BENCH_SRC) $(BENCH_CELLS) $(BENCH_CHECKS_PATCH)
+	rm -rf $(BENCH_CHECKS_DIR)
+	mkdir -p $(BENCH_CHECKS_DIR)
+	cp -r rtl $(BENCH_CHECKS_DIR)/rtl
+	patch -s -p1 -d $(BENCH_CHECKS_DIR) < $(BENCH_CHECKS_PATCH)
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_CHECK_DEFINES) $(patsubst rtl/%,$(BENCH_CHECKS_DIR)/rtl/%,$(BENCH_SRC)) \
+		-v $(BENCH_CELLS) > $(BENCH_CHECKS_DIR)/files.f
+	$(SIM) $(SIM_BENCH_FLAGS) -f $(BENCH_CHECKS_DIR)/files.f $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,reg_reset) \
+		> $(BENCH_CHECKS_DIR)/reg_reset.log 2>&1 || true
+	grep -q '$(BENCH_CHECKS_MESSAGE)' $(BENCH_CHECKS_DIR)/reg_reset.log \
+		|| { echo "the crossing check missed the reset holding registers, see $(BENCH_CHECKS_DIR)/reg_reset.log"; exit 1; }
+	@echo "crossing check caught the reset holding registers"
+
+test: bench-checks-test
 
 # The partition's own bench, in Verilator
 BAND_BENCH_TOP := dpd_band_tb

@@ -25,6 +25,11 @@ module thornback_dpd_tb;
   localparam int TRAFFIC_RANDOM = 1;
   localparam int TRAFFIC_PERIODIC = 2;
 
+  localparam int REGISTER_ACK_BOUND = 5;
+  localparam int COEFFICIENT_ACK_BOUND = 12;
+  localparam logic [31:0] FAILED_RDATA = 32'h8000_0000;
+  localparam real RESET_MIN_NS = 60.0;
+
   localparam int DATA_NORMAL = 0;
   localparam int DATA_EXTREME = 1;
 
@@ -96,6 +101,10 @@ module thornback_dpd_tb;
     .scan_in            (scan_in),
     .scan_out           (scan_out)
   );
+
+`ifdef RTL_CHECKS
+  handshake_checks u_handshake_checks ();
+`endif
 
   // Run settings
 
@@ -170,6 +179,7 @@ module thornback_dpd_tb;
   bit armed [2];
   bit loaded [2];
   bit sticky [2];
+  bit reset_seen;
 
   // COEF_ADDR as read: [13:12] partition, [10:8] index, [6:0] region
   logic [13:0] coef_addr;
@@ -220,7 +230,22 @@ module thornback_dpd_tb;
   bit storm [2];
   bit storm_new [2];
   int storm_switches [2];
+  int storm_samples [2];
+  int storm_old_matches [2];
+  int storm_new_matches [2];
+  int storm_distinct [2];
+  int storm_switch_index [2];
   bit inject_example;
+
+  // Gap placement seen at the inputs
+  bit idle_watch;
+  longint both_idle_count;
+  longint gap_count [2];
+
+  // Samples that reach a chosen region of a loaded chain
+  int watch_region [2];
+  longint watch_hits [2];
+  logic [6:0] predicted_region;
 
   // Region subset and active threshold slots that a test prepared in each bank
   int region_list [2][2][128];
@@ -230,6 +255,7 @@ module thornback_dpd_tb;
 
   // Register agent
   typedef struct packed {
+    logic raw;
     logic write;
     logic [7:0] addr;
     logic [31:0] data;
@@ -241,8 +267,32 @@ module thornback_dpd_tb;
   int unsigned completed;
   logic [31:0] completed_rdata;
   bit completed_aborted;
+  bit completed_failed;
+  bit completed_cut;
+  bit completed_unseen;
   longint reg_edge_count;
   longint reg_judge_from;
+
+  // The request on the port, as a core reset finds it
+  request_t current_request;
+  bit request_open;
+  bit request_seen;
+  bit request_cut;
+  bit request_unseen;
+  logic [31:0] cut_expected;
+  bit cut_known;
+  bit cut_has_alt;
+  logic [31:0] cut_alt;
+  bit cut_refused;
+  bit unknown_reads_ok;
+  bit failure_allowed;
+  bit short_reset_allowed;
+
+  // Acknowledge time in reg_clk edges, by register and coefficient access
+  longint raise_edge;
+  bit ack_bounds;
+  int ack_edges_max [2];
+  int ack_count [2];
 
   // Initial state
 
@@ -323,6 +373,14 @@ module thornback_dpd_tb;
       storm[c] = 0;
       storm_new[c] = 0;
       storm_switches[c] = 0;
+      storm_samples[c] = 0;
+      storm_old_matches[c] = 0;
+      storm_new_matches[c] = 0;
+      storm_distinct[c] = 0;
+      storm_switch_index[c] = -1;
+      gap_count[c] = 0;
+      watch_region[c] = -1;
+      watch_hits[c] = 0;
       for (int k = 0; k < 64; k++)
         taken_edge[c][k] = 0;
       for (int bank = 0; bank < 2; bank++) begin
@@ -341,12 +399,38 @@ module thornback_dpd_tb;
       data_checked[p] = 0;
       saturation_seen[p] = 0;
     end
+    idle_watch = 0;
+    both_idle_count = 0;
+    predicted_region = '0;
     pending.delete();
     issued = 0;
     raised = 0;
     completed = 0;
     completed_rdata = '0;
     completed_aborted = 0;
+    completed_failed = 0;
+    completed_cut = 0;
+    completed_unseen = 0;
+    current_request = '0;
+    request_open = 0;
+    request_seen = 0;
+    request_cut = 0;
+    request_unseen = 0;
+    cut_expected = '0;
+    cut_known = 0;
+    cut_has_alt = 0;
+    cut_alt = '0;
+    cut_refused = 0;
+    reset_seen = 1;
+    unknown_reads_ok = 0;
+    failure_allowed = 0;
+    short_reset_allowed = 0;
+    raise_edge = 0;
+    ack_bounds = 0;
+    for (int k = 0; k < 2; k++) begin
+      ack_edges_max[k] = 0;
+      ack_count[k] = 0;
+    end
     reg_edge_count = 0;
     reg_judge_from = 2;
 
@@ -409,6 +493,7 @@ module thornback_dpd_tb;
     foreach (levels1[j])
       levels1[j] = thresholds[c][bank][1][j];
     region_index = region(env0, env1, levels0, levels1);
+    predicted_region = region_index;
     y0 = '0;
     y1 = '0;
     if (with_data) begin
@@ -575,6 +660,8 @@ module thornback_dpd_tb;
       e.frame = f;
       e.unloaded = !loaded[c];
       chain_prediction(c, bank_pointer[c], loaded[c], env0, env1, e.data[0], e.data[1]);
+      if (loaded[c] && int'(predicted_region) == watch_region[c])
+        watch_hits[c]++;
       if (storm[c]) begin
         e.ambiguous = 1;
         chain_prediction(c, !bank_pointer[c], 1, env0, env1, e.alt[0], e.alt[1]);
@@ -621,9 +708,16 @@ module thornback_dpd_tb;
                   got[0] === e.data[0] && got[1] === e.data[1];
       match_new = out_valid[c] === e.valid && out_frame[c] === e.frame &&
                   got[0] === e.alt[0] && got[1] === e.alt[1];
+      if (e.valid) begin
+        storm_samples[c]++;
+        if (match_old) storm_old_matches[c]++;
+        if (match_new) storm_new_matches[c]++;
+        if (e.data !== e.alt) storm_distinct[c]++;
+      end
       if (!storm_new[c] && !match_old && match_new) begin
         storm_new[c] = 1;
         storm_switches[c]++;
+        storm_switch_index[c] = storm_samples[c] - 1;
       end else if (storm_new[c] ? !match_new : !match_old)
         fail($sformatf("chain %0d edge %0d during swap window: outputs %s %s match %s bank (old %s %s, new %s %s)",
                        c, edge_count, show(got[0]), show(got[1]), storm_new[c] ? "not the new" : "neither",
@@ -690,6 +784,13 @@ module thornback_dpd_tb;
       check_chain(1);
       drive_chain(0);
       drive_chain(1);
+      if (idle_watch) begin
+        for (int c = 0; c < 2; c++)
+          if (!in_valid[c])
+            gap_count[c]++;
+        if (!in_valid[0] && !in_valid[1])
+          both_idle_count++;
+      end
     end
   endtask
 
@@ -703,6 +804,7 @@ module thornback_dpd_tb;
       value[8 + c] = loaded[c];
       value[12 + c] = sticky[c];
     end
+    value[16] = reset_seen;
     return value;
   endfunction
 
@@ -777,10 +879,13 @@ module thornback_dpd_tb;
             else if (wdata[c])
               armed[c] = 1;
       ADDR_STATUS: begin
-        if (write)
+        if (write) begin
           for (c = 0; c < 2; c++)
             if (wdata[12 + c])
               sticky[c] = 0;
+          if (wdata[16])
+            reset_seen = 0;
+        end
         expected = status_value();
       end
       ADDR_COEF_ADDR: begin
@@ -826,16 +931,84 @@ module thornback_dpd_tb;
 
   // Register agent: one request at a time, four-phase handshake
 
-  task automatic register_process();
-    int state = 0;
-    int waited = 0;
-    int linger = 0;
-    request_t current = '0;
-    bit req_at_edge;
+  function automatic void record_ack_edges(input logic [7:0] addr, input int edges);
+    int kind = addr == ADDR_COEF_DATA;
+    int bound = kind ? COEFFICIENT_ACK_BOUND : REGISTER_ACK_BOUND;
+    if (!ack_bounds)
+      return;
+    ack_count[kind]++;
+    if (edges > ack_edges_max[kind])
+      ack_edges_max[kind] = edges;
+    if (edges > bound)
+      fail($sformatf("%s access to %h acknowledged %0d reg_clk edges after the edge that took reg_req, bound %0d",
+                     kind ? string'("coefficient") : string'("register"), addr, edges, bound));
+  endfunction
+
+  // While the reset-seen bit is set, every write but one to STATUS fails
+  function automatic bit refused(input request_t request);
+    return request.write && request.addr != ADDR_STATUS && reset_seen;
+  endfunction
+
+  // Normal acknowledge of a request that a core reset met after the port
+  // took it. The core served it before the reset, so its effect is gone and
+  // a read returns the state from before the reset.
+  function automatic void check_cut_ack(input request_t request, input logic [31:0] rdata);
+    if (cut_refused)
+      fail($sformatf("write to %h performed while the reset-seen bit was set", request.addr));
+    else if (request.write) begin
+      if (rdata !== '0)
+        fail($sformatf("reg_rdata is %h during the acknowledge of a write", rdata));
+    end else if (!cut_known) begin
+      if (!unknown_reads_ok)
+        fail($sformatf("bench: read of address %h whose data was never written", request.addr));
+    end else if (rdata !== cut_expected && !(cut_has_alt && rdata === cut_alt))
+      fail($sformatf("read of address %h served before the core reset gives %h, expected %h",
+                     request.addr, rdata, cut_expected));
+  endfunction
+
+  function automatic void check_normal_ack(input request_t request, input logic [31:0] rdata);
     logic [31:0] expected;
     logic [31:0] alt;
     bit known;
     bit has_alt;
+
+    if (request.raw) begin
+      if (request.write)
+        fail("bench: unchecked access must be a read");
+      return;
+    end
+    if (request.addr == ADDR_ID && !request.write && !depth_known) begin
+      depth = int'(rdata[3:0]);
+      depth_known = 1;
+      if (rdata[31:4] !== ID_VALUE[31:4] || !(depth inside {2, 3}))
+        fail($sformatf("ID reads %h", rdata));
+      else
+        coef_count = coefficient_count(depth);
+    end
+    model_access(request.write, request.addr, request.data, expected, known, has_alt, alt);
+    if (request.write) begin
+      if (rdata !== '0)
+        fail($sformatf("reg_rdata is %h during the acknowledge of a write", rdata));
+    end else if (!known) begin
+      if (!unknown_reads_ok)
+        fail($sformatf("bench: read of address %h whose data was never written", request.addr));
+    end else if (rdata !== expected) begin
+      if (has_alt && rdata === alt) begin
+        coef_addr = alt[13:0];
+        $display("NOTE COEF_ADDR past an unused index reads %h (index climbs in the region)", rdata);
+      end else
+        fail($sformatf("read of address %h gives %h, expected %h", request.addr, rdata, expected));
+    end else if (has_alt)
+      $display("NOTE COEF_ADDR past an unused index reads %h (next region)", rdata);
+    if (request.addr == ADDR_COEF_ADDR && !request.write)
+      coef_addr_open = 0;
+  endfunction
+
+  task automatic register_process();
+    int state = 0;
+    int waited = 0;
+    int linger = 0;
+    bit req_at_edge;
 
     forever begin
       @(posedge reg_clk);
@@ -854,6 +1027,8 @@ module thornback_dpd_tb;
       if (!reg_rst_n && state != 0) begin
         reg_req = 0;
         completed_aborted = state == 1;
+        completed_failed = 0;
+        request_open = 0;
         completed++;
         state = 0;
       end
@@ -861,37 +1036,36 @@ module thornback_dpd_tb;
       case (state)
         1: begin
           if (reg_ack === 1'b1) begin
-            if (current.addr == ADDR_ID && !current.write && !depth_known) begin
-              depth = int'(reg_rdata[3:0]);
-              depth_known = 1;
-              if (reg_rdata[31:4] !== ID_VALUE[31:4] || !(depth inside {2, 3}))
-                fail($sformatf("ID reads %h", reg_rdata));
-              else
-                coef_count = coefficient_count(depth);
-            end
-            model_access(current.write, current.addr, current.data, expected, known, has_alt, alt);
-            if (current.write) begin
-              if (reg_rdata !== '0)
-                fail($sformatf("reg_rdata is %h during the acknowledge of a write", reg_rdata));
-            end else if (!known)
-              fail($sformatf("bench: read of address %h whose data was never written", current.addr));
-            else if (reg_rdata !== expected) begin
-              if (has_alt && reg_rdata === alt) begin
-                coef_addr = alt[13:0];
-                $display("NOTE COEF_ADDR past an unused index reads %h (index climbs in the region)", reg_rdata);
-              end else
-                fail($sformatf("read of address %h gives %h, expected %h", current.addr, reg_rdata, expected));
-            end else if (has_alt)
-              $display("NOTE COEF_ADDR past an unused index reads %h (next region)", reg_rdata);
-            if (current.addr == ADDR_COEF_ADDR && !current.write)
-              coef_addr_open = 0;
+            record_ack_edges(current_request.addr, int'(reg_edge_count - raise_edge) - 1);
+            request_open = 0;
+            completed_cut = request_cut;
+            completed_unseen = request_unseen;
+            completed_failed = reg_rdata[31] === 1'b1;
+            if (completed_failed) begin
+              if (reg_rdata !== FAILED_RDATA)
+                fail($sformatf("failed acknowledge of address %h carries reg_rdata %h", current_request.addr,
+                               reg_rdata));
+              if (!request_cut && !refused(current_request) && !failure_allowed)
+                fail($sformatf("%s to %h ended as failed with no core reset during the request and the reset-seen bit clear",
+                               current_request.write ? string'("write") : string'("read"), current_request.addr));
+            end else if (reg_rdata[31] !== 1'b0)
+              fail($sformatf("reg_rdata bit 31 is %b in the acknowledge of address %h", reg_rdata[31],
+                             current_request.addr));
+            else if (request_unseen)
+              fail($sformatf("request to %h raised before the core reset was served after it", current_request.addr));
+            else if (request_cut)
+              check_cut_ack(current_request, reg_rdata);
+            else if (refused(current_request))
+              fail($sformatf("write to %h performed while the reset-seen bit is set", current_request.addr));
+            else
+              check_normal_ack(current_request, reg_rdata);
             completed_rdata = reg_rdata;
             linger = port_rand() % 4;
             if (linger > 2)
               linger = 0;
             state = 3;
           end else if (++waited > ACK_LIMIT) begin
-            fail($sformatf("no reg_ack within %0d cycles for address %h", ACK_LIMIT, current.addr));
+            fail($sformatf("no reg_ack within %0d cycles for address %h", ACK_LIMIT, current_request.addr));
             $fatal(1, "BENCH FAIL: register port hangs");
           end
         end
@@ -920,15 +1094,64 @@ module thornback_dpd_tb;
       end
 
       if (state == 0 && reg_rst_n && pending.size() > 0) begin
-        current = pending.pop_front();
+        current_request = pending.pop_front();
         reg_req = 1;
-        reg_write = current.write;
-        reg_addr = current.addr;
-        reg_wdata = current.data;
+        reg_write = current_request.write;
+        reg_addr = current_request.addr;
+        reg_wdata = current_request.data;
+        request_open = 1;
+        request_seen = 0;
+        request_cut = 0;
+        request_unseen = 0;
+        raise_edge = reg_edge_count;
         raised++;
         waited = 0;
         state = 1;
       end
+    end
+  endtask
+
+  // Whether the port can have taken the open request, edge by edge
+  task automatic request_edge_process();
+    forever begin
+      @(posedge reg_clk);
+      if (request_open && reg_req === 1'b1)
+        request_seen = 1;
+    end
+  endtask
+
+  // A core reset cuts off a raised request. It fails, unless its
+  // acknowledge reached the port first, which needs an edge that saw it.
+  // The expected read data of a cut request is taken here, before the model
+  // resets.
+  task automatic core_reset_process();
+    realtime fall_time;
+    forever begin
+      @(negedge rst_n);
+      fall_time = $realtime;
+      if (request_open && !request_cut) begin
+        request_cut = 1;
+        request_unseen = !request_seen;
+        cut_refused = refused(current_request);
+        model_access(current_request.write, current_request.addr, current_request.data, cut_expected,
+                     cut_known, cut_has_alt, cut_alt);
+      end
+      reset_seen = 1;
+
+      // Pulse width
+      @(posedge rst_n);
+      if (!short_reset_allowed && $realtime - fall_time < RESET_MIN_NS - 0.001)
+        fail($sformatf("bench: rst_n held low for %0.2f ns, less than the %0.0f ns minimum",
+                       $realtime - fall_time, RESET_MIN_NS));
+    end
+  endtask
+
+  // The requester is reset with the register side
+  task automatic register_reset_process();
+    forever begin
+      @(negedge reg_rst_n);
+      reg_req = 0;
+      reset_seen = 1;
     end
   endtask
 
@@ -942,12 +1165,27 @@ module thornback_dpd_tb;
     repeat (n) @(posedge reg_clk);
   endtask
 
+  // Shortest core reset in clk cycles
+  function automatic int reset_cycles();
+    return int'($ceil(RESET_MIN_NS / period_ns));
+  endfunction
+
   function automatic int unsigned post_request(input bit write, input logic [7:0] addr,
                                                input logic [31:0] data);
-    pending.push_back('{write: write, addr: addr, data: data});
+    pending.push_back('{raw: 1'b0, write: write, addr: addr, data: data});
     issued++;
     return issued;
   endfunction
+
+  // A read that leaves the model alone, for state the test decides from
+  task automatic read_unchecked(input logic [7:0] addr, output logic [31:0] data);
+    int unsigned id;
+    pending.push_back('{raw: 1'b1, write: 1'b0, addr: addr, data: test_rand()});
+    issued++;
+    id = issued;
+    wait_request(id);
+    data = completed_rdata;
+  endtask
 
   task automatic wait_request(input int unsigned id);
     while (completed < id)
@@ -966,6 +1204,12 @@ module thornback_dpd_tb;
   task automatic check_register(input logic [7:0] addr);
     logic [31:0] data;
     read_register(addr, data);
+  endtask
+
+  // Writes fail after either reset until software clears the reset-seen bit
+  task automatic clear_reset_seen();
+    write_register(ADDR_STATUS, 32'h0001_0000);
+    check_register(ADDR_STATUS);
   endtask
 
   // Unused bits carry noise so that the port must mask them
@@ -1199,7 +1443,7 @@ module thornback_dpd_tb;
     #1;
     rst_n = 0;
     reg_rst_n = 0;
-    wait_clk(6);
+    wait_clk(reset_cycles());
     @(posedge reg_clk);
     #0.8;
     reg_rst_n = 1;
@@ -1209,6 +1453,7 @@ module thornback_dpd_tb;
     wait_reg(2);
     check_register(ADDR_ID);
     check_register(ADDR_STATUS);
+    clear_reset_seen();
   endtask
 
   task automatic pulse_core_reset(input int cycles);
@@ -1455,10 +1700,113 @@ module thornback_dpd_tb;
     drain();
   endtask
 
+  // Outputs of a chain stay zero while markers pass
+  task automatic expect_zero_frames(input int c, input int frames);
+    int seen = 0;
+    int cycles = 0;
+    while (seen < frames) begin
+      @(posedge clk);
+      #1.5;
+      if (out_i[2 * c] !== '0 || out_q[2 * c] !== '0 || out_i[2 * c + 1] !== '0 || out_q[2 * c + 1] !== '0)
+        fail($sformatf("chain %0d: data %s %s on the outputs of a chain that is not loaded", c,
+                       show('{i: out_i[2 * c], q: out_q[2 * c]}), show('{i: out_i[2 * c + 1], q: out_q[2 * c + 1]})));
+      if (out_valid[c] === 1'b1 && out_frame[c] === 1'b1)
+        seen++;
+      if (cycles % 24 == 0)
+        frame_request[c] = 1;
+      if (++cycles > 2000) begin
+        fail($sformatf("chain %0d: only %0d of %0d frame markers reached the outputs", c, seen, frames));
+        break;
+      end
+    end
+  endtask
+
+  task automatic require_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    require((status & mask) === value, $sformatf("STATUS %h after %s, expected %h in the bits %h",
+                                                 status, what, value, mask));
+  endtask
+
+  // One request, with rst_n falling a given number of clk edges after
+  // reg_req rises. Outcome: 0 failed, 1 failed before any reg_clk edge saw
+  // it, 2 served before the reset while cut, 3 finished before the reset.
+  task automatic cut_request(input int kind, input int delay, output int outcome);
+    logic [31:0] data = test_rand();
+    logic [31:0] value;
+    int unsigned id;
+    logic [7:0] addr;
+    bit write = 1;
+
+    case (kind)
+      0: begin
+        addr = ADDR_CONTROL;
+        data = 32'h1;
+      end
+      1: addr = ADDR_COEF_DATA;
+      2: begin
+        addr = 8'h52;
+        data[13:0] = 14'(test_range(1, 16383));
+      end
+      3: begin
+        addr = ADDR_COEF_ADDR;
+        data[6:0] = 7'(test_range(1, 127));
+      end
+      4: begin
+        write = 0;
+        addr = ADDR_COEF_DATA;
+      end
+      5: begin
+        write = 0;
+        addr = ADDR_STATUS;
+      end
+      default: begin
+        addr = ADDR_STATUS;
+        data = 32'h0001_3000;
+      end
+    endcase
+
+    clear_reset_seen();
+    id = post_request(write, addr, data);
+    wait (raised >= id);
+    repeat (delay + 1) @(posedge clk);
+    #0.8;
+    rst_n = 0;
+    wait_clk(test_range(reset_cycles(), reset_cycles() + 3));
+    #0.8;
+    rst_n = 1;
+    wait_request(id);
+    if (completed_failed)
+      outcome = completed_unseen;
+    else if (completed_cut)
+      outcome = 2;
+    else
+      outcome = 3;
+
+    // Nothing of the access survives the reset
+    read_register(ADDR_COEF_ADDR, value);
+    require(value == 0, $sformatf("COEF_ADDR %h after a cut access to %h (delay %0d, outcome %0d)", value, addr,
+                                  delay, outcome));
+    read_register(ADDR_STATUS, value);
+    require(value == 32'h0001_0000, $sformatf("STATUS %h after a cut access to %h (delay %0d, outcome %0d)", value,
+                                              addr, delay, outcome));
+    read_register(8'h52, value);
+    require(value == 0, $sformatf("threshold at 52 reads %h after a cut access to %h (delay %0d, outcome %0d)",
+                                  value, addr, delay, outcome));
+  endtask
+
   task automatic test_core_reset();
     int unsigned id;
+    int unsigned clear_id;
+    int unsigned read_id;
     logic [31:0] data;
-    coef_t value;
+    int outcome;
+    int outcomes [4] = '{0, 0, 0, 0};
+    int swaps;
+    logic [7:0] addr;
+    bit failed;
+    int short_outcomes [2][2] = '{'{0, 0}, '{0, 0}};
+    string kind_name;
 
     set_traffic(TRAFFIC_PERIODIC);
     frames_random = 1;
@@ -1467,18 +1815,35 @@ module thornback_dpd_tb;
     bring_up(1, COEF_NORMAL);
     wait_clk(200);
 
-    // State that the reset must clear: chain 1 armed with its error bit
-    program_random_thresholds(0);
+    // An arm of chain 0 outstanding when rst_n falls
+    program_small_thresholds(0);
+    load_regions(0, COEF_NORMAL);
+    control_busy[0] = 1;
+    id = post_request(1, ADDR_CONTROL, 32'h1);
+    wait (raised >= id);
+    wait_reg(test_range(1, 2));
+    #3;
+    require(completed < id, "bench: arm finished before the core reset");
+    pulse_core_reset(reset_cycles());
+    control_busy[0] = 0;
+    wait_request(id);
+    require(completed_failed, "arm outstanding at the core reset did not end as failed");
+    require_status(32'h0001_0101, 32'h0001_0000, "an arm cut off by the core reset");
+    swaps = swap_count[0];
+    expect_zero_frames(0, 4);
+    require(swap_count[0] == swaps, "bench: chain 0 swapped after the core reset");
+    require_status(32'h0001_0303, 32'h0001_0000, "frame markers that follow a cut arm");
+
+    // A coefficient write waits for a gap on chain 0 when rst_n falls,
+    // with chain 1 armed and its error bit set
+    clear_reset_seen();
+    program_small_thresholds(0);
     control_write(32'h2);
     write_threshold(1, 0, 3, 14'd1234);
     check_register(ADDR_STATUS);
     set_coef_addr(1, 5, 2);
-
-    // A coefficient write waits for a gap on chain 0 when rst_n falls
     hold_chain(0);
-    value = coef_t'(test_rand());
     data = test_rand();
-    data[23:0] = value;
     id = post_request(1, ADDR_COEF_DATA, data);
     while (raised < id)
       @(posedge reg_clk);
@@ -1487,30 +1852,129 @@ module thornback_dpd_tb;
     require(completed < id, "bench: coefficient write finished while chain 0 had no gap");
     pulse_core_reset(12);
     release_hold(0);
-
-    // Performed once, after the reset, at COEF_ADDR 0
     wait_request(id);
-    require(!completed_aborted, "replayed write was dropped");
-    check_register(ADDR_COEF_ADDR);
+    require(completed_failed, "coefficient write waiting at the core reset did not end as failed");
+    read_register(ADDR_COEF_ADDR, data);
+    require(data == 0, $sformatf("COEF_ADDR reads %h after a coefficient write cut by the core reset", data));
     check_register(ADDR_STATUS);
     verify_thresholds(0);
     check_register(8'h46);
     check_register(8'h53);
-    set_coef_addr(0, 0, 0);
-    check_register(ADDR_COEF_DATA);
     wait_clk(100);
 
-    // A request in the first cycle after rst_n rises
+    // The reset swept over the life of one request of each kind
+    unknown_reads_ok = 1;
+    for (int kind = 0; kind < 7; kind++)
+      for (int delay = 0; delay <= 16; delay++) begin
+        cut_request(kind, kind == 1 || kind == 4 ? 2 * delay : delay, outcome);
+        outcomes[outcome]++;
+      end
+    unknown_reads_ok = 0;
+    $display("NOTE core reset sweep: %0d failed, %0d of them before any reg_clk edge saw the request, %0d served before the reset, %0d finished before it",
+             outcomes[0] + outcomes[1], outcomes[1], outcomes[2], outcomes[3]);
+    require(outcomes[0] > 0 && outcomes[1] > 0 && outcomes[3] > 0,
+            "bench: the sweep missed a part of the request's life");
+
+    // Requests raised while the core is held in reset wait for it. The
+    // write fails on the reset-seen bit, the STATUS write and the read are
+    // served.
+    clear_reset_seen();
     @(posedge clk);
     #0.8;
     rst_n = 0;
-    wait_clk(10);
+    wait_clk(6);
+    data = test_rand();
+    data[13:0] = 14'd4321;
+    id = post_request(1, 8'h43, data);
+    clear_id = post_request(1, ADDR_STATUS, 32'h0001_0000);
+    read_id = post_request(0, ADDR_COEF_ADDR, test_rand());
+    wait (raised >= id);
+    wait_clk(24);
+    require(completed < id, "a request finished while the core was in reset");
     #0.8;
     rst_n = 1;
+    wait_request(id);
+    require(completed_failed, "a threshold write raised during the core reset was performed");
+    wait_request(clear_id);
+    require(!completed_failed, "a STATUS write raised during the core reset ended as failed");
+    wait_request(read_id);
+    require(!completed_failed, "a read raised during the core reset ended as failed");
+    check_register(8'h43);
+    check_register(ADDR_STATUS);
+
+    // Requests in the first reg_clk cycle after core resets of the minimum
+    // width and one clk cycle more, at several phases of reg_clk. Reads and
+    // STATUS writes are served, a threshold write is refused on the
+    // reset-seen bit.
+    for (int width = reset_cycles(); width <= reset_cycles() + 1; width++)
+      for (int phase = 0; phase < 8; phase++)
+        for (int kind = 0; kind < 3; kind++) begin
+          wait_reg(4);
+          repeat (phase) @(posedge clk);
+          pulse_core_reset(width);
+          data = test_rand();
+          case (kind)
+            0: begin
+              kind_name = "read";
+              id = post_request(0, phase % 2 ? ADDR_STATUS : ADDR_COEF_ADDR, data);
+            end
+            1: begin
+              kind_name = "threshold write";
+              data[13:0] = 14'(test_range(1, 16383));
+              id = post_request(1, 8'h22, data);
+            end
+            default: begin
+              kind_name = "STATUS write";
+              id = post_request(1, ADDR_STATUS, 32'h0001_0000);
+            end
+          endcase
+          wait_request(id);
+          require(completed_failed == (kind == 1),
+                  $sformatf("%s just after a core reset of %0d clk cycles %s (phase %0d)", kind_name, width,
+                            completed_failed ? "ended as failed" : "was performed", phase));
+          if (kind == 1)
+            check_register(8'h22);
+          else if (kind == 2)
+            check_register(ADDR_STATUS);
+        end
+
+    // Writes pass again once the bit is clear
     write_threshold(0, 0, 2, 14'd777);
     check_register(8'h22);
     set_coef_addr(3, 64, 1);
     check_register(ADDR_COEF_ADDR);
+
+    // Core resets of 1 and 2 clk cycles. A read raised in the first reg_clk
+    // cycle after the pin rises can be taken before the register side sees
+    // the reset, and then fails. A COEF_DATA read advances COEF_ADDR, which
+    // shows whether it was performed not at all, once or twice.
+    short_reset_allowed = 1;
+    unknown_reads_ok = 1;
+    for (int width = 1; width <= 2; width++)
+      for (int phase = 0; phase < 8; phase++)
+        for (int kind = 0; kind < 2; kind++) begin
+          addr = kind ? ADDR_COEF_DATA : ADDR_COEF_ADDR;
+          wait_reg(4);
+          repeat (phase) @(posedge clk);
+          pulse_core_reset(width);
+          failure_allowed = 1;
+          id = post_request(0, addr, test_rand());
+          wait_request(id);
+          failure_allowed = 0;
+          failed = completed_failed;
+          short_outcomes[width - 1][failed]++;
+          read_register(ADDR_COEF_ADDR, data);
+          require(data == (kind && !failed ? 32'h100 : 32'h0),
+                  $sformatf("COEF_ADDR reads %h after a read of %h that %s, core reset of %0d clk cycle%s (phase %0d)",
+                            data, addr, failed ? "failed" : "was served", width,
+                            width > 1 ? string'("s") : string'(""), phase));
+        end
+    short_reset_allowed = 0;
+    unknown_reads_ok = 0;
+    for (int width = 1; width <= 2; width++)
+      $display("NOTE reads after a core reset of %0d clk cycle%s: %0d failed, %0d served", width,
+               width > 1 ? string'("s") : string'(""), short_outcomes[width - 1][1], short_outcomes[width - 1][0]);
+    clear_reset_seen();
 
     // Data returns only after a new load and swap, chain 1 stays at zero
     wait_clk(100);
@@ -1519,19 +1983,70 @@ module thornback_dpd_tb;
     drain();
   endtask
 
+  // Shadow thresholds and regions of both chains
+  task automatic verify_configuration();
+    for (int c = 0; c < 2; c++) begin
+      verify_thresholds(c);
+      verify_regions(c);
+    end
+    check_register(ADDR_STATUS);
+  endtask
+
+  // A threshold write that reg_rst_n cuts a given time after the edge that
+  // takes it. The core may or may not perform it, and then with the value
+  // as sent.
+  task automatic cut_register_write(input int delay_ns, output bit performed);
+    int j = test_range(0, 14);
+    bit shadow = !bank_pointer[0];
+    envelope_t old_value = thresholds[0][shadow][0][j];
+    envelope_t new_value = old_value ^ envelope_t'(test_range(1, 16383));
+    logic [31:0] data = test_rand();
+    logic [31:0] value;
+    int unsigned id;
+
+    data[13:0] = new_value;
+    clear_reset_seen();
+    id = post_request(1, 8'(8'h20 + j), data);
+    wait (raised >= id);
+    @(posedge reg_clk);
+    #(delay_ns);
+    reg_rst_n = 0;
+    wait_request(id);
+    require(completed_aborted, $sformatf("bench: threshold write finished before reg_rst_n at %0d ns", delay_ns));
+    wait_reg(2);
+    #0.8;
+    reg_rst_n = 1;
+    read_unchecked(8'(8'h20 + j), value);
+    performed = value === {18'b0, new_value};
+    if (performed)
+      thresholds[0][shadow][0][j] = new_value;
+    else
+      require(value === {18'b0, old_value},
+              $sformatf("threshold %0d reads %h after a write of %h cut by reg_rst_n at %0d ns, before %h",
+                        j, value, new_value, delay_ns, old_value));
+  endtask
+
+  task automatic program_small_thresholds(input int c);
+    program_thresholds(c, test_range(0, 14), 1, test_range(0, 6), 1);
+  endtask
+
   task automatic test_reg_reset();
     int unsigned id;
     int p;
     int region_index;
     int index;
     logic [31:0] data;
+    bit performed;
+    int performed_count = 0;
 
     set_traffic(TRAFFIC_PERIODIC);
     frames_random = 1;
     start_up();
     bring_up(0, COEF_NORMAL);
     bring_up(1, COEF_NORMAL);
-    program_random_thresholds(1);
+    program_small_thresholds(0);
+    load_regions(0, COEF_NORMAL);
+    program_small_thresholds(1);
     load_regions(1, COEF_NORMAL);
     wait_clk(100);
 
@@ -1561,7 +2076,17 @@ module thornback_dpd_tb;
     wait_request(id);
     check_register(ADDR_COEF_DATA);
     release_hold(1);
-    verify_regions(1);
+    clear_reset_seen();
+    verify_configuration();
+
+    // Register writes cut at several points of their way into the core
+    for (int delay_ns = 3; delay_ns <= 53; delay_ns += 10) begin
+      cut_register_write(delay_ns, performed);
+      performed_count += performed;
+    end
+    $display("NOTE %0d of 6 threshold writes cut by reg_rst_n were performed", performed_count);
+    clear_reset_seen();
+    verify_configuration();
     arm_and_swap(1);
     wait_clk(300);
 
@@ -1573,6 +2098,7 @@ module thornback_dpd_tb;
     #0.8;
     reg_rst_n = 1;
     check_register(ADDR_STATUS);
+    clear_reset_seen();
     verify_thresholds(0);
 
     // A read-back waiting for a gap is dropped too, so the address stays
@@ -1719,6 +2245,229 @@ module thornback_dpd_tb;
     require(example_checked > 0, "bench: worked example never reached the output");
   endtask
 
+  // Chain 0 leaves its gap in slot 0 of 16 and chain 1 in slot 8, so that
+  // no cycle has both chains idle
+  task automatic test_offset_gaps();
+    int p;
+    int c;
+    int index;
+    int region_index;
+
+    set_traffic(TRAFFIC_PERIODIC);
+    gap_position[0] = 0;
+    gap_position[1] = 8;
+    frames_random = 1;
+    start_up();
+    idle_watch = 1;
+    ack_bounds = 1;
+    bring_up(0, COEF_NORMAL);
+    bring_up(1, COEF_NORMAL);
+
+    // Writes and read-backs in the shadow banks of all four partitions
+    for (c = 0; c < 2; c++) begin
+      program_small_thresholds(c);
+      load_regions(c, COEF_NORMAL);
+    end
+    for (c = 0; c < 2; c++) begin
+      verify_regions(c);
+      check_register(ADDR_ID);
+      verify_thresholds(c);
+      check_register(ADDR_STATUS);
+    end
+
+    // Single coefficient accesses in turn over the partitions
+    for (int k = 0; k < 48; k++) begin
+      p = k % 4;
+      c = p / 2;
+      region_index = region_list[c][!bank_pointer[c]][test_range(0, region_count[c][!bank_pointer[c]] - 1)];
+      index = test_range(0, coef_count - 1);
+      set_coef_addr(p, region_index, index);
+      if (k % 8 < 4)
+        write_coef(random_coef(index, COEF_NORMAL));
+      else
+        check_register(ADDR_COEF_DATA);
+      check_register(ADDR_COEF_ADDR);
+      check_register(8'(8'h20 + c * 8'h20 + test_range(0, 1) * 8'h10 + test_range(0, 6)));
+    end
+    verify_regions(0);
+    verify_regions(1);
+    arm_and_swap(0);
+    arm_and_swap(1);
+    wait_clk(300);
+    idle_watch = 0;
+    ack_bounds = 0;
+
+    require(both_idle_count == 0, $sformatf("both chains idle in %0d cycles", both_idle_count));
+    require(gap_count[0] > 0 && gap_count[1] > 0, "bench: a chain left no gap");
+    require(ack_count[0] > 0 && ack_count[1] > 0, "bench: no access timed");
+    $display("NOTE timed %0d register and %0d coefficient accesses, %0d and %0d gaps",
+             ack_count[0], ack_count[1], gap_count[0], gap_count[1]);
+    $display("FIGURE register_ack_cycles_max %0d", ack_edges_max[0]);
+    $display("FIGURE coefficient_ack_cycles_max %0d", ack_edges_max[1]);
+    drain();
+  endtask
+
+  // The active set of a chain, written again into its shadow bank with one
+  // coefficient replaced
+  task automatic copy_active_set(input int c, input int p, input int region_index, input int index,
+                                 input coef_t value);
+    bit active = bank_pointer[c];
+    bit shadow = !active;
+    int target;
+
+    for (int j = 0; j < 15; j++)
+      write_threshold(c, 0, j, thresholds[c][active][0][j]);
+    for (int j = 0; j < 7; j++)
+      write_threshold(c, 1, j, thresholds[c][active][1][j]);
+    for (int band = 0; band < 2; band++) begin
+      witness_count[c][shadow][band] = witness_count[c][active][band];
+      active_count[c][shadow][band] = active_count[c][active][band];
+      for (int k = 0; k < 15; k++) begin
+        witness[c][shadow][band][k] = witness[c][active][band][k];
+        active_slot[c][shadow][band][k] = active_slot[c][active][band][k];
+      end
+    end
+    region_count[c][shadow] = region_count[c][active];
+    for (int k = 0; k < 128; k++)
+      region_list[c][shadow][k] = region_list[c][active][k];
+
+    for (int q = 2 * c; q < 2 * c + 2; q++)
+      for (int k = 0; k < region_count[c][shadow]; k++) begin
+        target = region_list[c][shadow][k];
+        set_coef_addr(q, target, 0);
+        for (int i = 0; i < coef_count; i++)
+          write_coef(q == p && target == region_index && i == index ? value : coef_mirror[q][active][target][i]);
+      end
+  endtask
+
+  // One race of a disarm against the marker that takes an armed swap.
+  // Markers start a given number of clk edges after the disarm is posted.
+  task automatic race_disarm(input int c, input int delay, output bit swapped);
+    bit armed_bank = bank_pointer[c];
+    bit shadow = !armed_bank;
+    int p;
+    int region_index;
+    int unsigned id;
+    coef_t right;
+    coef_t intended [2][128][8];
+    envelope_t intended_thresholds [2][15];
+    logic [31:0] status;
+    longint hits;
+    int cycles;
+
+    // A new set in the shadow bank with one wrong coefficient
+    program_thresholds(c, test_range(0, 14), 1, test_range(0, 7), 0);
+    load_regions(c, COEF_NORMAL);
+    p = 2 * c + test_range(0, 1);
+    region_index = region_list[c][shadow][0];
+    do
+      right = random_coef(0, COEF_NORMAL);
+    while (right == coef_mirror[p][shadow][region_index][0]);
+    for (int q = 0; q < 2; q++)
+      for (int k = 0; k < region_count[c][shadow]; k++)
+        for (int i = 0; i < coef_count; i++)
+          intended[q][region_list[c][shadow][k]][i] = coef_mirror[2 * c + q][shadow][region_list[c][shadow][k]][i];
+    intended[p % 2][region_index][0] = right;
+    intended_thresholds = thresholds[c][shadow];
+    control_write(32'(1) << c);
+
+    // Disarm against markers on every sample
+    storm_new[c] = 0;
+    storm_samples[c] = 0;
+    storm_old_matches[c] = 0;
+    storm_new_matches[c] = 0;
+    storm_distinct[c] = 0;
+    storm_switch_index[c] = -1;
+    @(posedge reg_clk);
+    #2;
+    id = post_request(1, ADDR_CONTROL, 32'h10 << c);
+    wait_clk(delay);
+    #0.5;
+    storm[c] = 1;
+    wait_request(id);
+
+    // STATUS alone tells which won
+    read_unchecked(ADDR_STATUS, status);
+    swapped = status[4 + c] !== armed_bank;
+    @(posedge clk);
+    #0.5;
+    storm[c] = 0;
+    if (swapped)
+      take_swap(c);
+    wait_clk(LATENCY + 4);
+    check_register(ADDR_STATUS);
+
+    // The outputs agree with STATUS on every marked sample
+    require(storm_samples[c] > 0 && storm_distinct[c] > 0,
+            $sformatf("bench: %0d marked samples, %0d of them tell the sets apart", storm_samples[c],
+                      storm_distinct[c]));
+    if (swapped)
+      require(storm_new_matches[c] == storm_samples[c],
+              $sformatf("chain %0d: STATUS shows the swap taken, but only %0d of %0d marked samples carry the new set",
+                        c, storm_new_matches[c], storm_samples[c]));
+    else
+      require(storm_old_matches[c] == storm_samples[c] && !storm_new[c],
+              $sformatf("chain %0d: STATUS shows the disarm won, but %0d of %0d marked samples carry the old set (switch at %0d)",
+                        c, storm_old_matches[c], storm_samples[c], storm_switch_index[c]));
+    $display("NOTE disarm race, markers %0d clk edges after the request: %s, %0d marked samples, switch at sample %0d",
+             delay, swapped ? "swap taken" : "disarm won", storm_samples[c], storm_switch_index[c]);
+
+    // Correct the set where it now lies and arm it again
+    if (swapped)
+      copy_active_set(c, p, region_index, 0, right);
+    else begin
+      set_coef_addr(p, region_index, 0);
+      write_coef(right);
+    end
+    arm_and_swap(c);
+    require(bank_pointer[c] == shadow ^ swapped, "bench: the corrected set is not in the expected bank");
+    require(thresholds[c][bank_pointer[c]] == intended_thresholds, "bench: live thresholds differ from the corrected set");
+    for (int q = 0; q < 2; q++)
+      for (int k = 0; k < region_count[c][bank_pointer[c]]; k++)
+        for (int i = 0; i < coef_count; i++)
+          require(coef_mirror[2 * c + q][bank_pointer[c]][region_list[c][bank_pointer[c]][k]][i] ==
+                  intended[q][region_list[c][bank_pointer[c]][k]][i],
+                  "bench: live coefficients differ from the corrected set");
+
+    // Samples in the corrected region pass the output check
+    watch_region[c] = region_index;
+    hits = watch_hits[c];
+    cycles = 0;
+    while (watch_hits[c] < hits + 8 && cycles < 3000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    wait_clk(LATENCY + 2);
+    watch_region[c] = -1;
+    require(watch_hits[c] >= hits + 8, $sformatf("bench: only %0d samples reached region %0d of the corrected set",
+                                                 watch_hits[c] - hits, region_index));
+  endtask
+
+  task automatic test_disarm_race();
+    bit swapped;
+    int outcomes [2] = '{0, 0};
+
+    set_traffic(TRAFFIC_RANDOM);
+    valid_percent = 90;
+    frames_random = 1;
+    start_up();
+    for (int c = 0; c < 2; c++) begin
+      program_small_thresholds(c);
+      load_regions(c, COEF_NORMAL);
+      arm_and_swap(c);
+    end
+
+    for (int delay = 0; delay <= 9; delay++) begin
+      race_disarm(0, delay, swapped);
+      outcomes[swapped]++;
+      wait_clk(test_range(20, 60));
+    end
+    $display("NOTE disarm race: swap taken %0d times, disarm won %0d times", outcomes[1], outcomes[0]);
+    require(outcomes[0] > 0 && outcomes[1] > 0, "bench: the disarm race did not end both ways");
+    wait_clk(200);
+    drain();
+  endtask
+
   // Resets through the scan-mode bypass, with no sample near a release
   task automatic test_scan_mode();
     scan_mode = 1;
@@ -1749,6 +2498,8 @@ module thornback_dpd_tb;
     wait_reg(3);
     #0.8;
     reg_rst_n = 1;
+    check_register(ADDR_STATUS);
+    clear_reset_seen();
     bring_up(0, COEF_NORMAL);
     bring_up(1, COEF_NORMAL);
     wait_clk(300);
@@ -1793,6 +2544,9 @@ module thornback_dpd_tb;
       reg_clk_process();
       sample_process();
       register_process();
+      request_edge_process();
+      core_reset_process();
+      register_reset_process();
       begin
         #(watchdog_ns);
         $fatal(1, "BENCH FAIL: watchdog at %0.1f ns", $realtime);
@@ -1809,6 +2563,8 @@ module thornback_dpd_tb;
       "armed_write": test_armed_write();
       "saturation": test_saturation();
       "scan_mode": test_scan_mode();
+      "offset_gaps": test_offset_gaps();
+      "disarm_race": test_disarm_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
