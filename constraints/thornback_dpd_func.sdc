@@ -27,14 +27,19 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Port budgets on clk
+# The budgets count from the mean clk arrival at our registers. Neighbours
+# clock their registers on these ports within 0.1 ns of the nominal that the
+# interface document gives, and our tree keeps within 0.1 ns of it too, so
+# each budget carries 0.2 ns for the two clocks being apart either way.
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
+set neighbour_window 0.2
 set sample_inputs [get_ports in_*]
 set sample_outputs [get_ports out_*]
-set_input_delay {*}$core_side -max 3.0 $sample_inputs
-set_input_delay {*}$core_side -min 0.0 $sample_inputs
-set_output_delay {*}$core_side -max 3.4 $sample_outputs
-set_output_delay {*}$core_side -min 0.0 $sample_outputs
+set_input_delay {*}$core_side -max [expr {3.0 + $neighbour_window}] $sample_inputs
+set_input_delay {*}$core_side -min [expr {-$neighbour_window}] $sample_inputs
+set_output_delay {*}$core_side -max [expr {3.4 + $neighbour_window}] $sample_outputs
+set_output_delay {*}$core_side -min [expr {-$neighbour_window}] $sample_outputs
 
 # The scan ports carry no data in this mode, but the chains' ends reach
 # them, so they keep half of the clk period. scan_out[7] leaves the reg_clk
@@ -103,6 +108,14 @@ if {[llength [get_cells -quiet scan_lockup]]} {
 set_max_delay -ignore_clock_latency 7.5 -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/RESET_B}]
 # rst_n is asynchronous to clk; its release is synchronized.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/RESET_B}]
+
+# The core's synchronized reset clears the register side's copy of it, and
+# through that copy's clear arc it withdraws the request and reaches the
+# synchronizer that the handshake reads. Assertion must arrive within a clk
+# period, well before the core leaves reset two clk edges after its pin rises.
+set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_core_reset.stage2_q*/CLK}] -to [get_clocks reg_clk]
+# The core reset is asynchronous to reg_clk; its release is synchronized there.
+set_false_path -hold -from [get_pins {u_core_reset.stage2_q*/CLK}] -to [get_clocks reg_clk]
 
 # reg_rst_n clears the register side's reset synchronizer.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports reg_rst_n] -to [get_pins {u_register_reset.stage*/RESET_B}]

@@ -69,10 +69,17 @@ CLOCK_INSERTION_SETTINGS = CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_COUNT=12 CHE
 # take those two; the partition alone is measured at all three
 CHECK_FLAT_CORNERS ?= slow fast
 
+# Nominal clk latency at the registers, and the tree's tolerance on it, as
+# the interface document's table of port latency gives them
+NOMINAL_LATENCY_slow := 2.28
+NOMINAL_LATENCY_fast := 0.92
+LATENCY_TOLERANCE := 0.10
+
 clock-insertion:
 	@status=0; \
 	$(foreach corner,$(CHECK_FLAT_CORNERS),$(call check_run,scripts/clock_insertion.tcl,$(CHECKS)/clock_insertion_$(corner).txt,\
-		$(call check_flat,$(corner)) $(CLOCK_INSERTION_SETTINGS) CHECK_CORNER=$(corner));) \
+		$(call check_flat,$(corner)) $(CLOCK_INSERTION_SETTINGS) CHECK_CORNER=$(corner) \
+		CHECK_NOMINAL_LATENCY=$(NOMINAL_LATENCY_$(corner)) CHECK_LATENCY_TOLERANCE=$(LATENCY_TOLERANCE));) \
 	exit $$status
 
 # One level's own database with estimated wires, while no final views exist
@@ -107,6 +114,14 @@ clock-insertion-test:
 		CHECK_SRAM_COUNT=3 CHECK_CLOCKS=clk CHECK_SDC=constraints/dpd_band_func.sdc CHECK_CORNER=slow); \
 	[ $$status = 1 ] || { echo "the slow clock buffer passed"; exit 1; }; \
 	$(call check_failure,$(CHECK_TESTS)/clock_insertion/bad.txt,$(CHECK_TESTS)/clock_insertion/good.txt,^FAIL (clk spread|clk insertion|SRAM .* leads))
+	@status=0; \
+	$(call check_run,scripts/clock_insertion.tcl,$(CHECK_TESTS)/clock_insertion/off_nominal.txt,\
+		$(call check_band,slow,$(CHECK_BAND_NETLIST)) CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_COUNT=3 \
+		CHECK_CLOCKS=clk CHECK_SDC=constraints/dpd_band_func.sdc CHECK_CORNER=slow \
+		CHECK_NOMINAL_LATENCY=9.0 CHECK_LATENCY_TOLERANCE=$(LATENCY_TOLERANCE)) > /dev/null; \
+	[ $$status = 1 ] || { echo "a nominal latency of 9 ns passed"; exit 1; }; \
+	grep -q '^FAIL clk mean arrival' $(CHECK_TESTS)/clock_insertion/off_nominal.txt \
+		|| { echo "no mean arrival failure in $(CHECK_TESTS)/clock_insertion/off_nominal.txt"; exit 1; }
 
 # Clock trunks on each routed level
 .PHONY: clock-trunks clock-trunks-band clock-trunks-top clock-trunks-test

@@ -9,6 +9,11 @@ set sram_count [check_env CHECK_SRAM_COUNT]
 set insertion_limit [check_env CHECK_INSERTION_LIMIT 5.1]
 set spread_limit [check_env CHECK_SPREAD_LIMIT 0.7]
 set lead_limit [check_env CHECK_LEAD_LIMIT 0.2]
+# Nominal mean arrival of the main clock at its registers, which the port
+# budgets count from and neighbours must match, and our tolerance on it.
+# "none" where the level states no nominal.
+set nominal_latency [check_env CHECK_NOMINAL_LATENCY none]
+set latency_tolerance [check_env CHECK_LATENCY_TOLERANCE none]
 # The first clock carries the SRAMs and is held to the spread limit too
 set clocks [check_env CHECK_CLOCKS "clk reg_clk"]
 set main_clock [lindex $clocks 0]
@@ -129,6 +134,21 @@ foreach clock $clocks {
   lassign [lindex $sorted end] last_name latest
   set spread [expr {$latest - $earliest}]
   lappend table [list $clock [llength $times] $earliest $latest $spread $first_name $last_name]
+
+  # Mean over the registers alone, as the port budgets take it
+  if {$clock eq $main_clock} {
+    set register_times {}
+    foreach entry $times {
+      if {![string match */A_CLK [lindex $entry 0]]} {
+        lappend register_times [lindex $entry 1]
+      }
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    if {$nominal_latency ne "none" && abs($register_mean - $nominal_latency) > $latency_tolerance} {
+      fail [format "%s mean arrival %.3f ns at its registers, outside %.2f +- %.2f ns" \
+        $clock $register_mean $nominal_latency $latency_tolerance]
+    }
+  }
   if {$latest > $insertion_limit} {
     fail [format "%s insertion %.3f ns at %s, over %.1f ns" $clock $latest $last_name $insertion_limit]
   }
@@ -176,6 +196,15 @@ lappend lines [format "%-8s %7s %9s %9s %8s  %s" clock sinks earliest latest spr
 foreach row $table {
   lassign $row clock count earliest latest spread first_name last_name
   lappend lines [format "%-8s %7d %9.3f %9.3f %8.3f  %s" $clock $count $earliest $latest $spread $last_name]
+}
+if {[info exists register_mean]} {
+  lappend lines ""
+  if {$nominal_latency ne "none"} {
+    lappend lines [format "%s mean arrival at its registers %.3f ns, nominal %.2f +- %.2f ns" \
+      $main_clock $register_mean $nominal_latency $latency_tolerance]
+  } else {
+    lappend lines [format "%s mean arrival at its registers %.3f ns, no nominal stated" $main_clock $register_mean]
+  }
 }
 lappend lines ""
 lappend lines [format "%-44s %8s %8s %9s %8s" SRAM arrival captures "mean lead" largest]

@@ -46,6 +46,32 @@ foreach check $checks {
   lappend lines "" "== $check: worst slack [format %.3f $worst] ns, TNS [format %.3f $total] ns" $paths
 }
 
+# Sample ports: what is left of each budget, which bounds how far a
+# neighbour's clock may stray from ours
+set port_lines {}
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  foreach {label pattern} {inputs in_* outputs out_*} {
+    set ports [get_ports -quiet $pattern]
+    if {![llength $ports]} continue
+    set worst {}
+    foreach port $ports {
+      set slack [get_property $port slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq {} || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq {}} {
+      lappend failures "no $check path through the $label $pattern"
+      continue
+    }
+    lappend port_lines [format "port %s %s worst %.3f ns" $check $label $worst]
+  }
+}
+if {[llength $port_lines]} {
+  lappend lines "" {*}$port_lines
+}
+
 lappend lines ""
 foreach failure $failures {
   lappend lines "FAIL $failure"
