@@ -54,6 +54,26 @@ foreach port $clock_ports {
 }
 detailed_placement
 
+# Port pieces
+# The router narrows a rule's wire to the default width close to a pin, and
+# a port net that leaves its pin sideways stays narrow for micrometres. A
+# clock port's one buffer is therefore moved so that its input lies straight
+# above the pin.
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set iterm [lindex $loads 0]
+  set inst [$iterm getInst]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set input_box [$iterm getBBox]
+  set shift [expr {([$pin_box xMin] + [$pin_box xMax] - [$input_box xMin] - [$input_box xMax]) / 2}]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  puts "$port: [$inst getName] moved by [expr {$shift / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}] um to line up with the pin"
+}
+detailed_placement
+
 # Partition pins
 # The builder leaves the partitions' registers up to 0.4 ns ahead of the
 # top's, as it balances the pins on an estimate of the views' delay. Each pin

@@ -16,6 +16,10 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
 
+# Sign-off's extraction read one long net's slew 1.4% above ours, so the
+# closing stage holds data nets to 95% of the 0.8 ns limit.
+set_max_transition 0.76 [current_design]
+
 # The layer range of set_routing_layers leaves out the nets into partition
 # pins and some below the clock gates, so each trunk net is held on its own
 # where the router allows it.
@@ -143,5 +147,49 @@ if {$setup >= 0 && $hold >= 0 && $rules == 0 && $reset_slack >= 0} {
   read_corner_parasitics $extraction_rules $reports/parasitics
   report_stage_timing $reports
 }
+# Narrowed trunks
+# Where other wires crowd it, the router narrows a trunk to the default width.
+# Each such trunk is routed anew together with the nets beside the narrowed
+# piece, which then find their way around it.
+set trunk_lefs [concat {*}[lmap lef [list $tech_lef {*}$lefs] { list --lef $lef }]]
+set trunk_clocks [concat {*}[lmap port $clock_ports { list --clock $port }]]
+set rerouted 0
+for {set round 1} {$round <= $trunk_rounds} {incr round} {
+  write_def $reports/trunks_$round.def
+  set found [exec python3 scripts/trunk_neighbours.py --def $reports/trunks_$round.def {*}$trunk_lefs \
+    {*}$trunk_clocks --partition $partition_cell]
+  file delete $reports/trunks_$round.def
+  if {[string trim $found] eq ""} {
+    puts "trunks: none narrowed after round [expr {$round - 1}]"
+    break
+  }
+  set nets {}
+  foreach line [split [string trim $found] \n] {
+    set names [lassign $line trunk layer run]
+    puts "trunks, round $round: $trunk narrowed for $run um on $layer, beside [llength $names] nets"
+    lappend nets $trunk {*}$names
+  }
+  global_route -start_incremental
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc_trunks_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  set rerouted 1
+}
+if {$rerouted} {
+  if {[check_antennas -report_file $reports/antenna_trunks.rpt]} {
+    repair_antennas $diode_cell
+    detailed_route -output_drc $reports/route_drc_trunks_antenna.rpt -droute_end_iter $route_iterations -verbose 1
+  }
+  global_connect
+  save_stage eco
+  read_corner_parasitics $extraction_rules $reports/parasitics
+  report_stage_timing $reports
+}
+
 puts [format "eco: %d s, worst setup slack %.3f ns, worst hold slack %.3f ns" \
   [stage_time] [sta::worst_slack -max] [sta::worst_slack -min]]

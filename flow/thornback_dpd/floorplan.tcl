@@ -141,8 +141,31 @@ foreach name $partition_order box $partition_boxes index [lsearch -all $partitio
       -region left:[expr {$ury - $pin_gap}]-[expr {[lindex $upper 1] + $pin_gap}]
   }
 }
+# The clock pins sit near the middle of the south edge, where the trunk
+# starts north through the west strip, each with a free stretch on both
+# sides: between close neighbours the router leaves a clock pin sideways at
+# the default width before the trunk rule can apply. Resets and scan pins
+# take the stretch to the west, the register port the one to the east.
 set south_high [expr {$partition_llx + $partition_width / 4}]
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:[expr {$core_llx + 5}]-$south_high
+set south_low [expr {$core_llx + 5}]
+set clock_pin_gap 20.0
+set clock_pin_x [expr {($south_low + $partition_llx) / 2}]
+set other_south_pins [lsort -unique [port_names $south_pins]]
+foreach port $clock_ports index [lsearch -all $clock_ports *] {
+  set other_south_pins [lsearch -all -inline -not -exact $other_south_pins $port]
+  set x [expr {$clock_pin_x + 2 * $index * $clock_pin_gap}]
+  set_io_pin_constraint -pin_names $port -region bottom:$x-[expr {$x + 1.0}]
+}
+set west_south_pins [port_names {rst_n reg_rst_n scan_*}]
+set east_south_pins {}
+foreach port $other_south_pins {
+  if {$port ni $west_south_pins} {
+    lappend east_south_pins $port
+  }
+}
+set_io_pin_constraint -pin_names $west_south_pins -region bottom:$south_low-[expr {$clock_pin_x - $clock_pin_gap}]
+set_io_pin_constraint -pin_names $east_south_pins \
+  -region bottom:[expr {$clock_pin_x + (2 * [llength $clock_ports] - 1) * $clock_pin_gap}]-$south_high
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
 
 # Scan swap and clock gate test enables

@@ -141,6 +141,8 @@ set extraction_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # by the spread of the kit's maximum and minimum rule sets, as sign-off does.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_hold_margin 0.03
+# Rounds of rerouting for trunks that the router narrowed
+set trunk_rounds 3
 # Reset pins, their clocks and the synchronizer pins that shift mode holds
 # to a removal check
 set shift_reset_pins {
