@@ -1431,6 +1431,39 @@ module thornback_dpd_tb;
       check_register(8'(8'h30 + c * 8'h20 + j));
   endtask
 
+  // Both bands of a chain share the index and data of a threshold write. We
+  // write each index in both bands back to back, band 0 first in one pass and
+  // band 1 first in the next, and read the whole shadow bank back after each.
+  task automatic check_threshold_bands(input int c);
+    envelope_t expected [2][15];
+    logic [31:0] data;
+    int band;
+    int limit;
+    int offset;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      offset = 8192 * pass + test_range(1, 31);
+      for (int j = 0; j < 15; j++)
+        for (int k = 0; k < 2; k++) begin
+          band = k ^ pass;
+          if (band == 0 || j < 7) begin
+            expected[band][j] = 14'(offset + 512 * band + 32 * j);
+            write_threshold(c, band, j, expected[band][j]);
+          end
+        end
+
+      for (band = 0; band < 2; band++) begin
+        limit = band == 0 ? 15 : 7;
+        for (int j = 0; j < limit; j++) begin
+          read_register(8'(8'h20 + c * 8'h20 + band * 8'h10 + j), data);
+          require(data[13:0] === expected[band][j],
+                  $sformatf("chain %0d band %0d threshold %0d reads %h after writes with band %0d first, expected %h",
+                            c, band, j, data[13:0], pass, expected[band][j]));
+        end
+      end
+    end
+  endtask
+
   task automatic bring_up(input int c, input int profile);
     program_random_thresholds(c);
     load_regions(c, profile);
@@ -2130,6 +2163,11 @@ module thornback_dpd_tb;
     start_up();
     bring_up(0, COEF_NORMAL);
     bring_up(1, COEF_NORMAL);
+
+    // Band select of threshold writes, in bank 0 of both chains
+    check_threshold_bands(0);
+    check_threshold_bands(1);
+
     program_random_thresholds(0);
     load_regions(0, COEF_NORMAL);
 
