@@ -57,8 +57,18 @@ detailed_placement
 # Port pieces
 # The router narrows a rule's wire to the default width close to a pin, and
 # a port net that leaves its pin sideways stays narrow for micrometres. A
-# clock port's one buffer is therefore moved so that its input lies straight
-# above the pin.
+# clock port therefore drives one buffer, whose input is moved straight
+# above the pin. Where the port has several loads (the split reg_clk root),
+# one more buffer goes between them and the pin.
+foreach port $clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {[llength $loads] > 1} {
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+      -buffer_name ${port}_pin_buffer -net_name ${port}_pin_net
+    puts "$port: [llength $loads] loads now behind ${port}_pin_buffer"
+  }
+}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   set loads [[$bterm getNet] getITerms]

@@ -95,7 +95,7 @@ set lockup_cell sg13g2_dllrq_1
 set lockup_name scan_lockup
 set scan_out_buffer sg13g2_buf_2
 # First stages of synchronizers, which may not end a chain or a chain's part
-set scan_sync_first_stages {*_sync.stage1_q* u_core_reset.stage1_q* u_register_reset.stage1_q*}
+set scan_sync_first_stages {*_sync.stage1_q* u_core_reset.stage1_q* u_register_reset.stage1_q* u_core_reset_seen.stage1_q*}
 set clock_gate_cells {sg13g2_slgcp_1}
 
 # Placement
