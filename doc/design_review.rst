@@ -136,4 +136,158 @@ yet.
        the die is about 1.29 mm wide, not 1.40.
      - Corrected in the architecture.
      - The measured outlines in the README at RTL freeze. Routing later
-       widened the west strip to 304 um, so the die is 1.50 mm wide.
+       widened the west strip to about 305 um, so the die is 1.50 mm wide.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was run on the design as it stood. The first was a fault and changed
+the register port; the others were already handled by the design and needed
+a rule in the specification and a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R13
+     - serious
+     - An arm waits in the port when ``rst_n`` pulses. The register side
+       keeps its request up, the core takes it after the reset, arms the
+       swap, and the next marker makes the chain live on reset thresholds
+       and undefined SRAM words. An access done just before the reset whose
+       acknowledge the reset cleared is done a second time.
+     - The register side sees the core reset through a ``reset_sync`` of its
+       own, drops its request as the reset is asserted, and ends the access
+       as failed (``reg_rdata`` bit 31) once the core is out of reset. The
+       core's read data has no reset, so it cannot change while the register
+       side copies it.
+     - Testbench run ``core_reset``: an arm and a waiting coefficient write
+       cut by ``rst_n``, a sweep of the reset over a request's whole life, a
+       request raised while the core is in reset, requests right after
+       pulses of 60 ns and more, and after shorter pulses, where a failed
+       outcome is allowed but a second performance is not.
+   * - R14
+     - serious
+     - The port delays count from an arrival that no neighbour is told.
+       Counted from the ``clk`` pin, 0.38 ns is left for the outputs. A DAC
+       interface built to the 5.1 ns limit captures 1.6 ns after the
+       block's launch and misses hold.
+     - The budgets count from the mean arrival at the registers. The
+       interface document states that latency per corner with a tolerance
+       of 0.1 ns for the block and for each neighbour, and the port
+       constraints carry the 0.2 ns between them both ways.
+     - ``make clock-insertion`` fails when the mean arrival leaves the
+       stated tolerance (and ``make clock-insertion-test`` shows it failing
+       on a wrong nominal). Port slack is reported by ``make flat-timing``
+       and judged by the sign-off command's timing check.
+   * - R15
+     - serious
+     - With chain 0 idle in slot 0 and chain 1 in slot 8, a loader that waits
+       for a cycle with neither chain valid never serves a coefficient
+       access, and the port hangs.
+     - None needed: a coefficient access waits for a gap in its own chain
+       only, and other registers wait for no gap. The interface document now
+       says so and bounds ``reg_ack``.
+     - Testbench run ``offset_gaps``, which checks that the chains never
+       idle together and that every access meets the stated bound.
+   * - R16
+     - serious
+     - ``reg_rst_n`` clears the request fields while the core's synchronized
+       request is still high, and the core serves a mix of old and new
+       fields. A zero-delay simulation sees a harmless read.
+     - None needed for the fields, which have had no reset since R4 and are
+       loaded only with a new request. The core's read data lost its reset
+       for R13.
+     - Testbench run ``reg_reset``, and a checker in the project's own RTL
+       runs that the crossing fields stay still while the core sees the
+       request. ``make bench-checks-test`` shows that checker failing on a
+       copy of the port whose fields are reset.
+   * - R17
+     - moderate
+     - A disarm meets the marker that takes the swap. Its acknowledge looks
+       the same either way, so software patches what it takes for the
+       shadow bank and arms the old set with one new coefficient.
+     - None in the design: the race is decided in one cycle at the
+       quantizer, and STATUS shows the armed flag and active bank. The
+       interface document gives the outcome and the rule that software
+       reads STATUS after a disarm.
+     - Testbench run ``disarm_race``, in which both outcomes occur and
+       software follows the rule.
+
+Review of the changes
+---------------------
+
+The changes for R13 and the widened west strip were reviewed in the same
+way, from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - serious
+     - A requester that holds ``reg_req`` through ``reg_rst_n`` has its
+       access taken a second time after the reset, so a coefficient write
+       lands twice and COEF_ADDR is one ahead.
+     - The requester is reset with the register side and drops
+       ``reg_req`` while ``reg_rst_n`` is asserted. An access that the reset
+       cut off was done once or not at all, and software reads back to find
+       out which. The reset-seen bit of R19 makes any repeated write fail.
+     - Testbench run ``reg_reset``.
+   * - R19
+     - serious
+     - A core reset between two accesses is seen by nothing. Software goes
+       on loading into what is now the other bank from COEF_ADDR 0, arms,
+       and the chain goes live on a half-written bank.
+     - Either reset sets a sticky reset-seen bit in STATUS. Until software
+       clears it, every write but a STATUS write fails.
+     - Testbench runs ``core_reset`` and ``reg_reset``.
+   * - R20
+     - minor
+     - The edge at which the first request after a reset is taken was given
+       two ways.
+     - One figure, the fifth ``reg_clk`` edge at the earliest, and a
+       minimum ``rst_n`` pulse of 60 ns, below which a request raised right
+       after the pulse may end as failed.
+     - Testbench run ``core_reset`` checks the outcomes after long and short
+       pulses. No check measures the edge itself; that part is open.
+   * - R21
+     - minor
+     - If the partition reset stages were plain flops, samples in flight
+       would leave with valid for two cycles after the core reset.
+     - None needed: the core reset clears both stages at once. The plan now
+       says so.
+     - Testbench run ``core_reset``, which checks every output cycle.
+   * - R22
+     - minor
+     - "One cycle in 16" read per block of 16 allows gaps 30 cycles apart,
+       which breaks the stated bound.
+     - The rule reads "in every 16 consecutive cycles".
+     - Testbench run ``offset_gaps``.
+   * - R23
+     - moderate, not adopted
+     - The strip was widened for the north-south wires, most of them the
+       quantizers' threshold reads. With each chain's threshold banks placed
+       beside its quantizer, about 120 wires would cross and the 54% strip
+       might route, saving about 10% of the die.
+     - Not tried. The strip at 30% routes with no overflow and meets every
+       target, and the trial would mean a new floorplan of the top. It
+       stays open.
+     - The run record of the top's layout keeps the strip trials.
+   * - R24
+     - minor
+     - The outline table did not add up: the core's width less the column
+       and the east strip is more than the strip width quoted.
+     - The plan now gives the floorplan's own figures.
+     - The floorplan log of each top run.

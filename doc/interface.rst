@@ -65,13 +65,13 @@ hold.
 ==============  ===================  ==============
 Corner          Nominal latency      Tolerance
 ==============  ===================  ==============
-slow            2.28 ns              0.10 ns
-fast            0.92 ns              0.10 ns
+slow            2.13 ns              0.10 ns
+fast            0.87 ns              0.10 ns
 ==============  ===================  ==============
 
 The figures are the mean late arrival, with derates, over the 8,383
-registers of ``clk`` in the flat layout, from ``make clock-insertion``,
-which fails when the tree leaves the tolerance. The register port's budgets
+registers of ``clk`` in the flat layout of the hand-off, from ``make
+clock-insertion``, which fails when a later tree leaves the tolerance. The register port's budgets
 count from the mean arrival of ``reg_clk`` in the same way, and are wide
 enough that its 0.45 ns of latency does not matter.
 

@@ -304,8 +304,10 @@ from Metal1 to TopMetal1 over their outlines, so every wire of the top that
 runs north or south must do so in the strip, on Metal2 and Metal4. The
 quantizers' threshold reads and the coefficient buses then needed about
 twice the tracks that the strip gives (Metal2 at 176% of its capacity). The
-strip is therefore sized at 30% of its area for the top's own cells, 304 um
-wide, which routes with no overflow. The run record of the top's layout has
+strip is therefore sized at 30% of its area for the top's own cells, which
+routes with no overflow. Its width follows the cell area, and is 305.76 um
+in the current floorplan, beside a column of 1,147.68 um (the partitions
+with a 4.8 um halo on each side) and the east strip of 27.84 um. The run record of the top's layout has
 the trials.
 
 Clocking
@@ -390,8 +392,8 @@ port buffers, spare cells and antenna diodes, fill aside.
 ================================  ===================  ====================
 Outline                           dpd_band             thornback_dpd
 ================================  ===================  ====================
-die (um)                          1,138.08 x 763.56    1,499.52 x 3,144.96
-core (um)                         1,122.72 x 748.44    1,479.36 x 3,122.28
+die (um)                          1,138.08 x 763.56    1,501.44 x 3,144.96
+core (um)                         1,122.72 x 748.44    1,481.28 x 3,122.28
 utilization at the floorplan      54%                  west strip 30%
 channels between partitions                            22.68 um
 ================================  ===================  ====================

@@ -71,8 +71,8 @@ CHECK_FLAT_CORNERS ?= slow fast
 
 # Nominal clk latency at the registers, and the tree's tolerance on it, as
 # the interface document's table of port latency gives them
-NOMINAL_LATENCY_slow := 2.28
-NOMINAL_LATENCY_fast := 0.92
+NOMINAL_LATENCY_slow := 2.13
+NOMINAL_LATENCY_fast := 0.87
 LATENCY_TOLERANCE := 0.10
 
 clock-insertion:

@@ -22,3 +22,13 @@ top-final-trunkrule,2026-12-20,thornback_dpd,final,0.088,0.000,0.065,0,0,,,e1472
 band-signoff,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265309,19897,9206d25; SIGNOFF PASS with 29 checks on the GDS in use; 35.2 mW; IR drop 0.047%
 top-signoff,2026-12-20,thornback_dpd,sign-off,0.088,0.000,0.065,0,0,341035,21762,9206d25; SIGNOFF PASS with 31 checks; 162.3 mW; IR drop 0.065%; 82361 cells in all levels
 band-mutants,2026-12-20,dpd_band,mutants,,,,,,,,7d7b98e; with the partition's own bench: 29 of 30 and 20 of 20 caught; lines and branches 100%
+top-trunk-eco,2026-12-20,thornback_dpd,final,0.291,0.000,0.058,0,0,,,working tree after 32638f6 with the first register port change; trunk reroute stage; clock trunks 0 findings; probe sign-off: crossings pass and one slew of 0.8109 ns
+top-route-slewlimit,2026-12-20,thornback_dpd,global route,-0.613,-1.637,0.096,0,not routed,,,data nets held to 0.76 ns at global route; repair took setup from +0.600 to -0.613; reverted
+top-eco-pins,2026-12-20,thornback_dpd,final,0.003,,0.056,0,0,,,reg_clk port wire narrowed 7.47 um in three reroute rounds; led to the clock pin stretches
+top-pins-west,2026-12-20,thornback_dpd,clock tree,0.749,,0.101,,not routed,,,clock pins near the west corner; partition pins at 1.578 ns over the 1.5 ns plan budget; stopped
+top-final-port,2026-12-20,thornback_dpd,final,0.046,0.000,0.056,0,0,354090,,d5f7c9a; 248 hold cells for the 0.2 ns port window; trunks 0 findings
+top-signoff-port,2026-12-20,thornback_dpd,sign-off,0.393,0.000,0.067,0,0,354090,,d5f7c9a layout; SIGNOFF FAIL on crossings (chain 7 ended on a reset_sync first stage) clocks (typ slew 163.77 ps) levels record; 162.65 mW
+checks-port,2026-12-20,both,own checks,0.334,0.000,0.030,,,,,d5f7c9a layout; flat setup slow and hold fast both modes; clk mean arrival 2.129 and 0.874 ns; trunks pass; scan shift and reset-x pass
+band-signoff-rerun,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,bee48aa; same layout; 28 checks pass; record fails on power 35.942 mW (2.0% over 35.231)
+top-final-pinbuffer,2026-12-20,thornback_dpd,final,0.284,0.000,0.059,0,0,,,b47cb30; trunks 1 finding (clk port wire 2.90 um); clk mean arrival 2.129 and 0.850 ns
+top-probe-final,2026-12-20,thornback_dpd,sign-off,0.640,0.000,0.067,,,,,b47cb30 layout; --only crossings slack electrical clocks: all pass (clocks failed only on the pending rows then listed)

@@ -1,0 +1,144 @@
+thornback_dpd: register port change, clock trunks and port latency
+==================================================================
+
+These runs took the top through the register port change (a core reset now
+fails the request in flight, and a reset-seen bit refuses writes until it is
+cleared), the new port window of 0.2 ns and the fix of the clock trunks
+that the router had narrowed. Each was ``make final-top`` from synthesis on
+six threads, with the partition's final views of the last session. Figures
+are the flow's own at the slow corner unless named otherwise.
+
+Narrowed trunks
+---------------
+
+The last hand-off failed ``make clock-trunks-top`` with four findings. The
+DEF marks the pieces ``TAPER``: the router had drawn them at the default
+width. One was a 40 um run of ``clknet_5_0__f_clk`` on Metal4 in the west
+strip, where other nets' wires and via stubs stood on the tracks beside it
+(``net23854`` and three more, 0.415 um away). The others were the port
+wires of ``clk`` and ``reg_clk``, which left their pins sideways on Metal5
+at the default width, because the pins beside them (0.96 um apart) held
+the tracks above.
+
+Three changes followed, all in the layout scripts:
+
+* the closing stage writes a DEF, lists each trunk piece longer than 2 um
+  at the default width with the nets beside it (``scripts/trunk_neighbours.py``),
+  destroys those wires and routes them again, up to three rounds;
+* a clock port's single buffer is moved over its pin;
+* the clock pins sit near the middle of the south edge with 20 um free on
+  each side, the resets and scan pins to the west and the register port
+  to the east.
+
+==========================  =================================  ==========================================
+Run                         Trunk pieces at the default width  Outcome
+==========================  =================================  ==========================================
+``top-trunk-eco``           ``reg_clk`` 2.49 um                gone after one round; check passes
+``top-eco-pins``            ``reg_clk`` 7.47 um                the same after three rounds, pins beside
+``top-pins-west``           (stopped at the clock stage)       clock pins at 35 um from the corner: the
+                                                               partition pins came at 1.578 ns, over the
+                                                               plan's 1.5 ns budget
+``top-final-port``          ``clknet_0__00105_`` 2.94 um       gone after one round; check passes
+``top-final-pinbuffer``     ``clk`` 2.90 um                    the same after three rounds; one finding
+==========================  =================================  ==========================================
+
+``make clock-trunks-top`` on ``top-final-port``: ``clock trunks: PASS, 118
+trunk nets, 0 findings``.
+
+A slew margin that cost 0.6 ns
+------------------------------
+
+Sign-off ``--only crossings,slack,electrical`` on the ``top-trunk-eco``
+layout failed one slew: ``load_slew23753/A 0.8109 ns (at most 0.8)``, a
+500 um net that the flow's extraction had just under the limit. We first
+held data nets to 0.76 ns from global routing on (``top-route-slewlimit``).
+The repair on global routes then took setup from +0.600 to -0.613 ns: the
+region computation of quantizer 1 went through a new buffer driving
+0.561 pF, with 0.688 ns of wire to a cell 700 um away. The route stage
+stopped, as it does when global-route slack is that far off. The margin now
+applies only in the closing stage, on the few nets that exceed 0.76 ns on
+extracted wires. The same probe run passed ``crossings`` (9 of 9, with the
+new reset path into ``reg_clk``) and failed hold on the inputs by 0.114 ns,
+because the layout was built before the port window came into the SDC.
+
+Port window and latency
+-----------------------
+
+The window of 0.2 ns on the sample ports added 248 hold cells at the clock
+stage (the input minimum went from 0 to -0.2 ns). The first nominal
+latency in the interface document (2.28 ns slow, 0.92 ns fast) came from
+``top-trunk-eco``. Moving the clock pins shortened the trunk, and
+``make clock-insertion`` then failed on ``top-final-port``::
+
+    FAIL clk mean arrival 2.129 ns at its registers, outside 2.28 +- 0.10 ns
+
+No neighbour had been built to the first figure, so the document now gives
+the hand-off layout's figures, 2.13 and 0.87 ns, and the check holds later
+trees to them.
+
+Stages of ``top-final-port``
+----------------------------
+
+=======================  ==========  ==========  ==========================================
+Stage                    Setup (ns)  Hold (ns)   Notes
+=======================  ==========  ==========  ==========================================
+placement                +0.269                  ideal clocks
+clock                    +0.307      +0.100      248 hold cells
+global route, repaired   +0.218      +0.091
+routed, extracted        +0.045      -0.186      5 slew violations under the 0.76 ns margin
+ECO and final            +0.046      +0.056      39 cells, 65 nets routed again; 1 trunk
+                                                 round
+=======================  ==========  ==========  ==========================================
+
+Own checks on ``top-final-port`` (run ``checks-port``):
+
+=======================================  =================================
+Check                                    Result
+=======================================  =================================
+clock trunks                             PASS, 118 nets, 0 findings
+clk mean arrival, slow / fast            2.129 / 0.874 ns
+flat setup, func, slow                   +0.334 ns
+flat hold, func and shift, fast          +0.030 ns
+port budgets left, slow setup            inputs 1.704, outputs 1.308 ns
+port budgets left, fast hold             inputs 0.187, outputs 0.196 ns
+=======================================  =================================
+
+Whole sign-off of ``top-final-port`` and what followed
+------------------------------------------------------
+
+The whole run (``top-signoff-port``) passed 27 checks and failed four::
+
+    fail reset/u_core_reset.stage2_q: ... stage 1 of 2 (u_core_reset_seen.stage1_q)
+         must feed one flip-flop of its own clock and nothing else, and feeds scan_out[7], ...
+    fail slew/func/typ_1p20V_25C: 163.77 ps (at most 150), g_quantizer[1].u_quantizer.out_region[3]$_DFF_PP0_/CLK; 7 of 2558 pins over
+    fail dpd_band: build/signoff/dpd_band_rerun/report.json says PASS, but changed since: rtl/...
+    fail setup_slack_ns: 0.39328, recorded as 0.088097 (within 0.15), and four more figures
+
+Chain 7 ended on the first stage of the new ``reset_sync``, which the scan
+stitch did not know as a synchronizer; it is now on the list. The clock
+slew came from a leaf buffer (``sg13g2_buf_2``) with one flop 70 um from the
+other six. The partition's whole run was repeated for the levels check
+(``band-signoff-rerun``): 28 checks passed on the same layout, and its
+record check failed on power, 35.942 mW against 35.231, since the activity
+comes from the changed testbench.
+
+In ``top-final-scan``, the layout with only the scan list changed, the
+``reg_clk`` port wire stayed narrow for 6.23 um after three rounds: the
+split root left the port with two loads, so no buffer stood over the pin.
+A buffer now goes between such a port and its loads (``top-final-pinbuffer``,
+setup +0.284 ns, hold +0.059 ns in the flow). There the ``clk`` port wire
+was left narrow for 2.90 um beside its pin, 0.9 um over the length that the
+check takes as pin access, and the check fails with that one finding.
+
+Sign-off ``--only crossings,slack,electrical,clocks`` on
+``top-final-pinbuffer`` (``top-probe-final``) passed crossings, slack
+(setup +0.640 ns, hold +0.067 ns), electrical and the clock slews; the
+clocks check failed only on the two pending rows for the slew, which
+nothing failed under any more and which were then removed. Its clk mean
+arrival was 2.129 ns slow and 0.850 ns fast, inside the stated nominal.
+
+Not run on ``top-final-pinbuffer``: the whole sign-off (so DRC, LVS, IR,
+gatesim, equivalence and the rest rest on ``top-signoff-port``, a layout
+with the same RTL and a different clock root and scan order), flat timing,
+scan shift and the reset-X check, and a whole partition run with
+``--record``.
