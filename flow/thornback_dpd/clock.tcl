@@ -84,6 +84,27 @@ foreach port $clock_ports {
 }
 detailed_placement
 
+# Legalizing moves the buffer by up to a few sites, and a pin a little to
+# the side was still left at the default width, so each pin then follows
+# its buffer's input.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set input_box [[lindex $loads 0] getBBox]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$input_box xMin] + [$input_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set width [expr {([$pin_box xMax] - [$pin_box xMin]) / double($dbu)}]
+  set height [expr {([$pin_box yMax] - [$pin_box yMin]) / double($dbu)}]
+  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $y] \
+    -pin_size [list $width $height] -force_to_die_boundary
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  puts [format "%s: pin at x %.2f um, its buffer's input at %.2f um" $port \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $x]
+}
+
 # Partition pins
 # The builder leaves the partitions' registers up to 0.4 ns ahead of the
 # top's, as it balances the pins on an estimate of the views' delay. Each pin
