@@ -277,14 +277,17 @@ way, from the requirements and the plan alone.
      - Testbench run ``offset_gaps``.
    * - R23
      - moderate, not adopted
-     - The strip was widened for the north-south wires, most of them the
-       quantizers' threshold reads. With each chain's threshold banks placed
-       beside its quantizer, about 120 wires would cross and the 54% strip
-       might route, saving about 10% of the die.
-     - Not tried. The strip at 30% routes with no overflow and meets every
-       target, and the trial would mean a new floorplan of the top. It
-       stays open.
-     - The run record of the top's layout keeps the strip trials.
+     - The strip was widened for the north-south wires, most of them taken
+       to be the quantizers' threshold reads. With each chain's threshold
+       banks placed beside its quantizer, about 120 wires would cross and
+       the 54% strip might route, saving about 10% of the die.
+     - None: the floorplan already puts each chain's threshold banks in its
+       quantizer's region, between the chain's two stream regions, and the
+       strip at 54% failed global routing with that arrangement. The
+       demand on Metal2 there was not broken down by net, so which buses
+       fill it is not known.
+     - Run ``top-route-strip54`` and the strip trials in the run record of
+       the top's layout.
    * - R24
      - minor
      - The outline table did not add up: the core's width less the column

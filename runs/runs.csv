@@ -32,3 +32,10 @@ checks-port,2026-12-20,both,own checks,0.334,0.000,0.030,,,,,d5f7c9a layout; fla
 band-signoff-rerun,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,bee48aa; same layout; 28 checks pass; record fails on power 35.942 mW (2.0% over 35.231)
 top-final-pinbuffer,2026-12-20,thornback_dpd,final,0.284,0.000,0.059,0,0,,,b47cb30; trunks 1 finding (clk port wire 2.90 um); clk mean arrival 2.129 and 0.850 ns
 top-probe-final,2026-12-20,thornback_dpd,sign-off,0.640,0.000,0.067,,,,,b47cb30 layout; --only crossings slack electrical clocks: all pass (clocks failed only on the pending rows then listed)
+top-final-scan,2026-12-20,thornback_dpd,final,0.077,0.000,0.057,0,0,,,working tree after 3c39f7c (scan list only); reg_clk port wire narrowed 6.23 um after three reroute rounds
+top-final-pinmove,2026-12-20,thornback_dpd,final,0.379,0.000,0.059,0,0,,,c4a4475; clock pins follow their buffers; trunks 101 nets and 0 findings with no reroute round
+checks-pinmove,2026-12-20,both,own checks,0.478,0.000,0.030,,,,,c4a4475 layout; flat setup slow and hold fast both modes; clk mean arrival 2.115 and 0.847 ns; insertion 2.304 ns and spread 0.325 ns slow; scan shift 8 chains and reset-x pass; chains pass
+band-signoff-record,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,c4a4475; --record wrote power 35.942 mW; FAIL only on the pending row for that figure
+band-signoff-final,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,c4a4475; SIGNOFF PASS with 29 checks
+extra-decks-final,2026-12-20,both,extra DRC decks,,,,,,,,top-final-pinmove GDS: stricter antenna deck 0 violations; density deck: global minimum missed on Activ and Metal1 to TopMetal2 at both levels (no metal fill)
+top-signoff-final,2026-12-20,thornback_dpd,sign-off,0.662,0.000,0.068,0,0,350250,22100,c4a4475 layout top-final-pinmove; SIGNOFF PASS with 30 checks and --record; 165.5 mW; IR drop 0.055%; 82536 cells in all levels; mutants 29 of 30 (survivor 21 as before)

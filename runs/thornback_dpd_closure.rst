@@ -40,6 +40,7 @@ Run                         Trunk pieces at the default width  Outcome
                                                                plan's 1.5 ns budget
 ``top-final-port``          ``clknet_0__00105_`` 2.94 um       gone after one round; check passes
 ``top-final-pinbuffer``     ``clk`` 2.90 um                    the same after three rounds; one finding
+``top-final-pinmove``       none                               no round needed; check passes
 ==========================  =================================  ==========================================
 
 ``make clock-trunks-top`` on ``top-final-port``: ``clock trunks: PASS, 118
@@ -128,17 +129,76 @@ split root left the port with two loads, so no buffer stood over the pin.
 A buffer now goes between such a port and its loads (``top-final-pinbuffer``,
 setup +0.284 ns, hold +0.059 ns in the flow). There the ``clk`` port wire
 was left narrow for 2.90 um beside its pin, 0.9 um over the length that the
-check takes as pin access, and the check fails with that one finding.
+check takes as pin access: legalizing had moved the pin's buffer 3 um to
+the side. Each clock pin now follows its buffer's input after legalizing
+(``top-final-pinmove``, commit c4a4475), and the routed top needed no
+reroute round: ``clock trunks: PASS, 101 trunk nets, 0 findings``.
 
 Sign-off ``--only crossings,slack,electrical,clocks`` on
 ``top-final-pinbuffer`` (``top-probe-final``) passed crossings, slack
-(setup +0.640 ns, hold +0.067 ns), electrical and the clock slews; the
-clocks check failed only on the two pending rows for the slew, which
-nothing failed under any more and which were then removed. Its clk mean
-arrival was 2.129 ns slow and 0.850 ns fast, inside the stated nominal.
+(setup +0.640 ns, hold +0.067 ns), electrical and the clock slews, so the
+slew miss of ``top-signoff-port`` did not come back there.
 
-Not run on ``top-final-pinbuffer``: the whole sign-off (so DRC, LVS, IR,
-gatesim, equivalence and the rest rest on ``top-signoff-port``, a layout
-with the same RTL and a different clock root and scan order), flat timing,
-scan shift and the reset-X check, and a whole partition run with
-``--record``.
+
+Extra decks on the final GDS
+----------------------------
+
+The kit's density deck and a stricter copy of its antenna deck, which also
+counts a driver that only a higher metal joins, were run with KLayout on
+the GDS of ``top-final-pinmove`` and of the partition (``extra-decks-final``).
+Neither is part of the sign-off command's DRC.
+
+* Antenna, stricter deck, top: no violation.
+* Density: the flow places filler cells but no metal fill, so the global
+  minimum is missed on every layer at both levels, and the top also misses
+  the local 800 um windows on Metal1 to Metal5 (86 windows):
+
+  ==========  =========  =========  ==========
+  Layer       dpd_band   top        minimum
+  ==========  =========  =========  ==========
+  Activ       33.03%     31.68%     35%
+  Metal1      27.28%     25.10%     35%
+  Metal2      14.47%     14.42%     35%
+  Metal3      16.74%     14.43%     35%
+  Metal4      15.77%     15.85%     35%
+  Metal5      5.35%      5.09%      35%
+  TopMetal1   11.38%     12.39%     25%
+  TopMetal2   0.00%      5.89%      25%
+  ==========  =========  =========  ==========
+
+  Fill is not part of this flow and has not been added; the GDS handed
+  over needs it before tape-out.
+
+Final sign-off
+--------------
+
+The partition's whole run had to be repeated twice: its record check failed
+on power first (the activity comes from the top's changed testbench), and
+the run with ``--record`` then failed only on the pending row for that
+figure, which nothing failed under any more. With the row gone,
+``band-signoff-final`` gave SIGNOFF PASS with 29 checks on the unchanged
+layout. The top's whole run on ``top-final-pinmove``, with ``--record``,
+gave SIGNOFF PASS with 30 checks (``top-signoff-final``)::
+
+    PASS  crossings    9 of 9 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed   (survivor 21, the read-wait counter bit)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS thornback_dpd: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==============================  ================  ================
+Figure                          top-signoff-port  top-signoff-final
+==============================  ================  ================
+setup slack (ns)                +0.393            +0.662
+hold slack (ns)                 +0.067            +0.068
+power (mW)                      162.65            165.49
+cells in all levels             not counted       82,536
+==============================  ================  ================
+
+``make checks`` parts on the same layout (``checks-pinmove``) all pass:
+clock insertion 2.304 ns with a spread of 0.325 ns at the slow corner, clk
+mean arrival 2.115 and 0.847 ns against the nominal 2.13 and 0.87 ns, flat
+setup +0.478 ns and flat hold +0.030 ns in both modes, scan shift through
+all eight chains, the reset-X check, the chain trace, and the clock trunks
+of both levels (95 and 101 nets, no finding).
