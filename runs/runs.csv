@@ -39,3 +39,4 @@ band-signoff-record,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,c
 band-signoff-final,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,c4a4475; SIGNOFF PASS with 29 checks
 extra-decks-final,2026-12-20,both,extra DRC decks,,,,,,,,top-final-pinmove GDS: stricter antenna deck 0 violations; density deck: global minimum missed on Activ and Metal1 to TopMetal2 at both levels (no metal fill)
 top-signoff-final,2026-12-20,thornback_dpd,sign-off,0.662,0.000,0.068,0,0,350250,22100,c4a4475 layout top-final-pinmove; SIGNOFF PASS with 30 checks and --record; 165.5 mW; IR drop 0.055%; 82536 cells in all levels; mutants 29 of 30 (survivor 21 as before)
+signoff-clean,2026-12-20,both,sign-off,0.662,0.000,0.068,0,0,350250,,a5b8630 from a clean checkout; make signoff in 31 min 50 s; SIGNOFF PASS dpd_band (28 checks; lock not applicable outside the project folder) and thornback_dpd (30 checks); own checks all pass; figures equal to band-signoff-final and top-signoff-final

@@ -202,3 +202,14 @@ mean arrival 2.115 and 0.847 ns against the nominal 2.13 and 0.87 ns, flat
 setup +0.478 ns and flat hold +0.030 ns in both modes, scan shift through
 all eight chains, the reset-X check, the chain trace, and the clock trunks
 of both levels (95 and 101 nets, no finding).
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of a5b8630, with its own build folder,
+rebuilt the partition and the top from RTL to GDS, ran both whole sign-off
+runs and the own checks in 31 min 50 s (``signoff-clean``). Both levels gave
+SIGNOFF PASS (the lock check was not applicable there, since the clone
+stands outside the project's folder), with the same figures as above
+(setup +0.662 ns and hold +0.068 ns at the top, 165.49 mW), and every own
+check passed.
