@@ -39,3 +39,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: the core at 54% starting utilization and 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 869000

@@ -73,3 +73,9 @@ max = 18
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: four partitions in one column with their channels,
+# the west strip for the top's own logic and the east strip for the outputs
+[[goal]]
+figure = "die_area_um2"
+max = 4722000
