@@ -251,7 +251,7 @@ slack-top: $(TOP_DIR)/final/$(TOP_NAME).def
 signoff-top: $(TOP_DIR)/final/$(TOP_NAME).gds
 	@if pgrep -af "[s]ignoff run" | grep -v -e ' --only ' -e ' --early '; then \
 		echo "a whole sign-off run is going, and only one runs at a time"; exit 1; fi
-	signoff run signoff/$(TOP_NAME).toml $(TOP_SIGNOFF_VIEWS) --out $(BUILD)/signoff/$(TOP_NAME)
+	signoff run signoff/$(TOP_NAME).toml $(TOP_SIGNOFF_VIEWS) $(SIGNOFF_BARS) --out $(BUILD)/signoff/$(TOP_NAME)
 
 # Constraints and taps before routing ('signoff help early'). The netlist
 # serves by default; TOP_EARLY=$(TOP_DIR)/place/$(TOP_NAME).def judges the

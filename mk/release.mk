@@ -6,13 +6,18 @@ PICTURE_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 
 .PHONY: signoff signoff-band handoff pictures
 
+# Both levels run under the release bars: nothing may be open, the figures
+# stay within runs/signoff.csv, and faults marked for release run too.
+# SIGNOFF_BARS= gives a working run, and --record renews runs/signoff.csv.
+SIGNOFF_BARS ?= --release
+
 # The partition's whole run comes first: the top's levels check reads it
 signoff-band: final-band
-	signoff run signoff/dpd_band.toml --out $(BUILD)/signoff/dpd_band
+	signoff run signoff/dpd_band.toml $(SIGNOFF_BARS) --out $(BUILD)/signoff/dpd_band
 
 signoff: signoff-band
 	$(MAKE) final-top TOP_VIEW_SET=final
-	$(MAKE) signoff-top TOP_VIEW_SET=final
+	$(MAKE) signoff-top TOP_VIEW_SET=final SIGNOFF_BARS="$(SIGNOFF_BARS)"
 	$(MAKE) checks
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with the
