@@ -25,6 +25,19 @@ EQCHECK ?= eqcheck
 equivalence_reference = $(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	$(foreach port,$(4),--remove-port $(port)) --findings $(2)/findings.txt -o $(2)/reference.v $(3)
 equivalence = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml
+# $(call equivalence_differs,DIR) passes only on a proven difference (exit 1).
+# A pass, no answer (2) or a refused input (3 to 5) fails it.
+equivalence_differs = status=0; ( $(call equivalence,$(1)) ) > $(1)/run.log 2>&1 || status=$$?; \
+	tail -1 $(1)/run.log; [ $$status = 1 ] || { echo "exit $$status, not a proven difference"; exit 1; }
+
+# Synthesis of one small module for an equivalence proof:
+# $(call synthesize_module,TOP,NETLIST,RTL) with the libraries of synthesize.
+# Registers keep their power-up, because one that no reset sets would else
+# turn into a constant that a proof from reset does not take.
+synthesize_module = $(GATESYN) --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	$(foreach lef,$(SYNTH_TECH_LEF) $(SYNTH_LEFS),--lef $(lef)) --threads $(SYNTH_THREADS) \
+	--same-polarity --registers keep --keep-power-up --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dlygate4sd*' \
+	-o $(2) $(3)
 
 # Top-level synthesis with the partitions left as black boxes:
 # $(call synthesize_top,TOP,SDC,OUT,RTL,BLACKBOXES) with libraries in
@@ -38,8 +51,12 @@ synthesize_top = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_RTL="$(4)" \
 SIM ?= poppy sim --threads 4
 SIM_TOP ?= --top
 
-# Equivalence job of the partition
+# Equivalence jobs of the partition, synthesized and placed
 EQUIVALENCE_JOB_BAND := tools/eqcheck_dpd_band.yaml
+EQUIVALENCE_JOB_BAND_PLACED := tools/eqcheck_dpd_band_placed.yaml
+
+# Equivalence job of the coefficient loader, from reset
+EQUIVALENCE_JOB_LOADER := tools/eqcheck_coefficient_loader.yaml
 
 # The four tools must be on the path
 .PHONY: tools-present
