@@ -83,6 +83,50 @@ bench-checks-test: $(BENCH_SRC) $(BENCH_CELLS) $(BENCH_CHECKS_PATCH)
 
 test: bench-checks-test
 
+# Mutant 21 of the top's mutation run, which no bench can catch, proved equal
+# to the original loader from reset. The mutant's synthesized netlist is
+# proved against the mutated RTL and then against the original.
+LOADER_RTL := rtl/dpd_config_pkg.sv rtl/sync_2ff.sv rtl/coefficient_loader.sv
+MUTANT_DIR := $(BUILD)/mutant_read_count
+MUTANT_PATCH ?= tests/cases/mutant_read_count.patch
+MUTANT_BAD_DIR := $(BUILD)/mutant_read_count_bit0
+MUTANT_BAD_PATCH := tests/cases/mutant_read_count_bit0.patch
+
+# $(call loader_equivalence_job,DIR,RTL,NETLIST)
+define loader_equivalence_job
+mkdir -p $(1)/in
+$(call equivalence_reference,coefficient_loader,$(1)/in,$(2),) > $(1)/reference.log 2>&1 \
+	|| { tail -20 $(1)/reference.log; exit 1; }
+cp $(3) $(1)/in/netlist.v
+cp $(CELL_LIB_SLOW) $(1)/in/cells.lib
+cp $(EQUIVALENCE_JOB_LOADER) $(1)/job.yaml
+endef
+
+# $(call mutant_jobs,DIR,PATCH) patches a copy of the loader, synthesizes it,
+# proves the netlist against the copy and leaves the job against the original
+define mutant_jobs
+rm -rf $(1) && mkdir -p $(1)/rtl
+cp $(LOADER_RTL) $(1)/rtl/
+patch -s -p1 -d $(1) < $(2)
+! cmp -s rtl/coefficient_loader.sv $(1)/rtl/coefficient_loader.sv
+$(call synthesize_module,coefficient_loader,$(1)/netlist.v,$(addprefix $(1)/,$(LOADER_RTL))) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+$(call loader_equivalence_job,$(1)/mutant,$(addprefix $(1)/,$(LOADER_RTL)),$(1)/netlist.v)
+$(call loader_equivalence_job,$(1)/original,$(LOADER_RTL),$(1)/netlist.v)
+$(call equivalence,$(1)/mutant)
+endef
+
+.PHONY: equivalence-mutant equivalence-mutant-test
+equivalence-mutant: $(MUTANT_PATCH) $(LOADER_RTL)
+	$(call mutant_jobs,$(MUTANT_DIR),$(MUTANT_PATCH))
+	$(call equivalence,$(MUTANT_DIR)/original)
+
+# Inverting bit 0 instead must be told apart from the original
+equivalence-mutant-test: $(MUTANT_BAD_PATCH) $(LOADER_RTL)
+	$(call mutant_jobs,$(MUTANT_BAD_DIR),$(MUTANT_BAD_PATCH))
+	$(call equivalence_differs,$(MUTANT_BAD_DIR)/original)
+	@echo "the equivalence check told the bit 0 mutant from the original"
+
 # The partition's own bench, in Verilator
 BAND_BENCH_TOP := dpd_band_tb
 BAND_BENCH_RUNS := readback reset_assertion

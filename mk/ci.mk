@@ -1,6 +1,7 @@
 # Landing checks: the bench and mutants in sign-off, the model test, the
-# partition through placement with equivalence, the early constraint runs of
-# both levels and the floorplan check with its bad-input test
+# partition through placement with equivalence of its synthesized and placed
+# netlists, the early constraint runs of both levels and the floorplan check
+# with its bad-input test
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -16,4 +17,5 @@ signoff-mutants:
 early-band: $(BUILD)/dpd_band/place/dpd_band.odb
 	$(SIGNOFF) run signoff/dpd_band.toml --early $(BUILD)/dpd_band/place/dpd_band.def --out $(BUILD)/signoff/early_band
 
-test: model-test signoff-bench signoff-mutants ci-band equivalence-band early-band early-top
+test: model-test signoff-bench signoff-mutants ci-band equivalence-band equivalence-band-placed \
+	equivalence-band-placed-test equivalence-mutant equivalence-mutant-test early-band early-top

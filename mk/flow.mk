@@ -62,16 +62,23 @@ synth-band-depth3: $(BAND_DEPTH3)/synth/dpd_band.v
 # Equivalence of the synthesized netlist with the RTL, scan outputs aside
 BAND_EQ := $(BAND)/equivalence
 
+# $(call band_equivalence_job,DIR,NETLIST,JOB) lays out a job in DIR: the
+# reference and a copy of NETLIST without the scan outputs, the synthesis
+# stages as hints, the libraries and JOB
+define band_equivalence_job
+rm -rf $(1) && mkdir -p $(1)/in
+$(call equivalence_reference,dpd_band,$(1)/in,$(RTL_BAND),scan_out) > $(1)/reference.log 2>&1 \
+	|| { tail -20 $(1)/reference.log; exit 1; }
+python3 scripts/remove_ports.py --top dpd_band --port scan_out $(2) $(1)/in/netlist.v
+cp -r $(BAND)/synth/stages $(1)/in/stages
+cp $(CELL_LIB_SLOW) $(1)/in/cells.lib
+cp $(SRAM_LIB_SLOW) $(1)/in/sram.lib
+cp $(3) $(1)/job.yaml
+endef
+
 .PHONY: equivalence-band
 equivalence-band: $(BAND)/synth/dpd_band.v
-	rm -rf $(BAND_EQ) && mkdir -p $(BAND_EQ)/in
-	$(call equivalence_reference,dpd_band,$(BAND_EQ)/in,$(RTL_BAND),scan_out) > $(BAND_EQ)/reference.log 2>&1 \
-		|| { tail -20 $(BAND_EQ)/reference.log; exit 1; }
-	python3 scripts/remove_ports.py --top dpd_band --port scan_out $< $(BAND_EQ)/in/netlist.v
-	cp -r $(BAND)/synth/stages $(BAND_EQ)/in/stages
-	cp $(CELL_LIB_SLOW) $(BAND_EQ)/in/cells.lib
-	cp $(SRAM_LIB_SLOW) $(BAND_EQ)/in/sram.lib
-	cp $(EQUIVALENCE_JOB_BAND) $(BAND_EQ)/job.yaml
+	$(call band_equivalence_job,$(BAND_EQ),$<,$(EQUIVALENCE_JOB_BAND))
 	$(call equivalence,$(BAND_EQ))
 
 # Floorplan: outline, SRAMs, pins, scan swap and power grid
@@ -95,6 +102,31 @@ $(BAND)/place/dpd_band.odb: $(BAND)/place/inputs.sum
 
 .PHONY: place-band
 place-band: $(BAND)/place/dpd_band.odb
+
+# Logic netlist of a stage's database, physical-only cells left out
+$(BAND)/netlist/dpd_band_%.v: $(BAND)/%/dpd_band.odb flow/dpd_band/netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DATABASE=$< NETLIST_OUT=$@ $(call place_route,flow/dpd_band/netlist.tcl,$(@D)/$*.log) > /dev/null \
+		|| { tail -20 $(@D)/$*.log; exit 1; }
+
+# Equivalence of the placed netlist with the RTL, scan held off. It holds
+# the port buffers, the repair and the stitched chains, and the same check
+# must reject a copy with one gate changed.
+BAND_EQ_PLACED := $(BAND)/equivalence_placed
+BAND_EQ_SWAPPED := $(BAND)/equivalence_swapped
+
+.PHONY: equivalence-band-placed equivalence-band-placed-test
+equivalence-band-placed: $(BAND)/netlist/dpd_band_place.v $(BAND)/synth/dpd_band.v
+	$(call band_equivalence_job,$(BAND_EQ_PLACED),$<,$(EQUIVALENCE_JOB_BAND_PLACED))
+	$(call equivalence,$(BAND_EQ_PLACED))
+
+equivalence-band-placed-test: equivalence-band-placed
+	rm -rf $(BAND_EQ_SWAPPED) && mkdir -p $(BAND_EQ_SWAPPED)
+	cp -r $(BAND_EQ_PLACED)/in $(BAND_EQ_PLACED)/job.yaml $(BAND_EQ_SWAPPED)/
+	python3 tests/cases/bad_inputs.py cell-swapped --top dpd_band $(BAND_EQ_PLACED)/in/netlist.v \
+		$(BAND_EQ_SWAPPED)/in/netlist.v > $(BAND_EQ_SWAPPED)/swapped.txt
+	$(call equivalence_differs,$(BAND_EQ_SWAPPED))
+	@echo "the equivalence check caught $$(cat $(BAND_EQ_SWAPPED)/swapped.txt) swapped"
 
 # Both modes' constraints on the placed design: every query matches and
 # every endpoint is constrained

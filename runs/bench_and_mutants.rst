@@ -45,6 +45,13 @@ edge and no output changes. No test can catch it. The whole sign-off runs
 of both levels later drew their own mutants and caught 28 of 30 and 18 of 20
 (``dpd_band``) and 29 of 30 and 20 of 20 (``thornback_dpd``).
 
+``make equivalence-mutant`` proves mutant 21 equal to the original loader
+from reset. The mutated RTL is synthesized, and its netlist is proved equal
+both to the mutated and to the original RTL, with the registers left
+unpaired since ``read_count`` counts in another code. The same proof tells
+apart a copy with bit 0 inverted, whose count reaches the compare value two
+edges early (``make equivalence-mutant-test``).
+
 Partition survivors
 -------------------
 

@@ -154,13 +154,27 @@ def unreset_output(options):
     raise SystemExit(f"bad inputs: no flop found behind {options.port}")
 
 
+def cell_swapped(options):
+    """One logic cell takes another master with the same pins, such as an and2 for an or2."""
+    module = read_netlists([options.input])[options.top]
+    found = [name for name, (cell, pins) in module.instances.items() if cell == options.cell]
+    if not found:
+        raise SystemExit(f"bad inputs: no {options.cell} in {options.top}")
+    name = found[len(found) // 2]
+    text = open(options.input).read()
+    start, end = instance_statement(text, name)
+    statement = text[start:end].replace(options.cell, options.to, 1)
+    open(options.output, "w").write(text[:start] + statement + text[end:])
+    print(name)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("slow-clock-buffer", slow_clock_buffer), ("trunk-on-metal3", trunk_on_metal3),
                            ("trunk-narrowed", trunk_narrowed), ("tight-clock", tight_clock),
                            ("scan-data-tied", scan_data_tied), ("scan-enable-tied", scan_enable_tied),
-                           ("unreset-output", unreset_output)]:
+                           ("unreset-output", unreset_output), ("cell-swapped", cell_swapped)]:
         command = commands.add_parser(name, help=function.__doc__)
         command.set_defaults(function=function)
         command.add_argument("input")
@@ -171,7 +185,10 @@ def main():
         if name == "tight-clock":
             command.add_argument("--clock", default="clk")
             command.add_argument("--period", default="1.0")
-        if name in ("slow-clock-buffer", "scan-data-tied", "scan-enable-tied", "unreset-output"):
+        if name == "cell-swapped":
+            command.add_argument("--cell", default="sg13g2_and2_1")
+            command.add_argument("--to", default="sg13g2_or2_1")
+        if name in ("slow-clock-buffer", "scan-data-tied", "scan-enable-tied", "unreset-output", "cell-swapped"):
             command.add_argument("--top", required=True)
         if name == "unreset-output":
             command.add_argument("--port", required=True)
