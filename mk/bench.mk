@@ -83,6 +83,34 @@ bench-checks-test: $(BENCH_SRC) $(BENCH_CELLS) $(BENCH_CHECKS_PATCH)
 
 test: bench-checks-test
 
+# The take check must catch a register side that takes a request held across
+# a reset one edge early: both reset runs on a patched copy must report it.
+# The copy is built without the checks inside the design, as sign-off builds it.
+BENCH_TAKE_DIR := $(BUILD)/bench_take
+BENCH_TAKE_PATCH := tests/cases/register_port_early_take.patch
+BENCH_TAKE_MESSAGE := held request taken before the fifth reg_clk edge
+BENCH_TAKE_RUNS := core_reset reg_reset
+
+.PHONY: bench-take-test
+bench-take-test: $(BENCH_TAKE_RUNS:%=$(BENCH_TAKE_DIR)/%.caught)
+	@echo "take check caught the early take in $(BENCH_TAKE_RUNS)"
+
+$(BENCH_TAKE_DIR)/files.f: $(BENCH_SRC) $(BENCH_CELLS) $(BENCH_TAKE_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $(BENCH_TAKE_PATCH)
+	printf '%s\n' $(BENCH_DEFINES) $(patsubst rtl/%,$(@D)/rtl/%,$(BENCH_SRC)) -v $(BENCH_CELLS) > $@
+
+$(BENCH_TAKE_DIR)/%.caught: $(BENCH_TAKE_DIR)/files.f
+	rm -f $@
+	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,$*) > $(@:.caught=.log) 2>&1 || true
+	grep -q '$(BENCH_TAKE_MESSAGE)' $(@:.caught=.log) \
+		|| { echo "the take check missed the early take in $*, see $(@:.caught=.log)"; exit 1; }
+	touch $@
+
+test: bench-take-test
+
 # Mutant 21 of the top's mutation run, which no bench can catch, proved equal
 # to the original loader from reset. The mutant's synthesized netlist is
 # proved against the mutated RTL and then against the original.

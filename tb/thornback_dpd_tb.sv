@@ -29,6 +29,8 @@ module thornback_dpd_tb;
   localparam int COEFFICIENT_ACK_BOUND = 12;
   localparam logic [31:0] FAILED_RDATA = 32'h8000_0000;
   localparam real RESET_MIN_NS = 60.0;
+  localparam real REG_PERIOD_NS = 20.0;
+  localparam int HELD_TAKE_EDGE = 5;
 
   localparam int DATA_NORMAL = 0;
   localparam int DATA_EXTREME = 1;
@@ -294,6 +296,32 @@ module thornback_dpd_tb;
   int ack_edges_max [2];
   int ack_count [2];
 
+  // Reset releases in reg_clk edges, case 0 the core leaving reset and case
+  // 1 reg_rst_n rising
+  longint reg_rises;
+  realtime reg_rise_time;
+  longint core_fall_rise;
+  longint core_left_rise;
+  realtime core_left_phase;
+  bit core_out;
+  bit core_release_counted;
+  longint register_release_rise;
+  realtime register_release_phase;
+  bit register_release_counted;
+  longint raise_rise;
+  bit held_late;
+
+  // Requests held across a release, by case
+  int held_taken_count [2];
+  int held_taken_min [2];
+  int held_taken_max [2];
+  int held_served_count [2];
+  int held_served_min [2];
+  int held_served_max [2];
+  int held_phase_bins [2];
+  real held_phase_min [2];
+  real held_phase_max [2];
+
   // Initial state
 
   function automatic void clear_ring();
@@ -430,7 +458,28 @@ module thornback_dpd_tb;
     for (int k = 0; k < 2; k++) begin
       ack_edges_max[k] = 0;
       ack_count[k] = 0;
+      held_taken_count[k] = 0;
+      held_taken_min[k] = 1 << 30;
+      held_taken_max[k] = 0;
+      held_served_count[k] = 0;
+      held_served_min[k] = 1 << 30;
+      held_served_max[k] = 0;
+      held_phase_bins[k] = 0;
+      held_phase_min[k] = REG_PERIOD_NS;
+      held_phase_max[k] = 0.0;
     end
+    reg_rises = 0;
+    reg_rise_time = 0;
+    core_fall_rise = 0;
+    core_left_rise = 0;
+    core_left_phase = 0;
+    core_out = 0;
+    core_release_counted = 0;
+    register_release_rise = 0;
+    register_release_phase = 0;
+    register_release_counted = 0;
+    raise_rise = 0;
+    held_late = 0;
     reg_edge_count = 0;
     reg_judge_from = 2;
 
@@ -949,6 +998,117 @@ module thornback_dpd_tb;
     return request.write && request.addr != ADDR_STATUS && reset_seen;
   endfunction
 
+  // Requests held across a reset release
+  //
+  // A request waiting when the core leaves reset (the second clk edge after
+  // rst_n rises) or when reg_rst_n rises is taken at the fifth reg_clk edge
+  // after that event, counted from the later one where both apply. The ports
+  // show the take only for a write refused on the reset-seen bit, which both
+  // resets set. The port fails it without the core, with reg_ack high after
+  // the edge that follows the take, so we count that edge minus one. Other
+  // held requests must be acknowledged within their bound of the fifth edge.
+  //
+  // The fifth edge is also the latest, because the core's acknowledge is
+  // seen low by then. A core reset of 60 ns clears it while the pin is still
+  // low. After reg_rst_n falls the core drops it within three clk edges and
+  // it crosses back in two reg_clk edges, well inside a pulse of one reg_clk
+  // cycle and the five edges after it.
+  //
+  // A request counts when its first reg_clk edge comes before the fifth. For
+  // a core reset that edge must also come at least three edges after rst_n
+  // fell, once the register side has seen the reset, and the pulse must meet
+  // the 60 ns minimum. Nothing counts in scan mode, which bypasses the
+  // synchronizers.
+  function automatic int held_case(output longint reference);
+    longint first_seen = raise_rise + 1;
+    bit core_held = core_out && core_release_counted && !request_cut && first_seen - core_fall_rise >= 3
+                    && first_seen - core_left_rise < HELD_TAKE_EDGE;
+    bit register_held = core_out && register_release_counted
+                        && first_seen - register_release_rise < HELD_TAKE_EDGE
+                        && (core_held || core_left_rise <= register_release_rise);
+
+    reference = 0;
+    if (register_held && (!core_held || register_release_rise >= core_left_rise)) begin
+      reference = register_release_rise;
+      return 1;
+    end
+    if (core_held) begin
+      reference = core_left_rise;
+      return 0;
+    end
+    return -1;
+  endfunction
+
+  function automatic string held_name(input int which);
+    return which ? string'("reg_rst_n rose") : string'("the core left reset");
+  endfunction
+
+  // Last edge by which reg_ack must be high
+  function automatic int held_ack_limit(input request_t request);
+    if (refused(request))
+      return HELD_TAKE_EDGE + 1;
+    return HELD_TAKE_EDGE + (request.addr == ADDR_COEF_DATA ? COEFFICIENT_ACK_BOUND : REGISTER_ACK_BOUND);
+  endfunction
+
+  function automatic void watch_held_request();
+    longint reference;
+    int which = held_case(reference);
+    int limit;
+    if (which < 0 || held_late)
+      return;
+    limit = held_ack_limit(current_request);
+    if (reg_rises - reference >= limit) begin
+      held_late = 1;
+      fail($sformatf("%s to %h held across a release not acknowledged by reg_clk edge %0d after %s",
+                     current_request.write ? string'("write") : string'("read"), current_request.addr, limit,
+                     held_name(which)));
+    end
+  endfunction
+
+  function automatic void record_held_request(input bit failed);
+    longint reference;
+    int which = held_case(reference);
+    int ack_edge = int'(reg_rises - reference);
+    int taken_edge = ack_edge - 1;
+    real phase = which ? register_release_phase : core_left_phase;
+
+    if (which < 0)
+      return;
+    if (!held_late && ack_edge > held_ack_limit(current_request))
+      fail($sformatf("%s to %h held across a release acknowledged at reg_clk edge %0d after %s, limit %0d",
+                     current_request.write ? string'("write") : string'("read"), current_request.addr,
+                     ack_edge, held_name(which), held_ack_limit(current_request)));
+    if (!(refused(current_request) && failed)) begin
+      held_served_count[which]++;
+      if (ack_edge < held_served_min[which]) held_served_min[which] = ack_edge;
+      if (ack_edge > held_served_max[which]) held_served_max[which] = ack_edge;
+      return;
+    end
+
+    held_taken_count[which]++;
+    if (taken_edge < held_taken_min[which]) held_taken_min[which] = taken_edge;
+    if (taken_edge > held_taken_max[which]) held_taken_max[which] = taken_edge;
+    held_phase_bins[which] |= 1 << int'($floor(phase));
+    if (phase < held_phase_min[which]) held_phase_min[which] = phase;
+    if (phase > held_phase_max[which]) held_phase_max[which] = phase;
+    if (taken_edge < HELD_TAKE_EDGE)
+      fail($sformatf("held request taken before the fifth reg_clk edge: write to %h at edge %0d after %s",
+                     current_request.addr, taken_edge, held_name(which)));
+  endfunction
+
+  function automatic void report_held_requests(input int which);
+    string taken = "no refused writes";
+    string served = "no other requests";
+    if (held_taken_count[which] > 0)
+      taken = $sformatf("%0d refused writes taken at reg_clk edge %0d to %0d, at %0d phases %0.2f to %0.2f ns after a reg_clk edge",
+                        held_taken_count[which], held_taken_min[which], held_taken_max[which],
+                        $countones(held_phase_bins[which]), held_phase_min[which], held_phase_max[which]);
+    if (held_served_count[which] > 0)
+      served = $sformatf("%0d other requests acknowledged at edge %0d to %0d", held_served_count[which],
+                         held_served_min[which], held_served_max[which]);
+    $display("NOTE held until %s: %s, %s", held_name(which), taken, served);
+  endfunction
+
   // Normal acknowledge of a request that a core reset met after the port
   // took it. The core served it before the reset, so its effect is gone and
   // a read returns the state from before the reset.
@@ -1041,6 +1201,7 @@ module thornback_dpd_tb;
             completed_cut = request_cut;
             completed_unseen = request_unseen;
             completed_failed = reg_rdata[31] === 1'b1;
+            record_held_request(completed_failed);
             if (completed_failed) begin
               if (reg_rdata !== FAILED_RDATA)
                 fail($sformatf("failed acknowledge of address %h carries reg_rdata %h", current_request.addr,
@@ -1064,9 +1225,12 @@ module thornback_dpd_tb;
             if (linger > 2)
               linger = 0;
             state = 3;
-          end else if (++waited > ACK_LIMIT) begin
-            fail($sformatf("no reg_ack within %0d cycles for address %h", ACK_LIMIT, current_request.addr));
-            $fatal(1, "BENCH FAIL: register port hangs");
+          end else begin
+            watch_held_request();
+            if (++waited > ACK_LIMIT) begin
+              fail($sformatf("no reg_ack within %0d cycles for address %h", ACK_LIMIT, current_request.addr));
+              $fatal(1, "BENCH FAIL: register port hangs");
+            end
           end
         end
         2: begin
@@ -1104,6 +1268,8 @@ module thornback_dpd_tb;
         request_cut = 0;
         request_unseen = 0;
         raise_edge = reg_edge_count;
+        raise_rise = reg_rises;
+        held_late = 0;
         raised++;
         waited = 0;
         state = 1;
@@ -1152,6 +1318,39 @@ module thornback_dpd_tb;
       @(negedge reg_rst_n);
       reg_req = 0;
       reset_seen = 1;
+    end
+  endtask
+
+  // The core leaves reset at the second clk edge after rst_n rises. Levels
+  // are waited on rather than edges, so that a pulse inside those two edges
+  // is not missed.
+  task automatic core_release_process();
+    realtime fall_time;
+    forever begin
+      wait (rst_n === 1'b0);
+      fall_time = $realtime;
+      core_out = 0;
+      core_fall_rise = reg_rises;
+      wait (rst_n === 1'b1);
+      core_release_counted = $realtime - fall_time >= RESET_MIN_NS - 0.001 && !scan_mode;
+      repeat (2) @(posedge clk or negedge rst_n);
+      if (rst_n === 1'b1) begin
+        core_out = 1;
+        core_left_rise = reg_rises;
+        core_left_phase = $realtime - reg_rise_time;
+      end
+    end
+  endtask
+
+  task automatic register_release_process();
+    realtime fall_time;
+    forever begin
+      @(negedge reg_rst_n);
+      fall_time = $realtime;
+      @(posedge reg_rst_n);
+      register_release_rise = reg_rises;
+      register_release_phase = $realtime - reg_rise_time;
+      register_release_counted = $realtime - fall_time >= REG_PERIOD_NS && !scan_mode;
     end
   endtask
 
@@ -1935,6 +2134,35 @@ module thornback_dpd_tb;
     check_register(8'h43);
     check_register(ADDR_STATUS);
 
+    // A request raised while the core is in reset, with the core leaving
+    // reset at each of the eight clk edges in a 60 ns period of both clocks.
+    // The write is refused on the reset-seen bit, the read is served.
+    for (int phase = 0; phase < 8; phase++)
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_reg(2);
+        @(posedge clk);
+        #0.8;
+        rst_n = 0;
+        wait_reg(4);
+        data = test_rand();
+        data[13:0] = 14'(test_range(1, 16383));
+        if (kind)
+          id = post_request(0, ADDR_COEF_ADDR, test_rand());
+        else
+          id = post_request(1, 8'h25, data);
+        wait (raised >= id);
+        while (reg_rises % 3 != 0)
+          @(posedge reg_clk);
+        repeat (phase + 1) @(posedge clk);
+        #0.8;
+        rst_n = 1;
+        wait_request(id);
+        require(completed_failed == !kind,
+                $sformatf("%s raised during the core reset %s (phase %0d)", kind ? "read" : "threshold write",
+                          completed_failed ? "ended as failed" : "was performed", phase));
+      end
+    check_register(8'h25);
+
     // Requests in the first reg_clk cycle after core resets of the minimum
     // width and one clk cycle more, at several phases of reg_clk. Reads and
     // STATUS writes are served, a threshold write is refused on the
@@ -2009,6 +2237,9 @@ module thornback_dpd_tb;
                width > 1 ? string'("s") : string'(""), short_outcomes[width - 1][1], short_outcomes[width - 1][0]);
     clear_reset_seen();
 
+    require(held_taken_count[0] >= 24, $sformatf("bench: only %0d refused writes held until the core left reset",
+                                                 held_taken_count[0]));
+
     // Data returns only after a new load and swap, chain 1 stays at zero
     wait_clk(100);
     bring_up(0, COEF_NORMAL);
@@ -2027,8 +2258,9 @@ module thornback_dpd_tb;
 
   // A threshold write that reg_rst_n cuts a given time after the edge that
   // takes it. The core may or may not perform it, and then with the value
-  // as sent.
-  task automatic cut_register_write(input int delay_ns, output bit performed);
+  // as sent. A second write to the same threshold waits across the release
+  // and is refused on the reset-seen bit.
+  task automatic cut_register_write(input int delay_ns, input real release_ns, output bit performed);
     int j = test_range(0, 14);
     bit shadow = !bank_pointer[0];
     envelope_t old_value = thresholds[0][shadow][0][j];
@@ -2047,8 +2279,12 @@ module thornback_dpd_tb;
     wait_request(id);
     require(completed_aborted, $sformatf("bench: threshold write finished before reg_rst_n at %0d ns", delay_ns));
     wait_reg(2);
-    #0.8;
+    id = post_request(1, 8'(8'h20 + j), ~data);
+    #(release_ns);
     reg_rst_n = 1;
+    wait_request(id);
+    require(completed_failed, $sformatf("threshold write just after reg_rst_n was performed (cut at %0d ns)",
+                                        delay_ns));
     read_unchecked(8'(8'h20 + j), value);
     performed = value === {18'b0, new_value};
     if (performed)
@@ -2114,7 +2350,7 @@ module thornback_dpd_tb;
 
     // Register writes cut at several points of their way into the core
     for (int delay_ns = 3; delay_ns <= 53; delay_ns += 10) begin
-      cut_register_write(delay_ns, performed);
+      cut_register_write(delay_ns, 0.8 + 0.33 * delay_ns, performed);
       performed_count += performed;
     end
     $display("NOTE %0d of 6 threshold writes cut by reg_rst_n were performed", performed_count);
@@ -2134,6 +2370,31 @@ module thornback_dpd_tb;
     clear_reset_seen();
     verify_thresholds(0);
 
+    // A request raised in the first reg_clk cycle after the reset, with the
+    // pin released at eight points of the cycle. The write is refused on the
+    // reset-seen bit, the read is served.
+    for (int phase = 0; phase < 8; phase++)
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_reg(2);
+        #3;
+        reg_rst_n = 0;
+        wait_reg(2);
+        data = test_rand();
+        data[13:0] = 14'(test_range(1, 16383));
+        if (kind)
+          id = post_request(0, ADDR_STATUS, test_rand());
+        else
+          id = post_request(1, 8'h36, data);
+        #(0.8 + 2.4 * phase);
+        reg_rst_n = 1;
+        wait_request(id);
+        require(completed_failed == !kind,
+                $sformatf("%s just after reg_rst_n %s (phase %0d)", kind ? "read" : "threshold write",
+                          completed_failed ? "ended as failed" : "was performed", phase));
+      end
+    check_register(8'h36);
+    clear_reset_seen();
+
     // A read-back waiting for a gap is dropped too, so the address stays
     set_coef_addr(0, 77, 4);
     hold_chain(0);
@@ -2151,6 +2412,8 @@ module thornback_dpd_tb;
     reg_rst_n = 1;
     check_register(ADDR_COEF_ADDR);
     release_hold(0);
+    require(held_taken_count[1] >= 14, $sformatf("bench: only %0d refused writes held until reg_rst_n rose",
+                                                 held_taken_count[1]));
     wait_clk(200);
     drain();
   endtask
@@ -2556,10 +2819,12 @@ module thornback_dpd_tb;
   task automatic reg_clk_process();
     #2.3;
     forever begin
+      reg_rises++;
+      reg_rise_time = $realtime;
       reg_clk = 1;
-      #10;
+      #(REG_PERIOD_NS / 2.0);
       reg_clk = 0;
-      #10;
+      #(REG_PERIOD_NS / 2.0);
     end
   endtask
 
@@ -2585,6 +2850,8 @@ module thornback_dpd_tb;
       request_edge_process();
       core_reset_process();
       register_reset_process();
+      core_release_process();
+      register_release_process();
       begin
         #(watchdog_ns);
         $fatal(1, "BENCH FAIL: watchdog at %0.1f ns", $realtime);
@@ -2612,6 +2879,8 @@ module thornback_dpd_tb;
     $display("compared samples with data: %0d %0d %0d %0d, without: %0d %0d, swaps: %0d %0d, edges: %0d",
              data_checked[0], data_checked[1], data_checked[2], data_checked[3],
              zero_checked[0], zero_checked[1], swap_count[0], swap_count[1], edge_count);
+    report_held_requests(0);
+    report_held_requests(1);
     if (error_count > 0)
       $fatal(1, "BENCH FAIL: %0d errors", error_count);
     $display("BENCH PASS");
