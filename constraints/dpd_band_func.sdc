@@ -5,6 +5,11 @@ create_clock -name clk -period 7.5 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# The SRAM's fast view is at -55 C, 15 C colder than the cells' corner, so it
+# asks for less hold than the SRAM needs at -40 C. Hold into the SRAMs keeps
+# 0.03 ns more for that (plan, timing budget).
+set_clock_uncertainty -hold 0.08 [get_pins -hierarchical */A_CLK]
+
 # Long-life derates
 set_timing_derate -late -cell_delay 1.10
 set_timing_derate -late -net_delay 1.05
