@@ -31,9 +31,14 @@ CHECK_BAND_SPEF ?= $(BUILD)/dpd_band/views/dpd_band_%.spef
 CHECK_BAND_LEF ?= $(BUILD)/dpd_band/views/dpd_band.lef
 CHECK_BAND_DEF ?= $(BUILD)/dpd_band/final/dpd_band.def
 
+# The top's flow extracts the slow and fast corners. Its typical SPEF comes
+# with the hand-off views (make views-top-handoff).
+CHECK_TOP_SPEF_typ ?= $(BUILD)/thornback_dpd/views_handoff/thornback_dpd_typ.spef
+
 # The top read flat, with both SPEF files of the corner
 check_flat = CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_DESIGN=thornback_dpd \
-	CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_BAND_NETLIST)" CHECK_SPEF=$(subst %,$(1),$(CHECK_TOP_SPEF)) \
+	CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_BAND_NETLIST)" \
+	CHECK_SPEF=$(or $(CHECK_TOP_SPEF_$(1)),$(subst %,$(1),$(CHECK_TOP_SPEF))) \
 	CHECK_PARTITION_CELL=dpd_band CHECK_PARTITION_SPEF=$(subst %,$(1),$(CHECK_BAND_SPEF))
 
 # The partition alone, from its views
@@ -158,22 +163,35 @@ clock-trunks-test:
 		echo "as expected ($$fault): $$(grep -E -m 1 -- "$$pattern" $(CHECK_TESTS)/clock_trunks/$$fault.txt)"; \
 	done
 
-# Flat timing in both modes: setup and hold at the slow corner, hold at the fast
+# Flat timing in both modes: setup and hold at the slow corner, hold at the
+# fast, and both at the typical corner once the hand-off views are made
 FLAT_TIMING_RUNS := func:slow:setup+hold func:fast:hold shift:slow:setup+hold shift:fast:hold
+FLAT_TIMING_TYP_RUNS := func:typ:setup+hold shift:typ:setup+hold
 
-.PHONY: flat-timing flat-timing-test
+.PHONY: flat-timing flat-timing-typ flat-timing-test
 flat-timing:
-	@status=0; \
-	$(foreach run,$(FLAT_TIMING_RUNS),$(call flat_timing_run,$(subst :, ,$(run))) > /dev/null; \
-		grep '^FAIL\|^flat timing .*: \(PASS\|FAIL\)$$' $(CHECKS)/flat_timing_$(word 1,$(subst :, ,$(run)))_$(word 2,$(subst :, ,$(run))).txt \
-		|| echo "no report for $(run)";) \
-	exit $$status
+	@status=0; $(call flat_timing_runs,$(FLAT_TIMING_RUNS)) exit $$status
+
+flat-timing-typ:
+	@status=0; $(call flat_timing_runs,$(FLAT_TIMING_TYP_RUNS)) exit $$status
+
+flat_timing_runs = $(foreach run,$(1),$(call flat_timing_run,$(subst :, ,$(run))) > /dev/null; \
+	grep '^FAIL\|^sram hold\|^flat timing .*: \(PASS\|FAIL\)$$' \
+		$(CHECKS)/flat_timing_$(word 1,$(subst :, ,$(run)))_$(word 2,$(subst :, ,$(run))).txt \
+	|| echo "no report for $(run)";)
 
 flat_timing_run = $(call check_run,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$(word 1,$(1))_$(word 2,$(1)).txt,\
 	$(call check_flat,$(word 2,$(1))) CHECK_SDC=constraints/thornback_dpd_$(word 1,$(1)).sdc \
-	CHECK_MODE=$(word 1,$(1)) CHECK_CORNER=$(word 2,$(1)) CHECK_PATHS="$(subst +, ,$(word 3,$(1)))")
+	CHECK_MODE=$(word 1,$(1)) CHECK_CORNER=$(word 2,$(1)) CHECK_PATHS="$(subst +, ,$(word 3,$(1)))" \
+	CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$(word 2,$(1))))
 
-# The partition with its clock cut to 1 ns must miss setup
+# Margin on hold into the SRAMs beyond the constraints, which already carry
+# the shortfall of their -55 C view as clock uncertainty on A_CLK
+SRAM_HOLD_MARGIN_slow := 0.0
+SRAM_HOLD_MARGIN_fast := 0.0
+
+# The partition with its clock cut to 1 ns must miss setup, and a 5 ns
+# margin on hold into its SRAMs must fail
 flat-timing-test:
 	@mkdir -p $(CHECK_TESTS)/flat_timing
 	$(CHECK_PYTHON) tests/cases/bad_inputs.py tight-clock constraints/dpd_band_func.sdc $(CHECK_TESTS)/flat_timing/tight_clock.sdc
@@ -187,6 +205,18 @@ flat-timing-test:
 		CHECK_MODE=func CHECK_CORNER=slow CHECK_PATHS=setup) | tail -n 1; \
 	[ $$status = 1 ] || { echo "the 1 ns clock passed"; exit 1; }; \
 	$(call check_failure,$(CHECK_TESTS)/flat_timing/bad.txt,$(CHECK_TESTS)/flat_timing/good.txt,^FAIL setup slack -)
+	@status=0; \
+	$(call check_run,scripts/flat_timing.tcl,$(CHECK_TESTS)/flat_timing/sram_good.txt,\
+		$(call check_band,fast,$(CHECK_BAND_NETLIST)) CHECK_SDC=constraints/dpd_band_func.sdc \
+		CHECK_MODE=func CHECK_CORNER=fast CHECK_PATHS=hold CHECK_SRAM_CELL=$(CHECK_SRAM) \
+		CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_fast)) | tail -n 1; \
+	[ $$status = 0 ] || { echo "the partition fails hold at the fast corner: see $(CHECK_TESTS)/flat_timing/sram_good.txt"; exit 1; }; \
+	$(call check_run,scripts/flat_timing.tcl,$(CHECK_TESTS)/flat_timing/sram_bad.txt,\
+		$(call check_band,fast,$(CHECK_BAND_NETLIST)) CHECK_SDC=constraints/dpd_band_func.sdc \
+		CHECK_MODE=func CHECK_CORNER=fast CHECK_PATHS=hold CHECK_SRAM_CELL=$(CHECK_SRAM) \
+		CHECK_SRAM_HOLD_MARGIN=5.0) | tail -n 1; \
+	[ $$status = 1 ] || { echo "a 5 ns SRAM hold margin passed"; exit 1; }; \
+	$(call check_failure,$(CHECK_TESTS)/flat_timing/sram_bad.txt,$(CHECK_TESTS)/flat_timing/sram_good.txt,^FAIL hold into the SRAMs)
 
 # Scan shift (reviews R2 and R6): trace, then shift three patterns through
 # every chain with the partitions' resets watched

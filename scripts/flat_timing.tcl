@@ -72,6 +72,56 @@ if {[llength $port_lines]} {
   lappend lines "" {*}$port_lines
 }
 
+# SRAM hold, both ways, with an optional margin into the SRAMs
+set sram_margin [check_env CHECK_SRAM_HOLD_MARGIN 0.0]
+set sram_lines {}
+if {"hold" in $checks} {
+  set sram_cells [get_cells -hierarchical -quiet -filter "ref_name == [check_env CHECK_SRAM_CELL]"]
+  if {[llength $sram_cells]} {
+    set sram_inputs {}
+    set sram_outputs {}
+    foreach cell $sram_cells {
+      foreach pin [get_pins -quiet -of_objects $cell] {
+        set name [get_property $pin lib_pin_name]
+        if {[regexp {^A_(ADDR|DIN|BM|WEN|REN|MEN)} $name]} {
+          lappend sram_inputs $pin
+        } elseif {[regexp {^A_DOUT} $name]} {
+          lappend sram_outputs $pin
+        }
+      }
+    }
+    foreach {label option pins} [list into -to $sram_inputs out_of -through $sram_outputs] {
+      set paths [find_timing_paths -path_delay min $option $pins -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        lappend failures "no hold path $label the SRAMs"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      lappend sram_lines [format "sram hold %s worst %.3f ns at %s" $label $slack \
+        [get_full_name [get_property $path endpoint]]]
+      if {$label eq "into"} {
+        with_output_to_variable sram_path {
+          report_checks -path_delay min -to $pins -group_path_count 1 -endpoint_path_count 1 \
+            -fields {slew cap} -digits 3
+        }
+      }
+      if {$label eq "into" && $slack < $sram_margin} {
+        lappend failures [format "hold into the SRAMs %.4f ns, under the margin of %.3f ns" $slack $sram_margin]
+      }
+    }
+    lappend sram_lines [format "sram hold margin into the SRAMs %.3f ns, %d SRAMs" $sram_margin [llength $sram_cells]]
+  } else {
+    lappend failures "no SRAM of [check_env CHECK_SRAM_CELL] in the design"
+  }
+}
+if {[llength $sram_lines]} {
+  lappend lines "" {*}$sram_lines
+  if {[info exists sram_path]} {
+    lappend lines "" "== worst hold path into the SRAMs" $sram_path
+  }
+}
+
 lappend lines ""
 foreach failure $failures {
   lappend lines "FAIL $failure"
