@@ -168,13 +168,73 @@ def cell_swapped(options):
     print(name)
 
 
+def closing_brace(text, start):
+    """Index just past the brace that closes the group opened at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise SystemExit("bad inputs: a group is not closed")
+
+
+def liberty_arc_removed(options):
+    """A port of a timing model loses its timing groups of one type."""
+    text = open(options.input).read()
+    match = re.search(rf'pin\("{re.escape(options.port)}"\)\s*\{{', text)
+    if not match:
+        raise SystemExit(f"bad inputs: no pin {options.port}")
+    end = closing_brace(text, match.start())
+    pin = text[match.start():end]
+    kept = []
+    position = 0
+    removed = 0
+    for timing in re.finditer(r"timing\(\)\s*\{", pin):
+        if timing.start() < position:
+            continue
+        close = closing_brace(pin, timing.start())
+        if re.search(rf"timing_type\s*:\s*{options.type}\s*;", pin[timing.start():close]):
+            kept.append(pin[position:timing.start()])
+            position = close
+            removed += 1
+    if not removed:
+        raise SystemExit(f"bad inputs: {options.port} has no {options.type} arc")
+    kept.append(pin[position:])
+    open(options.output, "w").write(text[:match.start()] + "".join(kept) + text[end:])
+    print(f"{options.port} {options.type}")
+
+
+def file_cut(options):
+    """A file ends halfway, as after a full disk."""
+    text = open(options.input).read()
+    open(options.output, "w").write(text[:len(text) // 2])
+    print(f"{len(text) // 2} of {len(text)} characters")
+
+
+def abstract_blanket(options):
+    """An abstract's obstruction on one layer becomes a block over the whole outline."""
+    text = open(options.input).read()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, flags=re.M)
+    obstructions = re.search(r"^  OBS\n", text, flags=re.M)
+    if not size or not obstructions:
+        raise SystemExit("bad inputs: no size or obstructions in the abstract")
+    blanket = f"    LAYER {options.layer} ;\n     RECT  0 0 {size.group(1)} {size.group(2)} ;\n"
+    open(options.output, "w").write(text[:obstructions.end()] + blanket + text[obstructions.end():])
+    print(options.layer)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("slow-clock-buffer", slow_clock_buffer), ("trunk-on-metal3", trunk_on_metal3),
                            ("trunk-narrowed", trunk_narrowed), ("tight-clock", tight_clock),
                            ("scan-data-tied", scan_data_tied), ("scan-enable-tied", scan_enable_tied),
-                           ("unreset-output", unreset_output), ("cell-swapped", cell_swapped)]:
+                           ("unreset-output", unreset_output), ("cell-swapped", cell_swapped),
+                           ("liberty-arc-removed", liberty_arc_removed), ("file-cut", file_cut),
+                           ("abstract-blanket", abstract_blanket)]:
         command = commands.add_parser(name, help=function.__doc__)
         command.set_defaults(function=function)
         command.add_argument("input")
@@ -190,8 +250,12 @@ def main():
             command.add_argument("--to", default="sg13g2_or2_1")
         if name in ("slow-clock-buffer", "scan-data-tied", "scan-enable-tied", "unreset-output", "cell-swapped"):
             command.add_argument("--top", required=True)
-        if name == "unreset-output":
+        if name in ("unreset-output", "liberty-arc-removed"):
             command.add_argument("--port", required=True)
+        if name == "liberty-arc-removed":
+            command.add_argument("--type", required=True)
+        if name == "abstract-blanket":
+            command.add_argument("--layer", required=True)
     options = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(options.output)), exist_ok=True)
     options.function(options)

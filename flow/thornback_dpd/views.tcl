@@ -1,0 +1,84 @@
+# thornback_dpd hand-off views at one corner
+
+source flow/thornback_dpd/setup.tcl
+foreach script [lsort [glob flow/common/*.tcl]] {
+  source $script
+}
+set corner $::env(VIEW_CORNER)
+set folder $::env(VIEW_FOLDER)
+file mkdir $folder
+set abstract_bloat_factors {0 1 2 3 5 10}
+
+# One corner a session, as for the partition's views
+read_lef $tech_lef
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $build/final/$design.odb
+set block [ord::get_db_block]
+
+# Abstract
+if {$corner eq "slow"} {
+  # The supply pins are the TopMetal2 straps. The TopMetal1 straps over the
+  # strips carry the same nets, so they become pins too rather than
+  # obstructions.
+  set topmetal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set count 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $topmetal1} continue
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+        incr count
+      }
+    }
+    puts "abstract: $name gets $count TopMetal1 pin shapes beside its TopMetal2 straps"
+  }
+
+  # Shapes grow by the bloat factor in tracks of their layer and merge, so
+  # that a gap narrower than about twice that closes. One abstract is
+  # written at each factor, the exact shapes at 0, and each layer takes its
+  # obstructions from the largest factor that keeps every track which
+  # crosses the block free (scripts/abstract_tracks.py).
+  file mkdir $folder/abstract
+  foreach factor $abstract_bloat_factors {
+    write_abstract_lef -bloat_factor $factor $folder/abstract/${design}_bloat$factor.lef
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  puts [format "abstract: %.2f x %.2f um, %d pins, bloat factors %s" \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+    [llength [$block getBTerms]] $abstract_bloat_factors]
+}
+
+# Timing model
+# The SDC has no driving cells, which would count into every arc, and no
+# case analysis, so that the scan arcs stay in the model. The model's checks
+# carry the derates that the SDC sets, while its delays and clock tree paths
+# are written underated for the reader's own derates. A derate set after the
+# SDC does not reach the model at all.
+set ::clock_tree_built 1
+read_sdc_strict $::env(VIEW_SDC)
+source $rc_settings
+set_propagated_clock [all_clocks]
+
+# The final stage extracted the slow and fast corners. The typical one is
+# extracted here from the same database and rules.
+set spef $build/final/parasitics/${design}_$corner.spef
+if {![file exists $spef]} {
+  set spef [dict get [write_corner_spefs $extraction_rules $folder [list $corner]] $corner]
+}
+read_spef $spef
+
+# The clock tree paths are set afterwards from flat timing, where the
+# partitions' registers are seen (view_latency.tcl).
+file mkdir $folder/model
+write_timing_model -library_name ${design}_$corner $folder/model/${design}_$corner.lib
+puts [format "views %s: %s, worst setup slack %.3f ns, worst hold slack %.3f ns" $corner $spef \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
