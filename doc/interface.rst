@@ -70,10 +70,12 @@ fast            0.87 ns              0.10 ns
 ==============  ===================  ==============
 
 The figures are the mean late arrival, with derates, over the 8,383
-registers of ``clk`` in the flat layout of the hand-off, from ``make
-clock-insertion``, which fails when a later tree leaves the tolerance. The register port's budgets
-count from the mean arrival of ``reg_clk`` in the same way, and are wide
-enough that its 0.45 ns of latency does not matter.
+registers of ``clk`` in the flat layout, as ``make clock-insertion``
+measures it. They were set from an earlier layout and are held fixed, so
+every later tree must land within the tolerance, and the check fails when
+one does not. The layout of release 1.0 measures 2.152 ns and 0.887 ns. The
+register port's budgets count from the mean arrival of ``reg_clk`` in the
+same way, and are wide enough that its 0.45 ns of latency does not matter.
 
 Samples
 ~~~~~~~
@@ -123,6 +125,16 @@ The partition takes ``coef_write`` and ``coef_read`` only on a cycle whose
 ``in_valid`` is 0, and the loader never drives them otherwise. A read
 presents the selected half word on ``coef_rdata`` from the third rising edge
 after the edge that takes ``coef_read``, and holds it until the next read.
+
+The partition is hardened alone against a fixed split of the cycle at its
+ports, counted from the mean arrival of ``clk`` at its registers. Every
+input may arrive up to 3.0 ns after that edge, and every output must be
+ready 4.0 ns before the next one, with no minimum delay on either side. The
+top's side of the split is the longer wire. The loader's bus runs up to
+3.3 mm to the north partition, and the outputs still cross the east strip
+or, for ``coef_rdata``, run back to the loader. The top is timed with
+the partition's own timing views, and flat through both levels, so each
+path across the boundary is also judged whole.
 
 Register map
 ------------
@@ -236,7 +248,9 @@ the register side has seen the reset, and it then ends as failed.
 Either reset sets the reset-seen bit of STATUS (bit 16), which stays set
 until software writes 1 to it. While it is set the port performs reads and
 STATUS writes only. Every other write is acknowledged as failed (bit 31) and
-has no effect. After power-up, and whenever a read of STATUS shows the bit,
+has no effect. The port answers such a write without the core, so
+``reg_ack`` is high after the ``reg_clk`` edge that follows the one that
+takes it. After power-up, and whenever a read of STATUS shows the bit,
 software must clear it and then load both banks of each chain in full, since
 a core reset returns the thresholds, the bank pointers and COEF_ADDR to
 their reset values and leaves the SRAM contents undefined. A loading
@@ -365,4 +379,3 @@ shows bank 0 active, the one coefficient is corrected in the shadow bank
 with the wrong coefficient is already live and bank 0 holds the old set, so
 the whole corrected set is written to the shadow bank (now bank 0) before
 arming again.
-

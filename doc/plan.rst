@@ -310,6 +310,18 @@ in the current floorplan, beside a column of 1,147.68 um (the partitions
 with a 4.8 um halo on each side) and the east strip of 27.84 um. The run record of the top's layout has
 the trials.
 
+Each chain's threshold banks, 616 flops with both banks, sit in that chain's
+quantizer region between its two partitions (chain 0 at y = 975 to 1,331 um,
+chain 1 at 2,151 to 2,442 um for nine in ten of them), so the 1,232 threshold
+bits never run the length of the strip. Only the loader's write bus and the
+coefficient buses do. The busiest cuts across the routed strip lie inside the
+quantizer regions, where the comparators read the banks. At the worst one
+(y = 1,200 um) the routed layout crosses with 1,001 wires, 384 on Metal2 and
+558 on Metal4, against 637 tracks a layer at the 0.48 um pitch. That is 79%
+of the two layers together and 88% of Metal4. South of the first quantizer,
+where the register port and the loader sit, no cut carries more than 545.
+``scripts/strip_cuts.py`` counts them on the final DEF.
+
 Clocking
 --------
 
@@ -318,15 +330,28 @@ trunk that reaches the four partition clock pins with equal delay. Every clock
 net above the leaf buffers is routed on Metal4 and Metal5 at twice the minimum
 width and spacing, and on Metal5 alone over an SRAM.
 
-================================  ========  =========
-Budget                            Plan      Limit
-================================  ========  =========
-top clock pin to partition pin    1.5 ns
-partition pin to sinks            2.0 ns
-insertion, pin to any sink        3.5 ns    5.1 ns
-spread over all sinks             0.5 ns    0.7 ns
-SRAM clock lead on its captures   0.2 ns    inside the spread
-================================  ========  =========
+The budget starts from the nominal latency that the interface document
+promises the neighbours, 2.13 ns at the slow corner for the mean arrival at
+the ``clk`` registers, held within 0.1 ns. Each partition's own tree takes
+0.64 to 0.88 ns from its clock pin to its registers, so the trunk must bring
+``clk`` to the four partition pins in about 1.35 ns with little spread
+between them, and the top's own registers are balanced to the same mean.
+The 5.1 ns insertion limit is far from binding. What binds is the mean.
+
+================================  ==================  =================  =========
+Budget, slow corner               Plan                Measured           Limit
+================================  ==================  =================  =========
+mean arrival at clk registers     2.13 ns +- 0.10     2.152 ns           interface
+top clock pin to partition pin    1.35 ns +- 0.10     1.30 to 1.43 ns
+partition pin to its registers    0.65 to 0.90 ns     0.64 to 0.88 ns
+insertion, pin to any sink        2.4 ns              2.380 ns           5.1 ns
+spread over all sinks             0.5 ns              0.392 ns           0.7 ns
+SRAM clock lead on its captures   0.2 ns              0.107 ns           inside the spread
+================================  ==================  =================  =========
+
+The measured column comes from ``make checks`` on the hand-off layout (the
+flat figures) and from the top's tree report of the same layout (the pin and
+partition figures). The run table names the runs.
 
 The SRAM read path takes 5.35 ns from clock to data at the slow corner before
 derating, so with the late derate of 1.10 it needs about 5.9 ns plus the
@@ -340,14 +365,40 @@ Timing budget
 Setup is checked at the slow corner (1.08 V, 125 C) with a late derate of 1.10
 on cells and macros (5% OCV and 5% aging), 1.05 on nets, an early derate of
 0.95 with no aging credit, and 0.22 ns of setup uncertainty. Hold is checked
-at both the slow and the fast corner with 50 ps of uncertainty. That leaves
-about 6.3 ns of logic and wire between scan flops, or one 14 by 16 bit
-multiplier with its final adder per stage, which is what the pipeline above
-puts in each stage.
+at both the slow and the fast corner with 50 ps of uncertainty (80 ps at the
+SRAM clock pins, below). That leaves about 6.3 ns of logic and wire between
+scan flops, or one 14 by 16 bit multiplier with its final adder per stage,
+which is what the pipeline above puts in each stage.
 
 Every SRAM data and mask input needs about 1.1 ns of hold at the slow corner
 and 0.42 ns at the fast one, so one delay cell per input, about 107 per SRAM,
 is budgeted in the cell count and in the capture rows.
+
+==========  ===============  ===============  ==========  ====================
+Corner      Cells            SRAM view        Wires       Checked for
+==========  ===============  ===============  ==========  ====================
+slow        1.08 V, 125 C    1.08 V, 125 C    maximum     setup, hold, slew
+typical     1.20 V, 25 C     1.20 V, 25 C     nominal     power, IR drop
+fast        1.32 V, -40 C    1.32 V, -55 C    minimum     hold
+==========  ===============  ===============  ==========  ====================
+
+The kit ships the 256x48 SRAM's fast Liberty only at 1.32 V and -55 C, so
+at the fast corner the SRAM is modelled 15 C colder than the cells around it.
+Its views get faster toward the cold end: clock to A_DOUT is 1.92 to 2.05 ns
+at -55 C against 3.12 to 3.32 ns typical, and the hold requirement of A_DIN
+and A_BM is 0.12 to 0.49 ns against 0.25 to 0.77 ns. The two move the hold
+checks in opposite ways. Out of the SRAM the model's early read data is
+pessimistic, since a real SRAM at -40 C answers a little later. Into the
+SRAM the model asks for less hold than the SRAM needs at -40 C. At 1.32 V
+the cells' delays fall by at most 5.5% from -40 C to -55 C (from the kit's
+fast and typical cell views, whose gap also holds the process corner, so
+this is an upper bound and an estimate). Applied to the largest fast hold
+requirement, 0.49 ns, the shortfall is at most 0.027 ns. The constraints
+therefore carry 0.08 ns of hold uncertainty at the SRAM clock pins in place
+of 0.05 ns, and the layout repairs hold into the SRAMs to that. The slow
+corner, where the SRAM's hold requirement is largest (up to 1.25 ns), uses
+a view at the cells' own temperature. The closure record gives the worst
+SRAM hold paths of the hand-off layout.
 
 Power
 -----
@@ -359,6 +410,26 @@ top's grid is TopMetal1 and TopMetal2 and joins each partition's TopMetal1
 pins. The static drop of 3% per rail is shared out as 2.0% inside a partition
 and 1.0% in the top.
 
+==========================  ===============  ========  ========
+Strap                       Layer            Width     Pitch
+==========================  ===============  ========  ========
+partition rails             Metal1           0.44 um   3.78 um
+partition over SRAMs        Metal5           1.6 um    30.24 um
+partition straps, pins      TopMetal1        2.2 um    37.8 um
+top rails                   Metal1           0.44 um   3.78 um
+top straps                  TopMetal1        2.2 um    25.2 um
+top straps, pins            TopMetal2        2.2 um    75.6 um
+==========================  ===============  ========  ========
+
+The supply enters the block through its TopMetal2 straps, which are its
+supply pins. The chip's grid runs over them and joins each strap along its
+length, so no point of the top is further than half a strap pitch from a
+feed across TopMetal1. On the workload the block draws about 138 mA at the
+typical corner (165.5 mW at 1.2 V). Fed along the straps, the drop measured
+in sign-off is well under 0.1% at both levels. A chip that feeds the straps
+only at their ends must check its own share, since a 1.5 mm TopMetal2 strap
+fed from one end alone was estimated by hand at about 1.4% at this current.
+
 Test
 ----
 
@@ -369,6 +440,20 @@ The ``reg_clk`` flops sit at the tail of chain 7 behind a lockup latch, so the
 only hop between clocks runs from ``clk`` to ``reg_clk``. No chain ends on a
 synchronizer's first stage. About 1% of the cells are spare gates, placed
 after global placement for later metal-only changes.
+
+Physical checks
+---------------
+
+Both levels are checked for DRC with the kit's KLayout deck in sign-off. A
+release run of a level over 10,000 cells takes the kit's main rules only,
+and both levels are over that size. The partition's working runs add the
+extra rules and pass with them (906 s on its 0.87 mm2). The top's runs keep
+to the main rules, in release and working runs alike, since with the extra
+rules the deck took over 90 minutes on the 4.7 mm2 die. The top has
+therefore not been checked against the extra rules. The metal density
+rules are not part of sign-off here. The layout has no metal fill, and the
+kit's density deck fails at both levels until fill is added (integration
+notes).
 
 Sizes and margins
 -----------------
