@@ -294,3 +294,133 @@ way, from the requirements and the plan alone.
        and the east strip is more than the strip width quoted.
      - The plan now gives the floorplan's own figures.
      - The floorplan log of each top run.
+
+Review for the release
+----------------------
+
+Before release the landed design was read against the release bars. Four
+cases were found in what had landed, each now with its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R25
+     - moderate
+     - CI proved the synthesized partition equal to its RTL, while the last
+       netlist of the CI flow is the placed one, with repair buffers,
+       resized cells, port buffers and stitched scan chains.
+     - The placed netlist is written from the placement database and
+       proved equal to the RTL with ``scan_en`` held at 0 and the scan
+       outputs removed.
+     - ``make equivalence-band-placed`` in CI (about 11 s), and
+       ``make equivalence-band-placed-test``, which must see the checker
+       reject a copy with one ``and2`` turned into an ``or2``.
+   * - R26
+     - minor
+     - Mutant 21 of the top (bit 1 of the loader's ``read_count``
+       inverted at its incrementer) survived and was called equivalent by
+       argument only.
+     - None to the design. The mutated loader is proved equal to the
+       original from reset by the equivalence checker, with registers left
+       unpaired because the count runs in another code.
+     - ``make equivalence-mutant`` in CI, and ``make
+       equivalence-mutant-test``, in which a bit 0 mutant is told apart.
+   * - R27
+     - minor
+     - No check measured the fifth ``reg_clk`` edge of R20.
+     - None to the design. The interface document now says when the port
+       answers a refused write, which makes the take edge visible at the
+       ports.
+     - Runs ``core_reset`` and ``reg_reset`` assert that no request held
+       across a reset is taken before the fifth edge and print the edges
+       seen: 25 and 14 refused writes, all taken at the fifth edge, over 8
+       and 12 release phases. ``make bench-take-test`` shows the check
+       failing on a copy that takes one edge early.
+   * - R28
+     - moderate
+     - The SRAM's fast view is at -55 C and the cells' at -40 C, so the
+       fast corner asks the SRAM for less hold than it needs. The worst
+       hold path of the partition ran into an SRAM with +0.030 ns, against
+       an estimated shortfall of up to 0.027 ns.
+     - The corner table in the plan states the mismatch and its direction.
+       The constraints carry 0.08 ns of hold uncertainty at the SRAM clock
+       pins in place of 0.05 ns, and the layout repairs to it.
+     - Sign-off of both levels. ``make flat-timing`` reports the worst
+       hold path into and out of the SRAMs at each corner, and its test
+       fails the partition under a 5 ns margin. In ``checks-release`` the
+       worst hold into an SRAM is +0.066 ns at the fast corner under the
+       top's 0.05 ns of uncertainty, which is +0.036 ns against the
+       partition's 0.08 ns, and out of an SRAM +1.772 ns.
+
+Review of the top floorplan
+---------------------------
+
+The top's floorplan changed after the first routing trials: the west strip
+went from 54% (169 um) to 30% (305.76 um), and the die to 1.50 by 3.14 mm.
+It was reviewed as the plan was, from the requirements, the plan and the
+interface document alone, by working cases across the strip and the
+channels, the region and coefficient buses to the twelve SRAMs, the clock
+trunk and the power straps. The channels, the region index path, the
+coefficient buses, the trunk's layers and delay, and the outline arithmetic
+held. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R29
+     - major
+     - The plan did not say where the threshold banks sit. With all 1,232
+       threshold bits at the south end, about 1,400 nets would cross the
+       strip beside the first partition, 99 to 117% of the Metal2 and
+       Metal4 tracks of 305.76 um, so the widened strip would still have
+       no margin.
+     - None to the layout, which already places each chain's banks in its
+       quantizer's region. The plan now says so and gives the measured
+       cuts. The busiest, inside a quantizer region, carries 1,001 wires
+       against 1,274 tracks (79%, Metal4 alone 88%). South of the first
+       quantizer no cut carries more than 545.
+     - ``scripts/strip_cuts.py`` on the final DEF of the release layout.
+   * - R30
+     - minor
+     - The clock budget allowed 1.5 ns to the partition pins and 2.0 ns
+       inside, 3.5 ns in all. With a 0.5 ns spread, a tree that used it
+       would put the mean arrival 0.77 ns or more outside the interface's
+       nominal of 2.13 +- 0.1 ns.
+     - The table is derived from the nominal instead. It gives 1.35 ns to
+       the partition pins, 0.65 to 0.9 ns inside, and the mean as the
+       binding figure, beside the measured values.
+     - ``make clock-insertion``, which fails when the mean leaves the
+       tolerance, and the top's tree report.
+   * - R31
+     - minor
+     - The plan named the grid's layers but gave no widths, pitches,
+       supply entry or current. With straps of 2.2 um every 75.6 um fed
+       from one edge the top's share of 1.0% would be broken (about 1.4%,
+       a hand estimate).
+     - The plan now gives each level's straps, the entry along the
+       TopMetal2 straps, the workload current, and the drop measured in
+       sign-off. The integration notes tell the chip to feed the straps
+       along their length.
+     - The ``ir`` check of both levels' sign-off runs.
+   * - R32
+     - minor
+     - The interface document gave no port budget for ``dpd_band``, so a
+       reader could not tell what the hardened partition was timed
+       against.
+     - The interface document now gives the split the partition is
+       hardened to: 3.0 ns outside for inputs and 4.0 ns for outputs,
+       counted from the mean clock arrival.
+     - The partition's sign-off (port budgets) and flat timing of the top
+       (``make flat-timing``).
