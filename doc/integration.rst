@@ -1,0 +1,277 @@
+Thornback-DPD integration notes
+===============================
+
+Thornback-DPD is handed to chip integration as one hard block,
+``thornback_dpd``, with four placed copies of the hardened partition
+``dpd_band`` inside. These notes are for the engineer who places it and
+joins it to the chip. The Thornback-DPD interface document stays the
+reference for ports, registers and the handshake, and the Thornback-DPD
+specification for the function, the floorplan and the clock tree. Figures
+name the run that measured them (``runs/runs.csv``).
+
+Outline and pins
+----------------
+
+The block is 1,501.44 by 3,144.96 um (4.722 mm2), with its core 10.08 um in
+from the west and east edges and 11.34 um from the north and south edges.
+Every signal pin sits on an edge, as the interface document's top port
+table gives.
+
+==========  ======  ==========  ================================================
+Edge        Pins    Layer       Ports
+==========  ======  ==========  ================================================
+west        116     Metal3      ``in_chain{c}_*``, the input samples
+east        116     Metal3      ``out_chain{c}_*``, the output samples
+south       97      Metal4      register port, ``clk``, ``reg_clk``, ``rst_n``,
+                                ``reg_rst_n``, ``scan_en``, ``scan_mode``,
+                                ``scan_in``, ``scan_out``
+north       0
+==========  ======  ==========  ================================================
+
+The south pins lie under the west strip, within the first 316 um from the
+west edge, because the southern partition is flush with the core's south
+edge. The clock pins sit near the middle of that stretch with 20 um left
+free on each side, so the chip's clock route can reach them at twice the
+minimum width.
+
+Signals are routed on Metal1 to Metal5. TopMetal1 carries power straps in
+the top's strips and over the partitions, and TopMetal2 carries the
+block's supply pins. The abstract leaves open every routing track that the
+layout leaves free: over the block, 608 of the 786 TopMetal2 tracks are
+free between the supply straps, and a few tracks on each lower layer
+(``build/handoff/check/abstract_tracks.txt``). Chip routes may use those
+tracks. Anything else must go around the block.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS at 1.2 V nominal, with pins on
+its TopMetal2 straps (2.2 um wide, 75.6 um pitch, running east and west
+across the whole block). The chip's grid must join every strap along its
+length, for example with a TopMetal2 grid of its own over the block or with
+vias from a higher layer where one exists. Feeding the straps only at the
+block's edge is not covered by the figures below.
+
+=======================================  ================  =================
+Figure                                   Value             Run
+=======================================  ================  =================
+power on the workload, typical corner    165.6 mW          top-signoff-release
+current per rail on the workload         about 138 mA      from the power
+static drop inside the top               0.069%            top-signoff-release
+static drop inside a partition           0.045%            band-signoff-release
+static drop limit per rail               3%                requirements
+share the block uses, both levels        0.11%
+share left to the chip                   2.89%
+=======================================  ================  =================
+
+The power, the current and the drops are computed at the typical corner
+alone, on the testbench's workload, so they are estimates for the slow and
+fast corners. The plan shares the 3% as 2.0% inside a partition and 1.0%
+in the top, and the block uses far less of either. The drops were measured with the straps
+held at the supply along their length, as the chip is expected to feed
+them.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 133 MHz (7.5 ns) and ``reg_clk`` at 50 MHz (20 ns), and
+the two are asynchronous to each other. In shift mode both run at 25 MHz.
+
+The port delays count from the mean arrival of ``clk`` at the block's
+registers, not from its pin. The interface document's section "Clock
+latency at the ports" gives the nominal latency (2.13 ns slow, 0.87 ns
+fast) and its tolerance. A neighbour that exchanges samples with the block
+must clock its own registers within 0.1 ns of that nominal, since the
+block's constraints leave 0.2 ns for the two trees together. The release
+layout measures 2.152 ns and 0.887 ns (``checks-release``). The insertion
+from the ``clk`` pin to the latest register is 2.380 ns at the slow corner
+against the limit of 5.1 ns, with a spread of 0.392 ns.
+
+===============================  ==================  ==========================
+Ports                            Budget outside      Slack inside, slow corner
+===============================  ==================  ==========================
+``in_*``                         3.0 ns input delay  see the timing models
+``out_*``                        3.4 ns output delay see the timing models
+register port, both directions   10 ns of 20 ns      see the timing models
+===============================  ==================  ==========================
+
+The timing models of the hand-off give every port's arcs at each corner,
+with the clock tree paths set to the mean arrival, so a chip tree balanced
+against them clocks the neighbours at the nominal.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+asserted asynchronously and released inside the block through two-flop
+synchronizers, so the logic leaves reset at the second rising edge of its
+own clock after the pin rises. ``rst_n`` must stay low for at least 60 ns.
+The resets need no order: each may be asserted and released alone, in
+mid-traffic. A core reset alone clears the sample path and all
+configuration and fails the register access in flight. A register-port
+reset alone clears the handshake only. Either sets the reset-seen bit, and
+software must then clear it and load both coefficient banks of each chain.
+The interface document's section "Core reset and the register port" gives
+every outcome.
+
+The register port is a four-phase handshake on ``reg_clk``: the requester
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+stable, holds them until ``reg_ack`` rises, then drops ``reg_req`` and
+waits for ``reg_ack`` to fall. Read data is valid while ``reg_ack`` is high.
+Register accesses are answered within 5 ``reg_clk`` edges and coefficient
+accesses within 12 (interface document, "Handshake").
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, each
+threading a share of the top's flops and then one chain of one partition.
+
+=====================  =================================================
+Setting                Value
+=====================  =================================================
+chains                 8, of 1,047 to 1,126 flops
+``scan_en``            1 to shift, 0 to capture and in functional use
+``scan_mode``          1 in every test mode, 0 in functional use
+shift clock            ``clk`` and ``reg_clk``, 40 ns, in phase
+lockup latch           one, ``scan_lockup`` at the tail of chain 7
+=====================  =================================================
+
+``scan_mode`` bypasses every reset synchronizer and the partitions' reset
+stages with the reset pins, so shifting never resets anything, provided
+the resets are held high while shifting. Chain 7 ends with the 78 ``reg_clk``
+flops behind the lockup latch, which opens on the low phase of ``clk``, so
+its one hop between clocks holds in shift. ``make scan-shift`` shifts three
+patterns through every chain of the final netlists with no mismatch
+(``checks-release``).
+
+SRAMs and their test pins
+-------------------------
+
+Each partition holds three ``RM_IHPSG13_1P_256x48_c2_bm_bist`` SRAMs, twelve
+in the block. Their BIST port is tied off inside the block: ``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, the BIST
+address, data and mask are all tied to 0, and ``A_DLY`` is tied to 1 as the
+SRAM's datasheet asks. No SRAM test pin reaches the block's ports, so the
+SRAMs are tested only through the functional path (coefficient writes and
+read-back over the register port).
+
+Metal fill and density
+----------------------
+
+The block is handed over without metal fill. The flow places filler cells
+in the rows, but no fill shapes on any layer, so the kit's density deck
+fails on every layer it checks. The figures are whole-die densities from
+the kit's density deck (``make density``, run ``density-release``).
+
+==========  ==========  ==============  =========
+Layer       dpd_band    thornback_dpd   Minimum
+==========  ==========  ==============  =========
+Activ       33.03%      31.69%          35%
+Metal1      27.29%      25.13%          35%
+Metal2      14.45%      14.35%          35%
+Metal3      16.75%      14.53%          35%
+Metal4      15.80%      16.08%          35%
+Metal5      5.34%       5.08%           35%
+TopMetal1   11.38%      12.39%          25%
+TopMetal2   0.00%       5.89%           25%
+==========  ==========  ==============  =========
+
+At the top the deck also fails the local windows of Metal1 to Metal5
+(rules M1Fil.h to M5Fil.h). The deck took 2.5 minutes on the partition and
+18 minutes on the top.
+
+Fill may go anywhere in the block outside the cells' and SRAMs' outlines
+on Activ and GatPoly, and on every metal layer wherever the layout has no
+shape, keeping the kit's fill spacing to the wires. Fill over the SRAMs
+must keep to Metal5 and above, since they block Metal1 to Metal4. The
+signed-off timing does not include fill. After fill the chip should
+extract the block again and check that setup and hold keep their slack
+(0.324 ns and 0.075 ns at the top, run ``top-signoff-release``).
+
+Antennas
+--------
+
+The sign-off command's antenna check passes at both levels. The kit's
+antenna deck passes most nets into a partition's pins because it counts a
+driver that only a higher metal joins. A stricter copy of the deck, which
+does not, found no violation on the top's GDS (``antenna-release``). The
+partition's GDS was not run through the stricter deck.
+
+Corners
+-------
+
+=========  ============  ============  ========  ======================
+Corner     Cells         SRAM view     Wires     Checked for
+=========  ============  ============  ========  ======================
+slow       1.08 V 125 C  1.08 V 125 C  maximum   setup, hold, slew
+typical    1.20 V 25 C   1.20 V 25 C   nominal   power, IR drop
+fast       1.32 V -40 C  1.32 V -55 C  minimum   hold
+=========  ============  ============  ========  ======================
+
+Setup carries a late derate of 1.10 on cells and 1.05 on nets and 0.22 ns
+of uncertainty, and hold an early derate of 0.95 and 0.05 ns (0.08 ns at
+the SRAM clock pins, since the SRAM's fast view is 15 C colder than the
+cells'). The data transition limit is 0.8 ns and the clock's 0.4 ns.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff``, and
+``make handoff-check`` reads them back as integration would: the abstract
+and each timing model on an empty wrapper, the netlists with their
+parasitics under each mode's constraints, and the models' port timing
+against flat timing of the routed top.
+
+==================================  ============================================
+File                                Contents
+==================================  ============================================
+``thornback_dpd.gds``               layout of the top, partitions merged in
+``thornback_dpd.lef``               abstract: outline, signal pins, VDD and VSS
+                                    on TopMetal1 and TopMetal2, obstructions
+``thornback_dpd_{slow,typ,fast}``   timing model (``.lib``) and the top's
+                                    parasitics (``.spef``) of each corner
+``thornback_dpd.v``                 netlist, the partitions as instances of
+                                    ``dpd_band``
+``thornback_dpd_{func,shift}.sdc``  constraints of both modes, self-contained
+``clock_trunks_thornback_dpd.txt``  clock trunk report: every trunk net with
+                                    its layers, widths and verdict
+``density_thornback_dpd.txt``       the density figures above
+``dpd_band/``                       the partition's GDS, abstract, timing
+                                    models, netlist, parasitics, constraints,
+                                    trunk report and density
+==================================  ============================================
+
+The abstract's obstructions are taken layer by layer from the router's
+abstract at the largest bloat that still leaves free every track that is
+free in the layout, judged against the exact shapes. A dense layer such as
+Metal1 so becomes a few large blocks, while the gaps between the TopMetal2
+straps stay open. The partition's own abstract is a blanket over each layer
+it uses, which is what the top was built against.
+
+The timing models' setup and hold checks carry the grade's derates, and
+their delays take the reader's design-wide derates, as the top's own
+constraints apply them to the partitions' views. Their clock tree paths
+give the mean late and early arrival at the registers. At each corner the
+models' port timing lies within 0.010 ns of flat timing of the routed top
+(``build/handoff/check/port_timing.txt``, run ``handoff-release``).
+
+The project's constraints count the port delays from the register nearest
+the mean clock arrival, which the sign-off tools' budget script finds on
+the layout. The hand-off constraints name that register instead, one for
+``clk`` and one for ``reg_clk``, found on the final layout with all three
+corners loaded, and read no other file. Their header gives each register's
+arrival and the mean at each corner.
+
+What is open
+------------
+
+* No metal fill, so the density rules fail at both levels (above).
+* The top's DRC in sign-off runs the kit's main rules only, as a release of
+  over 10,000 cells does. The extra rules took over 90 minutes on this die
+  and have not been run on the top. The partition's working runs include
+  them and pass.
+* The typical corner is timed flat for the hand-off only. Sign-off judges
+  timing at the slow and fast corners.
+* The SRAM's fast view is at -55 C, and the margin for it is an estimate
+  (Thornback-DPD specification, "Timing budget").
