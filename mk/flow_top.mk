@@ -248,7 +248,22 @@ TOP_SIGNOFF_VIEWS := -D views=$(TOP_VIEWS)
 slack-top: $(TOP_DIR)/final/$(TOP_NAME).def
 	signoff run signoff/$(TOP_NAME).toml $(TOP_SIGNOFF_VIEWS) --only slack,electrical --out $(BUILD)/signoff/top_slack
 
-signoff-top: $(TOP_DIR)/final/$(TOP_NAME).gds
+# The top's supply straps are fed at both ends in sign-off, at the points
+# that signoff/thornback_dpd.sources.toml lists. They follow the floorplan's
+# grid, and must equal what the final layout gives.
+TOP_SOURCES := signoff/$(TOP_NAME).sources.toml
+STRAP_SOURCES = python3 scripts/strap_sources.py $(TOP_DIR)/final/$(TOP_NAME).def
+
+.PHONY: strap-sources strap-sources-check
+strap-sources: $(TOP_DIR)/final/$(TOP_NAME).def
+	$(STRAP_SOURCES) --output $(TOP_SOURCES)
+
+strap-sources-check: $(TOP_DIR)/final/$(TOP_NAME).def
+	$(STRAP_SOURCES) --output $(TOP_DIR)/final/sources.toml
+	cmp -s $(TOP_DIR)/final/sources.toml $(TOP_SOURCES) \
+		|| { echo "$(TOP_SOURCES) differs from the final layout's straps: run make strap-sources"; exit 1; }
+
+signoff-top: $(TOP_DIR)/final/$(TOP_NAME).gds strap-sources-check
 	@if pgrep -af "[s]ignoff run" | grep -v -e ' --only ' -e ' --early '; then \
 		echo "a whole sign-off run is going, and only one runs at a time"; exit 1; fi
 	signoff run signoff/$(TOP_NAME).toml $(TOP_SIGNOFF_VIEWS) $(SIGNOFF_BARS) --out $(BUILD)/signoff/$(TOP_NAME)

@@ -1,5 +1,5 @@
 # thornback_dpd sign-off: the top with its own logic and four dpd_band partitions
-include = "signoff/thornback_dpd.limits.toml"
+include = ["signoff/thornback_dpd.limits.toml", "signoff/thornback_dpd.sources.toml"]
 design = "design.json"
 
 # The partition's views: its final set by default; make passes the set that
