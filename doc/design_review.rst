@@ -409,11 +409,16 @@ held. Four faults were shown.
        supply entry or current. With straps of 2.2 um every 75.6 um fed
        from one edge the top's share of 1.0% would be broken (about 1.4%,
        a hand estimate).
-     - The plan now gives each level's straps, the entry along the
-       TopMetal2 straps, the workload current, and the drop measured in
-       sign-off. The integration notes tell the chip to feed the straps
-       along their length.
-     - The ``ir`` check of both levels' sign-off runs.
+     - The plan now gives each level's straps, the workload current and
+       the supply entry. Nothing lies above TopMetal2 to feed the straps
+       along their length, so sign-off of the top now feeds them only at
+       both ends, where the chip's straps meet them. The drop rose from
+       0.069% (fed along the straps) to 0.283%, inside the 1.0% share.
+       The integration notes ask the chip to meet every strap at both
+       edges.
+     - The ``ir`` check of the top's sign-off runs, with the feed points
+       of ``signoff/thornback_dpd.sources.toml``, which ``make
+       strap-sources-check`` holds to the final layout.
    * - R32
      - minor
      - The interface document gave no port budget for ``dpd_band``, so a

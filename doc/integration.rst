@@ -47,29 +47,34 @@ Power
 
 The block has one supply pair, VDD and VSS at 1.2 V nominal, with pins on
 its TopMetal2 straps (2.2 um wide, 75.6 um pitch, running east and west
-across the whole block). The chip's grid must join every strap along its
-length, for example with a TopMetal2 grid of its own over the block or with
-vias from a higher layer where one exists. Feeding the straps only at the
-block's edge is not covered by the figures below.
+across the core. Of these, 41 VDD and 42 VSS straps span the whole core
+width, and a few shorter ones in the east join them through the grid
+below. The chip's TopMetal2 straps must meet every full-width strap at
+both the west and the east edge of the block, where each ends about 10 um
+inside the outline. Sign-off fed the
+grid at exactly those 166 points (``signoff/thornback_dpd.sources.toml``).
+Feeding from one edge alone is not covered, and was estimated by hand at
+about 1.4% inside the top.
 
-=======================================  ================  =================
+=======================================  ================  ======================
 Figure                                   Value             Run
-=======================================  ================  =================
-power on the workload, typical corner    165.6 mW          top-signoff-release
+=======================================  ================  ======================
+power on the workload, typical corner    165.6 mW          ``top-signoff-release``
 current per rail on the workload         about 138 mA      from the power
-static drop inside the top               0.069%            top-signoff-release
-static drop inside a partition           0.045%            band-signoff-release
+static drop inside the top, both ends    0.283%            ``top-signoff-release``
+static drop inside a partition           0.045%            ``band-signoff-release``
 static drop limit per rail               3%                requirements
-share the block uses, both levels        0.11%
-share left to the chip                   2.89%
-=======================================  ================  =================
+share the block uses, both levels        0.33%
+share left to the chip                   2.67%
+=======================================  ================  ======================
 
 The power, the current and the drops are computed at the typical corner
 alone, on the testbench's workload, so they are estimates for the slow and
 fast corners. The plan shares the 3% as 2.0% inside a partition and 1.0%
-in the top, and the block uses far less of either. The drops were measured with the straps
-held at the supply along their length, as the chip is expected to feed
-them.
+in the top, and the block uses far less of either. With the straps held at
+the supply along their whole length instead, the top's drop reads 0.069%
+(``top-signoff-sram``), so nearly all of the top's share goes on carrying
+the current along the straps from the edges.
 
 Clocks and port budgets
 -----------------------

@@ -422,13 +422,16 @@ top straps, pins            TopMetal2        2.2 um    75.6 um
 ==========================  ===============  ========  ========
 
 The supply enters the block through its TopMetal2 straps, which are its
-supply pins. The chip's grid runs over them and joins each strap along its
-length, so no point of the top is further than half a strap pitch from a
-feed across TopMetal1. On the workload the block draws about 138 mA at the
-typical corner (165.5 mW at 1.2 V). Fed along the straps, the drop measured
-in sign-off is well under 0.1% at both levels. A chip that feeds the straps
-only at their ends must check its own share, since a 1.5 mm TopMetal2 strap
-fed from one end alone was estimated by hand at about 1.4% at this current.
+supply pins and run east and west across the whole core. There is no layer
+above TopMetal2 to join them along their length, so the chip's own
+TopMetal2 straps meet them at the block's west and east edges, and each
+strap is fed at both ends. Sign-off feeds the top's grid at exactly those
+points (``signoff/thornback_dpd.sources.toml``, written from the final
+layout by ``make strap-sources``). On the workload the block draws about
+138 mA at the typical corner (165.6 mW at 1.2 V), and the top's static drop
+is 0.283% against its share of 1.0%. A chip that feeds the straps from one
+edge alone must check its own share, since that was estimated by hand at
+about 1.4% at this current.
 
 Test
 ----
