@@ -40,3 +40,24 @@ band-signoff-final,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,c4
 extra-decks-final,2026-12-20,both,extra DRC decks,,,,,,,,top-final-pinmove GDS: stricter antenna deck 0 violations; density deck: global minimum missed on Activ and Metal1 to TopMetal2 at both levels (no metal fill)
 top-signoff-final,2026-12-20,thornback_dpd,sign-off,0.662,0.000,0.068,0,0,350250,22100,c4a4475 layout top-final-pinmove; SIGNOFF PASS with 30 checks and --record; 165.5 mW; IR drop 0.055%; 82536 cells in all levels; mutants 29 of 30 (survivor 21 as before)
 signoff-clean,2026-12-20,both,sign-off,0.662,0.000,0.068,0,0,350250,,a5b8630 from a clean checkout; make signoff in 31 min 50 s; SIGNOFF PASS dpd_band (28 checks; lock not applicable outside the project folder) and thornback_dpd (30 checks); own checks all pass; figures equal to band-signoff-final and top-signoff-final
+band-release-probe,2026-12-20,dpd_band,sign-off,0.557,0.000,0.028,0,0,265310,,c4a4475 layout rebuilt unchanged; first --release run; SIGNOFF PASS with 30 checks; same figures as band-signoff-final
+band-final-sram,2026-12-20,dpd_band,GDS and views,0.420,0.000,0.036,0,,,,5bc39a2; 0.08 ns hold uncertainty at the SRAM clock pins; flow's own extracted figures; worst hold into an SRAM 0.030 to 0.036 ns; 73 s from synthesis
+top-final-sram,2026-12-20,thornback_dpd,GDS,0.101,,0.067,0,0,,,5bc39a2 partition views; flow's own figures (slow setup 0.101 and fast hold 0.067 ns); 111 trunk nets ruled and no finding; 9 min
+checks-sram,2026-12-20,both,own checks,0.257,0.000,0.066,,,,,5bc39a2 layouts; every part passes; clk mean arrival 2.152 and 0.887 ns; insertion 2.380 ns and spread 0.392 ns; worst hold into an SRAM 0.066 ns fast
+band-signoff-sram,2026-12-20,dpd_band,sign-off,0.521,0.000,0.037,0,0,265423,,5bc39a2 layout; --record with the extra DRC rules (906 s); SIGNOFF PASS with 29 checks
+top-signoff-sram,2026-12-20,thornback_dpd,sign-off,0.324,0.000,0.075,0,0,352034,22449,5bc39a2 layout; --record; SIGNOFF PASS with 30 checks; 165.6 mW; IR drop 0.069% with the straps fed along their length; worst path estimator to chain 1 quantizer
+release-candidate,2026-12-20,both,sign-off,0.324,0.000,0.037,0,0,,,0a6c652 fresh clone; make signoff with --release in 27 min 32 s; SIGNOFF PASS at both levels (lock not applicable outside the project folder); own checks all pass
+band-signoff-candidate,2026-12-20,dpd_band,sign-off,0.521,0.000,0.037,0,0,265423,19897,0a6c652 fresh clone; --release; SIGNOFF PASS with 29 checks; figures equal to band-signoff-sram; extra DRC rules left out as at every release over 10000 cells
+top-signoff-candidate,2026-12-20,thornback_dpd,sign-off,0.324,0.000,0.075,0,0,352034,22449,0a6c652 fresh clone; --release; SIGNOFF PASS with 30 checks; 165.6 mW; IR drop 0.069%; 82536 cells in all levels; DEF equal to top-signoff-sram's
+checks-candidate,2026-12-20,both,own checks,0.257,0.000,0.066,,,,,0a6c652 fresh clone; end of make signoff; every part passes; figures equal to checks-sram
+antenna-release,2026-12-20,thornback_dpd,extra DRC deck,,,,,0,,,5bc39a2 top GDS (DEF equal to the release build's); stricter antenna deck; no violation; 21.5 min
+density-release,2026-12-20,both,extra DRC deck,,,,,,,,0a37f4d fresh clone; make density within make handoff; kit's density deck; every layer from Activ to TopMetal2 below its minimum (no metal fill); 3 and 17 min; figures equal to the 5bc39a2 GDS's
+top-signoff-endfed,2026-12-20,thornback_dpd,sign-off,0.324,0.000,0.075,0,0,352034,22449,64ece83 config on the 5bc39a2 layout; TopMetal2 straps fed at both ends only (166 points); --record; SIGNOFF PASS with 30 checks; IR drop 0.283% (3.39 mV)
+band-release-main,2026-12-20,dpd_band,sign-off,0.521,0.000,0.037,0,0,265423,19897,5bc39a2 layout in the project folder; --release; SIGNOFF PASS with 30 checks including lock
+release-1.0,2026-12-20,both,sign-off,0.324,0.000,0.037,0,0,,,0a37f4d fresh clone; make signoff with --release in 27 min 11 s; SIGNOFF PASS at both levels (lock not applicable outside the project folder); own checks all pass; top DEF equal to the recorded runs'
+band-signoff-release,2026-12-20,dpd_band,sign-off,0.521,0.000,0.037,0,0,265423,19897,0a37f4d fresh clone; --release; SIGNOFF PASS with 29 checks; extra DRC rules left out as at every release over 10000 cells; IR drop 0.045%
+top-signoff-release,2026-12-20,thornback_dpd,sign-off,0.324,0.000,0.075,0,0,352034,22449,0a37f4d fresh clone; --release; SIGNOFF PASS with 30 checks; 165.6 mW; IR drop 0.283% fed at the strap ends; 82536 cells in all levels
+checks-release,2026-12-20,both,own checks,0.257,0.000,0.066,,,,,0a37f4d fresh clone; end of make signoff; every part passes; clk mean arrival 2.152 and 0.887 ns; insertion 2.380 ns and spread 0.392 ns
+top-release-main,2026-12-20,thornback_dpd,sign-off,0.324,0.000,0.075,0,0,352034,22449,0a37f4d config and layout in the project folder; --release; SIGNOFF PASS with 31 checks including lock; IR drop 0.283%
+handoff-release,2026-12-20,both,hand-off views,1.924,0.000,0.141,,,,,0a37f4d fresh clone after release-1.0; make handoff in 24 min 36 s; typical flat setup and hold of the top; every read-back passes; model port timing within 0.010 ns of flat at every corner
+ci-a1cdec0,2026-12-20,dpd_band,CI (make test),,,,,,,,a1cdec0 fresh clone with an empty HOME; .ci/run passed in 431 s beside the release run; placed-netlist and mutant equivalence and their bad-input tests included

@@ -35,9 +35,10 @@ def main():
             below.append(layer)
         print(f"{layer:<10} {value:7.2f}% {minimum or '-':>7}{'%' if minimum else ' '} "
               f"{maximum or '-':>7}{'%' if maximum else ' '}  {verdict}")
-    windows = re.findall(r"Violated rules are : \{([^}]*)\}", text)
-    if windows:
-        print(f"rules broken: {windows[-1]}")
+    broken = re.findall(r"Violated rules are : \{([^}]*)\}", text)
+    if broken:
+        rules = sorted(rule.strip(" '") for rule in broken[-1].split(","))
+        print(f"rules broken: {', '.join(rules)}")
     print(f"{len(below)} of {len(rows)} layers outside the kit's limits"
           + (": " + ", ".join(below) if below else ""))
 
