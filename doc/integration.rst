@@ -92,13 +92,17 @@ layout measures 2.152 ns and 0.887 ns (``checks-release``). The insertion
 from the ``clk`` pin to the latest register is 2.380 ns at the slow corner
 against the limit of 5.1 ns, with a spread of 0.392 ns.
 
-===============================  ==================  ==========================
-Ports                            Budget outside      Slack inside, slow corner
-===============================  ==================  ==========================
-``in_*``                         3.0 ns input delay  see the timing models
-``out_*``                        3.4 ns output delay see the timing models
-register port, both directions   10 ns of 20 ns      see the timing models
-===============================  ==================  ==========================
+=========  ===================  ===================  ====================
+Ports      Budget outside       Setup slack, slow    Hold slack, fast
+=========  ===================  ===================  ====================
+``in_*``   3.0 ns input delay   +1.578 ns            +0.178 ns
+``out_*``  3.4 ns output delay  +1.825 ns            +0.169 ns
+=========  ===================  ===================  ====================
+
+The slacks are from flat timing of the release layout (``checks-release``)
+with the 0.2 ns window for the neighbours' trees already taken, so they
+are what remains beyond the interface's budgets. The register port has
+10 ns of input and output delay on its 20 ns clock and far more room.
 
 The timing models of the hand-off give every port's arcs at each corner,
 with the clock tree paths set to the mean arrival, so a chip tree balanced
@@ -183,8 +187,8 @@ TopMetal2   0.00%       5.89%           25%
 ==========  ==========  ==============  =========
 
 At the top the deck also fails the local windows of Metal1 to Metal5
-(rules M1Fil.h to M5Fil.h). The deck took 2.5 minutes on the partition and
-18 minutes on the top.
+(rules M1Fil.h to M5Fil.h). The deck took 3 minutes on the partition and
+17 minutes on the top.
 
 Fill may go anywhere in the block outside the cells' and SRAMs' outlines
 on Activ and GatPoly, and on every metal layer wherever the layout has no

@@ -211,7 +211,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of a1cdec0 passed in 431 s (``ci-a1cdec0``),
-while the release run shared the machine. The placed partition's equivalence, its one-gate
+while the release run shared the machine, and on one of 2ba66fa, with the
+records of this release, in 365 s (``ci-2ba66fa``). The placed partition's equivalence, its one-gate
 test, the mutant proof and its test, and the take-edge test add about
 1.5 minutes to it.
 

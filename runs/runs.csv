@@ -61,3 +61,4 @@ checks-release,2026-12-20,both,own checks,0.257,0.000,0.066,,,,,0a37f4d fresh cl
 top-release-main,2026-12-20,thornback_dpd,sign-off,0.324,0.000,0.075,0,0,352034,22449,0a37f4d config and layout in the project folder; --release; SIGNOFF PASS with 31 checks including lock; IR drop 0.283%
 handoff-release,2026-12-20,both,hand-off views,1.924,0.000,0.141,,,,,0a37f4d fresh clone after release-1.0; make handoff in 24 min 36 s; typical flat setup and hold of the top; every read-back passes; model port timing within 0.010 ns of flat at every corner
 ci-a1cdec0,2026-12-20,dpd_band,CI (make test),,,,,,,,a1cdec0 fresh clone with an empty HOME; .ci/run passed in 431 s beside the release run; placed-netlist and mutant equivalence and their bad-input tests included
+ci-2ba66fa,2026-12-20,dpd_band,CI (make test),,,,,,,,2ba66fa fresh clone with an empty HOME; .ci/run passed in 365 s beside the top's extra-rule DRC run
