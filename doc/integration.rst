@@ -277,9 +277,12 @@ What is open
 
 * No metal fill, so the density rules fail at both levels (above).
 * The top's DRC in sign-off runs the kit's main rules only, as a release of
-  over 10,000 cells does. The extra rules took over 90 minutes on this die
-  and have not been run on the top. The partition's working runs include
-  them and pass.
+  over 10,000 cells does. The partition's working runs include the extra
+  rules and pass. One run of the top with them, outside sign-off, took 115
+  minutes (``top-drc-extra``) and failed only the off-grid check of Metal1
+  pin shapes, with 9,216 markers, all inside the kit's twelve SRAM layouts
+  (768 in each). The partition's runs treat the SRAM as the kit's black box
+  and do not look inside it.
 * The typical corner is timed flat for the hand-off only. Sign-off judges
   timing at the slow and fast corners.
 * The SRAM's fast view is at -55 C, and the margin for it is an estimate

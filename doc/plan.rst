@@ -452,8 +452,12 @@ release run of a level over 10,000 cells takes the kit's main rules only,
 and both levels are over that size. The partition's working runs add the
 extra rules and pass with them (906 s on its 0.87 mm2). The top's runs keep
 to the main rules, in release and working runs alike, since with the extra
-rules the deck took over 90 minutes on the 4.7 mm2 die. The top has
-therefore not been checked against the extra rules. The metal density
+rules the deck takes about two hours on the 4.7 mm2 die. It was run so
+once, outside sign-off, on the release layout (115 minutes). Every rule
+passed but the off-grid check of Metal1 pin shapes, whose 9,216 markers
+all lie inside the twelve SRAMs, 768 in each. They come from the kit's own
+SRAM layout, which the partition's runs treat as a black box but the top
+reads flat through the partition. The metal density
 rules are not part of sign-off here. The layout has no metal fill, and the
 kit's density deck fails at both levels until fill is added (integration
 notes).

@@ -113,6 +113,20 @@ At a release of over 10,000 cells the sign-off command leaves out the
 kit's extra DRC rules, so neither level ran them here. The partition's
 recorded run on the same layout ran them and passed (``drc`` 906 s).
 The top's runs keep to the main rules (specification, "Physical checks").
+It was run once with the extra rules, outside sign-off, by ``signoff run
+--only drc`` on a copy of its configuration without ``extra_rules =
+false``, on the recorded layout (``top-drc-extra``)::
+
+    FAIL  drc          3 of 4 items passed, 6883 s
+            fail rule/metal1_pin_Offgrid: 9216 of '3.1 metal1_pin_Offgrid: metal1_pin
+            layer is Offgrid (All features are on a drawing grid of 5 nm)' at
+            (1365.86, 3084.66) in thornback_dpd, ...
+
+Every marker lies inside one of the twelve SRAM outlines, 768 in each, at
+vertices 1 nm off the 5 nm grid. They are in the kit's own SRAM layout.
+The partition's run, where the SRAM is the kit's black box, does not look
+inside it, while the top reads it flat through the partition's GDS. No
+other rule of the extra set failed.
 
 Before and after
 ----------------

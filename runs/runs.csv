@@ -62,3 +62,4 @@ top-release-main,2026-12-20,thornback_dpd,sign-off,0.324,0.000,0.075,0,0,352034,
 handoff-release,2026-12-20,both,hand-off views,1.924,0.000,0.141,,,,,0a37f4d fresh clone after release-1.0; make handoff in 24 min 36 s; typical flat setup and hold of the top; every read-back passes; model port timing within 0.010 ns of flat at every corner
 ci-a1cdec0,2026-12-20,dpd_band,CI (make test),,,,,,,,a1cdec0 fresh clone with an empty HOME; .ci/run passed in 431 s beside the release run; placed-netlist and mutant equivalence and their bad-input tests included
 ci-2ba66fa,2026-12-20,dpd_band,CI (make test),,,,,,,,2ba66fa fresh clone with an empty HOME; .ci/run passed in 365 s beside the top's extra-rule DRC run
+top-drc-extra,2026-12-20,thornback_dpd,DRC with the extra rules,,,,,9216,,,5bc39a2 top GDS; signoff --only drc with a copy of the configuration without extra_rules = false; 115 min; only rule metal1_pin_Offgrid fails; all 9216 markers inside the twelve SRAM layouts of the kit (768 each); every other rule passes
