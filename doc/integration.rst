@@ -204,8 +204,8 @@ Antennas
 The sign-off command's antenna check passes at both levels. The kit's
 antenna deck passes most nets into a partition's pins because it counts a
 driver that only a higher metal joins. A stricter copy of the deck, which
-does not, found no violation on the top's GDS (``antenna-release``). The
-partition's GDS was not run through the stricter deck.
+does not, found no violation on the top's GDS (``antenna-release``) nor on the
+partition's (``antenna-band``).
 
 Corners
 -------

@@ -206,7 +206,8 @@ fails at both levels, because the flow adds no metal fill. It took 3
 minutes on the partition and 17 on the top. The stricter copy of the kit's antenna deck, which also counts a
 driver that only a higher metal joins, found no violation on the top's GDS
 in 21.5 minutes (``antenna-release``), on the GDS of the recorded layout,
-whose DEF equals the release build's.
+whose DEF equals the release build's. On the partition's GDS it found none
+either, in 6 minutes (``antenna-band``).
 
 =========  ==========  ==============  =========
 Layer      dpd_band    thornback_dpd   Minimum

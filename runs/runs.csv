@@ -63,3 +63,4 @@ handoff-release,2026-12-20,both,hand-off views,1.924,0.000,0.141,,,,,0a37f4d fre
 ci-a1cdec0,2026-12-20,dpd_band,CI (make test),,,,,,,,a1cdec0 fresh clone with an empty HOME; .ci/run passed in 431 s beside the release run; placed-netlist and mutant equivalence and their bad-input tests included
 ci-2ba66fa,2026-12-20,dpd_band,CI (make test),,,,,,,,2ba66fa fresh clone with an empty HOME; .ci/run passed in 365 s beside the top's extra-rule DRC run
 top-drc-extra,2026-12-20,thornback_dpd,DRC with the extra rules,,,,,9216,,,5bc39a2 top GDS; signoff --only drc with a copy of the configuration without extra_rules = false; 115 min; only rule metal1_pin_Offgrid fails; all 9216 markers inside the twelve SRAM layouts of the kit (768 each); every other rule passes
+antenna-band,2026-12-20,dpd_band,extra DRC deck,,,,,0,,,5bc39a2 partition GDS (DEF equal to the release build's); stricter antenna deck; no violation; 6 min
