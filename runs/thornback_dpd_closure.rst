@@ -5,7 +5,7 @@ These runs took the top through the register port change (a core reset now
 fails the request in flight, and a reset-seen bit refuses writes until it is
 cleared), the new port window of 0.2 ns and the fix of the clock trunks
 that the router had narrowed. Each was ``make final-top`` from synthesis on
-six threads, with the partition's final views of the last session. Figures
+six threads, with the partition's final views of its previous build. Figures
 are the flow's own at the slow corner unless named otherwise.
 
 Narrowed trunks
