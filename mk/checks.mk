@@ -311,3 +311,31 @@ reset-x-test:
 	grep -q 'RESET X FAIL: reg_ack ' $(CHECK_TESTS)/reset_x/bad/sim.log \
 		|| { echo "the failure does not name reg_ack"; exit 1; }; \
 	echo "as expected: reg_ack is unknown behind $$flop"
+
+# The clk arrival by stage (a diagnosis, not a check). CHECK_BREAKDOWN_LABEL
+# names the run in the table; the SPEF variables may point at other
+# extractions of the same layout.
+CHECK_BREAKDOWN_LABEL ?= final
+.PHONY: clock-breakdown
+clock-breakdown:
+	@status=0; \
+	$(foreach corner,$(CHECK_FLAT_CORNERS),$(call check_run,scripts/clock_breakdown.tcl,\
+		$(CHECKS)/breakdown/$(CHECK_BREAKDOWN_LABEL)_$(corner).txt,\
+		$(call check_flat,$(corner)) CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SDC=constraints/thornback_dpd_func.sdc \
+		CHECK_CORNER=$(corner) CHECK_LABEL=$(CHECK_BREAKDOWN_LABEL));) \
+	exit $$status
+
+# The same layout extracted with the flow platform's cut resistance (2 ohm or
+# less), so that the table beside the one above gives the vias' share
+CHECK_CUTS := $(CHECKS)/breakdown/platform_cuts
+.PHONY: clock-breakdown-cuts
+clock-breakdown-cuts:
+	mkdir -p $(CHECK_CUTS)
+	EXTRACT_LEVEL=thornback_dpd EXTRACT_DB=$(BUILD)/thornback_dpd/final/thornback_dpd.odb EXTRACT_CUTS=platform \
+		EXTRACT_OUT=$(CHECK_CUTS)/thornback_dpd $(call check_session,scripts/extract_cuts.tcl,$(CHECK_CUTS)/thornback_dpd.log) > /dev/null
+	EXTRACT_LEVEL=dpd_band EXTRACT_DB=$(BUILD)/dpd_band/final/dpd_band.odb EXTRACT_CUTS=platform \
+		EXTRACT_OUT=$(CHECK_CUTS)/dpd_band $(call check_session,scripts/extract_cuts.tcl,$(CHECK_CUTS)/dpd_band.log) > /dev/null
+	$(MAKE) --no-print-directory clock-breakdown CHECK_BREAKDOWN_LABEL=platform_cuts \
+		CHECK_TOP_SPEF=$(CHECK_CUTS)/thornback_dpd/thornback_dpd_%.spef CHECK_BAND_SPEF=$(CHECK_CUTS)/dpd_band/dpd_band_%.spef
+	python3 scripts/breakdown_summary.py $(foreach run,$(CHECK_BREAKDOWN_LABEL) platform_cuts,\
+		$(foreach corner,$(CHECK_FLAT_CORNERS),$(CHECKS)/breakdown/$(run)_$(corner).txt.csv))
