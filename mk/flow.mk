@@ -4,9 +4,13 @@ BAND := $(BUILD)/dpd_band
 SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 CELL_LIB_SLOW := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(KIT)/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-TECH_LEF := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(KIT)/libs.ref/sg13g2_sram/lef/$(SRAM).lef
+# Every step of both levels reads the flow platform's LEF files, which
+# sign-off reads too. The kit's technology LEF differs from it (TopMetal1
+# pitch, a TopMetal2 spacing table, the top via rules).
+BAND_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+TECH_LEF := $(BAND_PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(BAND_PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(BAND_PLATFORM)/lef/$(SRAM).lef
 
 SYNTH_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 SYNTH_TECH_LEF := $(TECH_LEF)
@@ -211,7 +215,6 @@ eco-band: $(BAND)/eco/dpd_band.odb
 
 # GDS of the routed layout, with the kit's cell and SRAM layouts merged in
 # by KLayout
-BAND_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 BAND_STREAM_LEFS := $(BAND_PLATFORM)/lef/sg13g2_tech.lef $(BAND_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(BAND_PLATFORM)/lef/$(SRAM).lef
 BAND_CELL_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_sram/gds/$(SRAM).gds

@@ -114,12 +114,12 @@ class Checker:
 
 def run(build, placed_path, checker):
     setup = read_setup(SETUP)
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
-    lef_dir = os.path.join(kit, "libs.ref")
+    flow = os.environ.get("FLOW_HOME") or "/opt/orfs/flow"
+    lef_dir = os.path.join(flow, "platforms", "ihp-sg13g2", "lef")
     sram_cell = setup["sram_cell"]
-    lefs = [os.path.join(lef_dir, "sg13g2_stdcell/lef/sg13g2_tech.lef"),
-            os.path.join(lef_dir, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
-            os.path.join(lef_dir, f"sg13g2_sram/lef/{sram_cell}.lef")]
+    lefs = [os.path.join(lef_dir, "sg13g2_tech.lef"),
+            os.path.join(lef_dir, "sg13g2_stdcell.lef"),
+            os.path.join(lef_dir, f"{sram_cell}.lef")]
     sizes = read_lef_sizes(lefs[1:])
     site = re.search(r"SITE\s+CoreSite.*?SIZE ([\d.]+) BY ([\d.]+)", open(lefs[1]).read(), re.S)
     sizes["CoreSite"] = (float(site.group(1)), float(site.group(2)))
