@@ -82,9 +82,11 @@ $(TOP_OWN_VIEWS)/dpd_band.lef: flow/views/abstract.tcl $(TOP_OWN_VIEWS)/database
 $(TOP_OWN_VIEWS)/dpd_band_layout.lef: $(TOP_OWN_VIEWS)/dpd_band.lef
 	@test -f $@
 
-$(TOP_OWN_VIEWS)/dpd_band_%.lib: flow/views/timing.tcl $(TOP_OWN_VIEWS)/database.sum $(TOP_OWN_VIEWS)/dpd_band_views.sdc
+$(TOP_OWN_VIEWS)/dpd_band_%.lib: flow/views/timing.tcl flow/common/read.tcl $(TOP_OWN_VIEWS)/database.sum \
+		$(TOP_OWN_VIEWS)/dpd_band_views.sdc
 	VIEW_CORNER=$* VIEW_DATABASE=$(TOP_BAND_DB) VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
-		VIEW_SDC=$(TOP_OWN_VIEWS)/dpd_band_views.sdc VIEW_RC=$(TOP_VIEW_RC) VIEW_RULES=$(TOP_VIEW_RULES) \
+		VIEW_SDC=$(TOP_OWN_VIEWS)/dpd_band_views.sdc VIEW_RC=$(TOP_VIEW_RC) VIEW_TECH_LEF=$(TOP_TECH_LEF) \
+		VIEW_RULES=$(TOP_VIEW_RULES) \
 		VIEW_OUT=$@ $(call place_route_top,flow/views/timing.tcl,$(@D)/timing_$*.log) > /dev/null \
 		|| { tail -20 $(@D)/timing_$*.log; exit 1; }
 

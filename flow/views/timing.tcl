@@ -2,6 +2,7 @@
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output and hide hold misses at the top.
 
+source flow/common/read.tcl
 set corner $::env(VIEW_CORNER)
 read_db $::env(VIEW_DATABASE)
 foreach lib $::env(VIEW_LIBS) {
@@ -16,6 +17,7 @@ set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
 set ::clock_tree_built [expr {$clock_loads <= 8}]
 read_sdc $::env(VIEW_SDC)
 source $::env(VIEW_RC)
+restore_cut_resistance $::env(VIEW_TECH_LEF)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
