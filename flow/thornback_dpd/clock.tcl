@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # insertion delay of the partition's view, so the pins end up that much
 # ahead of the top's registers.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew -apply_ndr none
+  -max_slew $clock_max_slew -apply_ndr none -buf_list $clock_tree_buffers -root_buf $clock_root_strong
 puts "trees built at [stage_time] s"
 
 # The root net from a port is held to the fanout limit too. A port that

@@ -124,15 +124,20 @@ set clock_cluster_size 8
 set clock_max_fanout 8
 set clock_root_buffer sg13g2_buf_8
 set clock_root_strong sg13g2_buf_16
+# Left to choose from every size, the builder put buf_1 and buf_2 at inner
+# levels of the top's own tree, 0.3 to 0.47 ns each at the slow corner.
+set clock_tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.25
 set clock_max_slew 0.2
 set partition_clock_pin clk
 set partition_clock_stages 3
-# The chains aim the partitions' registers 0.1 ns ahead of the top's own,
-# because they hold 70% of the registers and so set most of the mean
-# arrival. In the final layout the partitions' registers arrive 0.06 to
-# 0.17 ns before the top's own.
-set partition_clock_aim -0.10
+# The builder balances the partition pins by the views' latest insertion
+# path, so the top's registers end up behind the partitions' middle. The
+# chains aim the partitions' registers 0.3 ns ahead of the top's own, which
+# puts the mean over all registers, 70% of them in the partitions, at the
+# interface's nominal once routed. A chain of three at 0.1 ns ahead put it
+# 0.2 ns late.
+set partition_clock_aim -0.30
 set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Limits, flat over every register and SRAM clock pin
 set clock_insertion_limit 5.1
