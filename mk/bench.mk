@@ -221,9 +221,15 @@ equivalence-mutant-read8: $(BUILD)/mutant_read_8_enable/proved
 equivalence-mutant-readback-test: $(BUILD)/mutant_read_7_enable/differs
 	@echo "the read-back proof told the early enable from the original"
 
-# Mutant 24, coef_read_6 never reset, is not proved: $(BUILD)/mutant_coef_read_reset/proved
-# fails, because where rst_n falls in the cycle after a read-back strobe the
-# mutant still reads the SRAMs at the first edge of the reset
+# Mutant 24, coef_read_6 never reset, is not proved equal at the top:
+# $(BUILD)/mutant_coef_read_reset/proved fails, because where rst_n falls in
+# the cycle after a read-back strobe the mutant still reads the SRAMs at the
+# first edge of the reset. That read changes no port. The partition bench
+# kills it instead (bench-band-mutant-test below): a read presented at the
+# last edge of a reset is taken by the mutant as the reset ends and moves
+# coef_rdata with no read taken after the release. The top never drives that
+# sequence, since its loader takes no request until well after the
+# partitions leave reset.
 
 # The partition's own bench, in Verilator
 BAND_BENCH_TOP := dpd_band_tb
@@ -247,3 +253,35 @@ $(BENCH_DIR)/band/%.pass: $(BENCH_DIR)/band/$(BAND_BENCH_TOP) mk/bench.mk
 	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(@:.pass=.log) 2>&1 || true
 	$(call bench_passed,$(@:.pass=.log)) || { echo "partition bench run $* failed, see $(@:.pass=.log)"; exit 1; }
 	touch $@
+
+# The reset_assertion run must kill mutant 24, whose coef_read_6 is never
+# reset: it passes on the RTL and must report the read-back after reset on a
+# patched copy
+BAND_MUTANT_DIR := $(BUILD)/bench_band_mutant
+BAND_MUTANT_PATCH := tests/cases/mutant_coef_read_reset.patch
+BAND_MUTANT_RUN := reset_assertion
+BAND_MUTANT_MESSAGE := BENCH FAIL.*read-back after reset
+
+.PHONY: bench-band-mutant-test
+bench-band-mutant-test: $(BENCH_DIR)/band/$(BAND_MUTANT_RUN).pass $(BAND_MUTANT_DIR)/$(BAND_MUTANT_RUN).caught
+	@echo "partition bench run $(BAND_MUTANT_RUN) passes on the RTL and kills the coef_read_6 reset mutant"
+
+$(BAND_MUTANT_DIR)/$(BAND_BENCH_TOP): $(BAND_BENCH_SRC) $(BENCH_CELLS) $(BAND_MUTANT_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $(BAND_MUTANT_PATCH)
+	! diff -rq rtl $(@D)/rtl > /dev/null
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(BENCH_DEFINES) --build-jobs 4 \
+		-Mdir $(@D)/obj --top-module $(BAND_BENCH_TOP) -o ../$(BAND_BENCH_TOP) \
+		$(patsubst rtl/%,$(@D)/rtl/%,$(BAND_BENCH_SRC)) -v $(BENCH_CELLS)
+
+$(BAND_MUTANT_DIR)/%.caught: $(BAND_MUTANT_DIR)/$(BAND_BENCH_TOP) mk/bench.mk
+	rm -f $@
+	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(@:.caught=.log) 2>&1 || true
+	grep -q '$(BAND_MUTANT_MESSAGE)' $(@:.caught=.log) \
+		|| { echo "partition bench run $* missed the coef_read_6 reset mutant, see $(@:.caught=.log)"; exit 1; }
+	touch $@
+
+test: bench-band-mutant-test

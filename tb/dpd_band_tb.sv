@@ -1,4 +1,4 @@
-// Partition bench: coefficient read-back hold and reset assertion at the ports
+// Partition bench: coefficient read-back hold, and reset at the ports
 `timescale 1ns/1ps
 
 module dpd_band_tb;
@@ -202,6 +202,57 @@ module dpd_band_tb;
     end
   endtask
 
+  // Read-back across a reset
+  // A read still in the port register when rst_n falls, and reads presented
+  // while rst_n is low, are never taken. coef_rdata must hold from the
+  // release until a read taken after it returns, and a write in the first
+  // cycle after the release must be kept. The word at address 0 index 0 is
+  // where a read taken at the release would land, since the address register
+  // resets to 0.
+  task automatic run_reset_read();
+    logic [23:0] held;
+    logic [23:0] stored;
+
+    stored = 24'h5f0c3a;
+    write_coefficient(8'h00, 3'd0, 24'hc3a5f0);
+    write_coefficient(8'h2a, 3'd2, 24'h3c5a0f);
+    read_coefficient(8'h2a, 3'd2, 24'h3c5a0f);
+
+    idle();
+    coef_read = 1'b1;
+    coef_address = 8'h2a;
+    coef_index = 3'd2;
+    step(1);
+    rst_n = 1'b0;
+    step(4);
+    rst_n = 1'b1;
+    coef_read = 1'b0;
+    held = coef_rdata;
+    if ($isunknown(held)) begin
+      fail($sformatf("coef_rdata is %h at the reset release", held));
+    end
+
+    // Write in the first cycle after the release, read in the second
+    coef_write = 1'b1;
+    coef_wdata = stored;
+    step(1);
+    coef_write = 1'b0;
+    coef_read = 1'b1;
+    step(1);
+    coef_read = 1'b0;
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      step(1);
+      if (coef_rdata !== held) begin
+        fail($sformatf("read-back after reset: coef_rdata moved to %06h with no read taken, held %06h",
+                       coef_rdata, held));
+      end
+    end
+    step(1);
+    if (coef_rdata !== stored) begin
+      fail($sformatf("read-back after reset: first access gives %06h, expected %06h", coef_rdata, stored));
+    end
+  endtask
+
   initial begin
     string test;
 
@@ -227,7 +278,10 @@ module dpd_band_tb;
 
     case (test)
       "readback": run_readback();
-      "reset_assertion": run_reset_assertion();
+      "reset_assertion": begin
+        run_reset_assertion();
+        run_reset_read();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
