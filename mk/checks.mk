@@ -325,8 +325,8 @@ clock-breakdown:
 		CHECK_CORNER=$(corner) CHECK_LABEL=$(CHECK_BREAKDOWN_LABEL));) \
 	exit $$status
 
-# The same layout extracted with the flow platform's cut resistance (2 ohm or
-# less), so that the table beside the one above gives the vias' share
+# The table above, and beside it the same layout extracted with the flow
+# platform's cut resistance (2 ohm or less), which gives the vias' share
 CHECK_CUTS := $(CHECKS)/breakdown/platform_cuts
 .PHONY: clock-breakdown-cuts
 clock-breakdown-cuts:
@@ -335,6 +335,7 @@ clock-breakdown-cuts:
 		EXTRACT_OUT=$(CHECK_CUTS)/thornback_dpd $(call check_session,scripts/extract_cuts.tcl,$(CHECK_CUTS)/thornback_dpd.log) > /dev/null
 	EXTRACT_LEVEL=dpd_band EXTRACT_DB=$(BUILD)/dpd_band/final/dpd_band.odb EXTRACT_CUTS=platform \
 		EXTRACT_OUT=$(CHECK_CUTS)/dpd_band $(call check_session,scripts/extract_cuts.tcl,$(CHECK_CUTS)/dpd_band.log) > /dev/null
+	$(MAKE) --no-print-directory clock-breakdown > /dev/null
 	$(MAKE) --no-print-directory clock-breakdown CHECK_BREAKDOWN_LABEL=platform_cuts \
 		CHECK_TOP_SPEF=$(CHECK_CUTS)/thornback_dpd/thornback_dpd_%.spef CHECK_BAND_SPEF=$(CHECK_CUTS)/dpd_band/dpd_band_%.spef
 	python3 scripts/breakdown_summary.py $(foreach run,$(CHECK_BREAKDOWN_LABEL) platform_cuts,\
