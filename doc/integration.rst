@@ -39,7 +39,7 @@ the top's strips and over the partitions, and TopMetal2 carries the
 block's supply pins. Every layer is filled, so the block leaves almost no
 track free over it: 1 of the 786 TopMetal2 tracks, 25 of the 658 TopMetal1
 tracks and a few on each lower layer, which the abstract keeps open
-(``build/handoff/check/abstract_tracks.txt``, run ``handoff-1.1``; release
+(``build/handoff/check/abstract_tracks.txt``, run ``handoff-1.2``; release
 1.0 had 608 TopMetal2 tracks free before fill). Chip routes must go around
 the block.
 
@@ -61,10 +61,10 @@ covered.
 =======================================  ================  ======================
 Figure                                   Value             Run
 =======================================  ================  ======================
-power on the workload, typical corner    165.6 mW          ``top-signoff-1.1``
+power on the workload, typical corner    167.0 mW          ``top-signoff-1.2``
 current per rail on the workload         about 138 mA      from the power
-static drop inside the top, both ends    0.309%            ``top-signoff-1.1``
-static drop inside a partition           0.046%            ``band-signoff-1.1``
+static drop inside the top, both ends    0.310%            ``top-signoff-1.2``
+static drop inside a partition           0.046%            ``band-signoff-1.2``
 static drop limit per rail               3%                requirements
 share the block uses, both levels        0.36%
 share left to the chip                   2.64%
@@ -90,19 +90,21 @@ latency at the ports" gives the nominal latency (2.13 ns slow, 0.87 ns
 fast) and its tolerance. A neighbour that exchanges samples with the block
 must clock its own registers within 0.1 ns of that nominal, since the
 block's constraints leave 0.2 ns for the two trees together. The layout of
-release 1.1 measures 2.389 ns and 1.021 ns (``checks-1.1``), outside that
-tolerance at both corners, which is open (below). The insertion from the
-``clk`` pin to the latest register is 2.608 ns at the slow corner against
-the limit of 5.1 ns, with a spread of 0.415 ns.
+release 1.2 measures 2.135 ns and 0.941 ns (``checks-1.2``). The top's own
+registers, those on the sample inputs among them, arrive at 2.325 and
+1.000 ns, and the partitions' at 2.056 and 0.917 ns, and the port slacks
+below are timed with those real arrivals. The insertion from the ``clk``
+pin to the latest register is 2.463 ns at the slow corner against the
+limit of 5.1 ns, with a spread of 0.544 ns.
 
 =========  ===================  ===================  ====================
 Ports      Budget outside       Setup slack, slow    Hold slack, fast
 =========  ===================  ===================  ====================
-``in_*``   3.0 ns input delay   +1.621 ns            +0.122 ns
-``out_*``  3.4 ns output delay  +0.670 ns            +0.403 ns
+``in_*``   3.0 ns input delay   +1.256 ns            +0.095 ns
+``out_*``  3.4 ns output delay  +1.404 ns            +0.250 ns
 =========  ===================  ===================  ====================
 
-The slacks are from flat timing of the release layout (``checks-1.1``)
+The slacks are from flat timing of the release layout (``checks-1.2``)
 with the 0.2 ns window for the neighbours' trees already taken, so they
 are what remains beyond the interface's budgets. They count from the
 block's own mean arrival. The register port has 10 ns of input and output
@@ -156,7 +158,7 @@ the resets are held high while shifting. Chain 7 ends with the 78 ``reg_clk``
 flops behind the lockup latch, which opens on the low phase of ``clk``, so
 its one hop between clocks holds in shift. ``make scan-shift`` shifts three
 patterns through every chain of the final netlists with no mismatch
-(``checks-1.1``).
+(``checks-1.2``).
 
 SRAMs and their test pins
 -------------------------
@@ -189,19 +191,19 @@ in which the block's TopMetal2 straps run. The partition's abstract
 ==========  ===============  ===============  ===============
 Layer       dpd_band         thornback_dpd    Limits
 ==========  ===============  ===============  ===============
-Activ       36.20%           36.41%           35% to 55%
-GatPoly     22.91%           23.18%           15% or more
-Metal1      43.46%           44.63%           35% to 60%
-Metal2      37.07%           37.60%           35% to 60%
-Metal3      38.32%           39.31%           35% to 60%
-Metal4      43.36%           41.65%           35% to 60%
+Activ       36.20%           36.44%           35% to 55%
+GatPoly     22.91%           23.19%           15% or more
+Metal1      43.46%           44.71%           35% to 60%
+Metal2      37.07%           37.66%           35% to 60%
+Metal3      38.32%           39.36%           35% to 60%
+Metal4      43.36%           41.69%           35% to 60%
 Metal5      54.07%           51.76%           35% to 60%
 TopMetal1   31.07%           27.43%           25% to 70%
 TopMetal2   42.55%           46.65%           25% to 70%
 ==========  ===============  ===============  ===============
 
 The figures are whole-die densities from each level's sign-off run
-(``band-signoff-1.1``, ``top-signoff-1.1``), and every 800 um window
+(``band-signoff-1.2``, ``top-signoff-1.2``), and every 800 um window
 passes as well. Unfilled, release 1.0 had 14% on Metal2 and 5% on Metal5
 at both levels. The density rules took 175 s of the partition's sign-off
 and 843 s of the top's, and the fill stages 284 s and 433 s.
@@ -213,7 +215,8 @@ does not see the fill. The fill's effect on timing is measured by the
 router's extraction in the fill stage, and the release record gives it.
 A chip that extracts the block with fill as grounded metal should expect
 setup to read up to 0.089 ns less than the signed figures in a partition
-and 0.012 ns less in the top's own logic, and hold a little more.
+and 0.119 ns less in the top's own logic, and hold a little more
+(``fill-1.1``, ``fill-1.2``).
 
 Antennas
 --------
@@ -221,9 +224,9 @@ Antennas
 The sign-off command's antenna check passes at both levels. The kit's
 antenna deck passes most nets into a partition's pins because it counts a
 driver that only a higher metal joins. A stricter copy of the deck, which
-does not, found no violation on the filled GDS of release 1.1, the top's
-in 20 minutes and the partition's in 6 (``antenna-1.1``), as on release
-1.0's.
+does not, found no violation on the filled GDS of the top of release 1.2
+in 19 minutes (``antenna-1.2``), nor on the partition's, which is the same
+layout as in release 1.1, in 6 minutes (``antenna-1.1``).
 
 Corners
 -------
@@ -284,9 +287,10 @@ their delays take the reader's design-wide derates, as the top's own
 constraints apply them to the partitions' views. Their clock tree paths
 give the mean late and early arrival at the registers. At each corner the
 models' port timing lies within 0.019 ns of flat timing of the routed top
-(``build/handoff/check/port_timing.txt``, run ``handoff-1.1``). The same
-check holds the models' clock latency to the interface's nominal and fails
-on it, 2.385 and 1.021 ns (open, below). Every other read-back passes.
+(``build/handoff/check/port_timing.txt``, run ``handoff-1.2``). The same
+check holds the models' clock latency to the interface's nominal, and the
+models give 2.133 ns at the slow corner and 0.943 ns at the fast one.
+Every read-back passes.
 
 The project's constraints count the port delays from the register nearest
 the mean clock arrival, which the sign-off tools' budget script finds on
@@ -298,14 +302,6 @@ arrival and the mean at each corner.
 What is open
 ------------
 
-* The mean ``clk`` arrival at the registers misses the interface's nominal
-  latency: 2.389 ns against 2.13 +- 0.10 ns at the slow corner and 1.021 ns
-  against 0.87 +- 0.10 ns at the fast one (``checks-1.1``). The nominal was
-  set on an extraction that gave the vias a tenth of the resistance that
-  the technology LEF and sign-off give them. With the LEF's values, release
-  1.0's tree missed it at the fast corner too (1.009 ns). A neighbour
-  balanced to the nominal must take the measured figures instead, until a
-  faster trunk brings the tree back to it.
 * The top's DRC in sign-off runs the kit's main rules only, as a release of
   over 10,000 cells does. The partition's working runs include the extra
   rules and pass. In release 1.0 one run of the top with them, outside
@@ -319,7 +315,3 @@ What is open
   timing at the slow and fast corners.
 * The SRAM's fast view is at -55 C, and the margin for it is an estimate
   (Thornback-DPD specification, "Timing budget").
-* One mutant of the partition, ``coef_read_6`` never reset, is caught by no
-  testbench and settled by no proof. It makes one extra SRAM read at the
-  first edge of a reset that falls just after a read-back strobe, which
-  changes no stored word.

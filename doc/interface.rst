@@ -73,14 +73,17 @@ The figures are the mean late arrival, with derates, over the 8,383
 registers of ``clk`` in the flat layout, as ``make clock-insertion``
 measures it. They were set from an earlier layout and are held fixed, so
 every later tree must land within the tolerance, and the check fails when
-one does not. Release 1.0 measured 2.152 ns and 0.887 ns on an extraction
-that gave the vias a tenth of the resistance that the technology LEF and
-sign-off give them. With the LEF's values on its top's wires it measures 2.220 ns and
-1.009 ns, and release 1.1 measures 2.389 ns and 1.021 ns, outside the
-tolerance at both corners. This is open: a neighbour balanced to the
-nominal sees this block's registers clocked up to 0.26 ns later. The
-register port's budgets count from the mean arrival of ``reg_clk`` in the
-same way, and are wide enough that its 0.45 ns of latency does not matter.
+one does not. Release 1.2 measures 2.135 ns and 0.941 ns (run
+``checks-1.2``). Inside that mean the top's own registers, the sample input
+registers among them, arrive at 2.325 and 1.000 ns, and the partitions'
+registers at 2.056 and 0.917 ns. Sign-off's clock check, on its own
+extraction, finds every register on a functional port path within 0.085 ns
+of the mean, against its limit of 0.5 ns, and sign-off times the port paths
+with the real arrivals. Releases 1.0 and 1.1 missed the nominal on wires extracted with
+the technology LEF's via resistance (2.268 / 1.018 ns and 2.389 / 1.021 ns,
+run ``breakdown-1.1``). The register port's budgets count from the mean
+arrival of ``reg_clk`` in the same way, and are wide enough that its
+0.49 ns of latency does not matter.
 
 Samples
 ~~~~~~~

@@ -328,41 +328,56 @@ across the west strip (x = 10.08 to 315.84 um).
 Clocking
 --------
 
-``clk`` enters at the south edge and runs north through the west strip as a
-trunk that reaches the four partition clock pins with equal delay. Every clock
-net above the leaf buffers is routed on Metal4 and Metal5 at twice the minimum
-width and spacing, and on Metal5 alone over an SRAM.
+``clk`` enters at the south edge and runs north through the west strip. The
+tree builder takes the top's registers and the four partition clock pins as
+its sinks, the pins with the insertion delay that the partition's timing
+view gives. It is given ``buf_8`` and ``buf_16`` alone, because with every
+size to choose from it put ``buf_1`` and ``buf_2`` at inner levels of the
+top's tree, at 0.3 to 0.47 ns a stage. Every clock net above the leaf
+buffers is routed on Metal4 and Metal5 at twice the minimum width and
+spacing, and on Metal5 alone over an SRAM.
 
 The budget starts from the nominal latency that the interface document
-promises the neighbours, 2.13 ns at the slow corner for the mean arrival at
-the ``clk`` registers, held within 0.1 ns. Each partition's own tree takes
-0.64 to 0.88 ns from its clock pin to its registers, so the trunk must bring
-``clk`` to the four partition pins in about 1.35 ns with little spread
-between them, and the top's own registers are balanced to the same mean.
-The 5.1 ns insertion limit is far from binding. What binds is the mean.
+promises the neighbours, a mean arrival at the ``clk`` registers of 2.13 ns
+at the slow corner and 0.87 ns at the fast one, held within 0.1 ns. Each
+partition's own tree takes 0.68 to 0.93 ns from its clock pin to its
+registers. The builder balances the pins by the view's latest path, so the
+top's registers come out behind the middle of the partitions' registers.
+Each partition pin therefore gets a short chain of buffers, sized on the
+estimated wires so that the middle of its registers lands 0.3 ns ahead of
+the mean arrival at the top's own. The partitions hold 70% of the
+registers, so this puts the mean over all of them at the nominal once the
+layout is routed and extracted. The 5.1 ns insertion limit is far from
+binding. What binds is the mean.
 
 ================================  ==================  =================  =========
 Budget, slow corner               Plan                Measured           Limit
 ================================  ==================  =================  =========
-mean arrival at clk registers     2.13 ns +- 0.10     2.389 ns (missed)  interface
-top clock pin to partition pin    1.35 ns +- 0.10     1.46 to 1.57 ns
+mean arrival at clk registers     2.13 ns +- 0.10     2.135 ns           interface
+mean arrival, fast corner         0.87 ns +- 0.10     0.941 ns           interface
+top clock pin to partition pin    1.2 ns +- 0.10      1.18 to 1.21 ns    1.5 ns
 partition pin to its registers    0.65 to 0.90 ns     0.68 to 0.93 ns
-insertion, pin to any sink        2.4 ns              2.608 ns           5.1 ns
-spread over all sinks             0.5 ns              0.415 ns           0.7 ns
+top's registers, mean             2.3 ns              2.325 ns
+partitions' registers, mean       2.05 ns             2.056 ns
+insertion, pin to any sink        2.5 ns              2.463 ns           5.1 ns
+spread over all sinks             0.6 ns              0.544 ns           0.7 ns
 SRAM clock lead on its captures   0.2 ns              0.113 ns           inside the spread
 ================================  ==================  =================  =========
 
-The measured column comes from ``make checks`` on the layout of release 1.1
-(the flat figures) and from the top's tree report of the same layout (the
-pin and partition figures), both on wires extracted with the technology
-LEF's via resistance. The run table names the runs. With that resistance
-the trunk and the partitions' trees are slower than this budget assumed,
-and the mean misses the interface's nominal by 0.26 ns at the slow corner
-and 0.15 ns at the fast one (1.021 against 0.87 ns). The budget was drawn
-from an extraction that gave the vias a tenth of their resistance, on which
-release 1.0 measured 2.152 and 0.887 ns. Meeting the nominal needs a
-shorter or faster trunk than the tree builder makes from the south pin,
-which release 1.1 does not have.
+The measured column comes from ``make checks`` and ``make clock-breakdown``
+on the layout of release 1.2 (the flat figures) and from the top's tree
+report of the same layout (the pin figures), on wires extracted with the
+technology LEF's via resistance. The vias add 0.10 ns to the mean at the
+slow corner and 0.12 ns at the fast one (``make clock-breakdown-cuts``).
+Wires and vias do not speed up at the fast corner as the cells do, so the
+fast figure sits 0.07 ns above its nominal where the slow one is on it.
+The top's registers arrive 0.27 ns after the partitions' at the slow
+corner. Sign-off's clock check, on its own extraction, still finds every
+register on a functional port path within 0.085 ns of the mean, against its
+limit of 0.5 ns.
+Release 1.1 put three buffers at every pin and let the builder choose weak
+cells, and measured 2.389 and 1.021 ns. ``runs/release_1_2.rst`` gives the
+breakdown by stage.
 
 The SRAM read path takes 5.35 ns from clock to data at the slow corner before
 derating, so with the late derate of 1.10 it needs about 5.9 ns plus the
@@ -538,6 +553,13 @@ cut resistances (22 ohm a contact, 20 ohm a via from Via1 to Via4, 4 and
 tenth of that for estimates, and until release 1.1 the flow's extractions
 kept those values, which read the top's wires with 3.6 times too little
 resistance. The release record gives the figures.
+
+Every step of both levels reads one technology LEF, the flow platform's
+``sg13g2_tech.lef``, which sign-off reads too. That covers synthesis,
+layout, views, hand-off and the own checks. The kit's copy in
+``libs.ref`` differs from it in the TopMetal1 pitch, a TopMetal2 spacing
+table and the top via rules, and the partition's synthesis read it until
+release 1.2. Its netlist came out the same with either.
 
 Test
 ----

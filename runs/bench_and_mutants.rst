@@ -145,6 +145,27 @@ the equivalence checker, run by hand on the same boxes, places the
 difference at the read enable (``A_REN``) of ``u_store.u_sram0`` in
 ``u_chain0_band0``, behind the clear of ``coef_read_6``.
 
+The partition's ports show it all the same, from a read presented at the
+last edge of a reset. The mutant takes that read as ``rst_n`` rises, with
+the address and index registers still at 0, and ``coef_rdata`` changes
+three edges later with no read taken after the release. The partition
+bench's ``reset_assertion`` run now writes the word at address 0, presents
+a read through the last four edges of a reset, and checks that
+``coef_rdata`` is known at the release and holds until a read taken after
+it returns, with a write in the first cycle after the release and a read
+in the second. The original passes, and the mutant fails the run
+(``make bench-band-mutant-test``, in ``make test``, 21 s)::
+
+    BENCH FAIL at 260000: read-back after reset: coef_rdata moved to c3a5f0 with no read taken, held 000000
+
+The rule behind it is the specification's, "Clocks, modes and resets": a
+core reset drops any access in progress in the core. Sign-off's mutation
+run of the partition now catches mutant 24 in that run, 30 of 30 and 20 of
+20 (run ``band-mutants-1.2``). The top cannot present that sequence, since
+its loader takes no request until well after the partitions leave reset,
+so the top's bench alone still misses the mutant, and the release figure,
+which counts that bench alone, stays at 29 of 30.
+
 The top's own mutation run sets aside the like mutant ``coef_index_6`` never
 reset, as one that changes only a RAM's idle pins or unused reads.
 
@@ -156,8 +177,8 @@ Mutant                                      Outcome                       Comman
 105, ``read_7`` stuck at 1                  proved equal at the top       ``make equivalence-mutant-read7``           proved, 28 to 38 s
 110, ``read_8`` stuck at 1 as the enable    proved equal at the top       ``make equivalence-mutant-read8``           proved, 22 to 45 s
 bad input, ``read_7`` as the enable         told apart                    ``make equivalence-mutant-readback-test``   differs in frame 25, 16 to 25 s
-24, ``coef_read_6`` never reset             not settled                   ``make                                      fails: the SRAM read enable
-                                                                          build/mutant_coef_read_reset/proved``       differs, frame 11
+24, ``coef_read_6`` never reset             caught by the partition's     ``make bench-band-mutant-test``             fails ``reset_assertion``;
+                                            bench                                                                     the proof at the top fails
 ==========================================  ============================  ==========================================  ================================
 
 The figures below are sign-off's own, which know nothing of the proofs.

@@ -82,3 +82,20 @@ release-1.1,2026-12-20,both,release,,,,,,,,2644266 fresh clone with an empty bui
 ci-8a81f8c,2026-12-20,dpd_band,CI (make test),,,,,,,,8a81f8c fresh clone with an empty HOME; .ci/run passed in 395 s
 handoff-1.1,2026-12-20,both,hand-off views,1.806,0.000,0.132,,,,,50b45d1 on the release-1.1 build; views written with the filled GDS; every read-back passes; model port timing within 0.019 ns of flat; fails only on the models' clk latency (2.385 / 1.021 ns against 2.13 / 0.87 +- 0.10); typical flat setup and hold of the top; TopMetal2 1 of 786 tracks free
 antenna-1.1,2026-12-20,both,extra DRC deck,,,,,0,,,b396207 filled GDS of both levels (DEFs equal to the release build's); stricter antenna deck; no violation; top 20 min; partition 6 min
+breakdown-1.1,2026-12-20,both,clock breakdown,,,,,,,,2644266 and 0a37f4d release builds; make clock-breakdown and clock-breakdown-cuts; mean clk 1.0 2.268 / 1.018 ns; 1.1 2.389 / 1.021 ns; 1.1 with 2-ohm cuts 2.274 / 0.901 ns
+pending-release-1.1,2026-12-20,thornback_dpd,sign-off,0.642,0.000,0.065,0,0,357210,,50b45d1 release-1.1 build with the row thornback_dpd_clock_latency in signoff/pending; --release; SIGNOFF PASS with 30 checks; the row is not printed; 30 min
+lef-synth-1.2,2026-12-20,dpd_band,synthesis,,,,,,,16852,partition synthesis reading the platform's LEF files; netlist equal byte for byte to the one from the kit's
+clock-trial-a,2026-12-20,thornback_dpd,route,0.459,,0.062,,,,,top tree from buf_4 buf_8 buf_16; partition views of 1.1; mean clk 2.284 / 1.013 ns on the routed layout
+clock-trial-b,2026-12-20,thornback_dpd,eco,0.407,,0.054,,,,,top tree from buf_8 and buf_16; mean clk 2.245 / 0.986 ns after the closing ECO
+clock-trial-b2,2026-12-20,thornback_dpd,eco,0.418,,0.055,,,,,trial B with the pin chains aimed 0.3 ns ahead of the top's registers; mean clk 2.133 / 0.941 ns after the closing ECO
+band-mutants-1.2,2026-12-20,dpd_band,sign-off mutants,,,,,,,,9e4c543; signoff --only mutants; 30 of 30 and 20 of 20 caught; mutant 24 (coef_read_6 never reset) caught by dpd_band_tb reset_assertion
+fill-1.2,2026-12-20,thornback_dpd,fill,0.418,,0.077,,,,,0e6bb2a top fill stage; router's extraction; unfilled 0.418 / 0.077; fill model 0.363 / 0.091; grounded fill 0.299 / 0.090 (setup slow / hold fast)
+checks-1.2,2026-12-20,both,own checks,0.392,0.000,0.068,,,,,0e6bb2a layout; make checks; every check passes; clk mean 2.135 / 0.941 ns; insertion 2.463 ns; spread 0.544 ns; flat hold func fast 0.094 ns shift fast 0.068 ns
+breakdown-1.2,2026-12-20,both,clock breakdown,,,,,,,,0e6bb2a layout; make clock-breakdown-cuts; mean clk 2.135 / 0.941 ns; with 2-ohm cuts 2.032 / 0.816 ns; top registers 2.325 / 1.000 ns; partition registers 2.056 / 0.917 ns
+top-record-1.2,2026-12-20,thornback_dpd,sign-off,0.685,0.000,0.066,0,0,356836,,de8c964 layout; --record; SIGNOFF PASS with 30 checks and density; 167.0 mW; IR 0.310% end-fed; renewed runs/signoff.csv
+antenna-1.2,2026-12-20,thornback_dpd,extra DRC deck,,,,,0,,,0e6bb2a filled top GDS; stricter antenna deck; no violation; 19 min 23 s
+band-signoff-1.2,2026-12-20,dpd_band,sign-off,0.557,0.000,0.042,0,0,265421,16678,2e5bcb4 fresh clone; --release; SIGNOFF PASS with 29 checks and density; 36.0 mW; IR 0.046% at the straps' vias; layout equal to release 1.1's
+top-signoff-1.2,2026-12-20,thornback_dpd,sign-off,0.685,0.000,0.066,0,0,356836,,2e5bcb4 fresh clone; --release; SIGNOFF PASS with 30 checks and density; 167.0 mW; IR 0.310% end-fed; port skew 0.085 ns func slow; 82536 cells in all levels
+release-1.2,2026-12-20,both,release,,,,,,,,2e5bcb4 fresh clone with an empty build; make -k signoff in 51 min 59 s; both levels SIGNOFF PASS under --release with density; every own check passes; clk mean 2.135 / 0.941 ns; final DEFs equal to the project build's
+handoff-1.2,2026-12-20,both,hand-off views,1.819,0.000,0.133,,,,,2e5bcb4 release build; make handoff in 15 min 43 s; every read-back and handoff-check pass; models' clk latency 2.133 / 0.943 ns; model port timing within 0.019 ns of flat; typical flat setup and hold; density equal to sign-off's
+ci-2e5bcb4,2026-12-20,both,CI (make test),,,,,,,,2e5bcb4 fresh clone with an empty HOME; .ci/run passed in 468 s
