@@ -309,7 +309,8 @@ What is open
   Metal1 pin shapes, with 9,216 markers, all inside the kit's twelve SRAM
   layouts (768 in each) (``top-drc-extra``). The same run on release 1.1
   takes the partitions as black boxes, since their own runs passed, and
-  found no marker (``top-drc-extra-1.1``). The SRAMs' own layout was not
+  found no marker (``top-drc-extra-1.1``), and so did the run on release
+  1.2's top (``top-drc-extra-1.2``). The SRAMs' own layout was not
   looked at again.
 * The typical corner is timed flat for the hand-off only. Sign-off judges
   timing at the slow and fast corners.

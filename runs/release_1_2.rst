@@ -200,7 +200,9 @@ command neither judges nor lists them. The row was removed once ``make
 clock-insertion`` passed on the new layout.
 
 The kit's antenna deck made stricter found no violation on the top's filled
-GDS (``antenna-1.2``, 19 minutes). The partition's GDS is the same layout as
+GDS (``antenna-1.2``, 19 minutes). The top's DRC with the extra rules,
+outside sign-off and with the partitions as black boxes, passed with no
+marker in 1138 s (``top-drc-extra-1.2``). The partition's GDS is the same layout as
 in release 1.1, whose run stands (``antenna-1.1``).
 
 Hand-off

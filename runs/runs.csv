@@ -99,3 +99,4 @@ top-signoff-1.2,2026-12-20,thornback_dpd,sign-off,0.685,0.000,0.066,0,0,356836,,
 release-1.2,2026-12-20,both,release,,,,,,,,2e5bcb4 fresh clone with an empty build; make -k signoff in 51 min 59 s; both levels SIGNOFF PASS under --release with density; every own check passes; clk mean 2.135 / 0.941 ns; final DEFs equal to the project build's
 handoff-1.2,2026-12-20,both,hand-off views,1.819,0.000,0.133,,,,,2e5bcb4 release build; make handoff in 15 min 43 s; every read-back and handoff-check pass; models' clk latency 2.133 / 0.943 ns; model port timing within 0.019 ns of flat; typical flat setup and hold; density equal to sign-off's
 ci-2e5bcb4,2026-12-20,both,CI (make test),,,,,,,,2e5bcb4 fresh clone with an empty HOME; .ci/run passed in 468 s
+top-drc-extra-1.2,2026-12-20,thornback_dpd,extra DRC rules,,,,,0,,,0e6bb2a filled top (DEF equal to release 1.2); signoff --only drc with extra_rules = true outside sign-off; partitions as black boxes; PASS; 1138 s
