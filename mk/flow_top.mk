@@ -172,6 +172,30 @@ $(TOP_DIR)/route/$(TOP_NAME).odb: $(TOP_DIR)/route/inputs.sum
 .PHONY: route-top
 route-top: $(TOP_DIR)/route/$(TOP_NAME).odb
 
+# Floorplan trial: global route of the placed tree with overflow allowed,
+# its guides and the strip's demand by net group (scripts/strip_demand.py)
+.PHONY: route-trial-top
+route-trial-top: $(TOP_DIR)/clock/$(TOP_NAME).odb
+	mkdir -p $(TOP_DIR)/route_trial
+	ROUTE_TRIAL=1 $(call top_layout,flow/$(TOP_NAME)/route.tcl,$(TOP_DIR)/route_trial/route_trial.log) > /dev/null \
+		|| { tail -20 $(TOP_DIR)/route_trial/route_trial.log; exit 1; }
+	grep -A12 'Final congestion report' $(TOP_DIR)/route_trial/route_trial.log | tail -11
+	grep 'GRT-9010\|GRT-9012' $(TOP_DIR)/route_trial/route_trial.log | cut -c1-160
+	python3 scripts/strip_demand.py $(TOP_DIR)/route_trial/$(TOP_NAME).def $(STRIP_DEMAND_INPUTS) \
+		--guide $(TOP_DIR)/route_trial/$(TOP_NAME).guide --congestion $(TOP_DIR)/route_trial/congestion.rpt \
+		--label route-trial --csv $(TOP_DIR)/route_trial/strip_demand.csv > $(TOP_DIR)/route_trial/strip_demand.txt
+	sed -n '/^Vertical wire length/,$$p' $(TOP_DIR)/route_trial/strip_demand.txt
+
+# The strip's demand by net group on the routed layout
+STRIP_DEMAND_INPUTS = --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(TOP_VIEWS)/dpd_band_layout.lef \
+	--floorplan-log $(TOP_DIR)/floorplan/floorplan.log
+
+.PHONY: strip-demand-top
+strip-demand-top: $(TOP_DIR)/route/$(TOP_NAME).odb
+	python3 scripts/strip_demand.py $(TOP_DIR)/route/$(TOP_NAME).def $(STRIP_DEMAND_INPUTS) \
+		--label route --csv $(TOP_DIR)/route/strip_demand.csv > $(TOP_DIR)/route/strip_demand.txt
+	sed -n '/^Every cut/,/^Cut y/p' $(TOP_DIR)/route/strip_demand.txt | sort -k3 -n -r | head -5
+
 # Closing changes on extracted wires
 $(TOP_DIR)/eco/inputs.sum: top-stamp-always | $(TOP_DIR)/route/$(TOP_NAME).odb
 	@$(call top_stamp,$(TOP_DIR)/route/$(TOP_NAME).odb $(TOP_VIEW_SUM) $(TOP_SDC) \

@@ -74,6 +74,20 @@ puts "partition output diodes: $diodes"
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# A floorplan trial (ROUTE_TRIAL=1) ends here: it routes globally even with
+# overflow, and leaves the guides and the congestion report for
+# scripts/strip_demand.py, without repair or detailed routing.
+if {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL) eq "1"} {
+  set reports $build/route_trial
+  file mkdir $reports
+  global_route -verbose -allow_congestion -congestion_report_file $reports/congestion.rpt
+  write_guides $reports/$design.guide
+  save_stage route_trial
+  estimate_parasitics -global_routing
+  report_stage_timing $reports
+  puts [format "route trial: %d s, setup %.3f ns at global route" [stage_time] [sta::worst_slack -max]]
+  exit
+}
 global_route -verbose -congestion_report_file $reports/congestion.rpt
 puts "global route done at [stage_time] s"
 estimate_parasitics -global_routing
