@@ -26,6 +26,10 @@ proc region_of {name} {
   set lanes [expr {$::streams * $bits}]
   switch -regexp -matchvar match -- $name {
     {^u_loader\.armed\[(\d+)\]} { return quantizer[lindex $match 1] }
+    {^g_quantizer\[(\d+)\]\.u_quantizer\.bank\d_band(\d)_threshold\[(\d+)\]} {
+      lassign $match - chain band bit
+      return quantizer${chain}_band${band}_[expr {$bit / $::stream_bits}]
+    }
     {^(u_loader|u_register_port|u_core_reset|u_register_reset)\.} { return south }
     {^g_quantizer\[(\d+)\]\.} { return quantizer[lindex $match 1] }
     {^g_estimator\[(\d+)\]\.} { return stream[lindex $match 1] }
@@ -176,6 +180,162 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 read_constraints
 
+# Logic shared by the two quantizers
+# Synthesis builds a term once where both chains' quantizers compute it
+# from the same loader registers: the threshold write path's index decode and
+# data terms feed the banks of both chains, and the decode also selects both
+# chains' read-back. The quantizers stand some 1,400 um apart in the strip, so
+# every such gate ran wires from one to the other. A gate's chains are those
+# whose quantizer registers lie in its fan-in or its fan-out. A gate that
+# serves both chains, whose fan-in holds at most one, gets a copy for the
+# loads that serve chain 1 alone; the original keeps the rest. The copies keep
+# the function, and the gates behind them are copied in turn, up to the
+# registers that feed both chains. Gates that drive reset, clock or scan
+# enable pins are left whole.
+proc quantizer_chain_mask {inst} {
+  if {[regexp {^quantizer(\d)} [region_of [$inst getName]] -> chain]} {
+    return [expr {1 << $chain}]
+  }
+  return 0
+}
+proc is_logic_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  expr {$outputs == 1 && ![string match sg13g2_tie* [$master getName]]}
+}
+proc logic_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# Reset, clock and scan enable trees keep one root each
+proc drives_control_pin {net} {
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] in {RESET_B CLK SCE rst_n clk scan_en}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Chains reached forward (fan-out) or backward (fan-in) through logic
+proc chain_reach {inst direction} {
+  upvar #0 chain_reach_memo memo
+  set key "$direction [$inst getName]"
+  if {[info exists memo($key)]} {
+    return $memo($key)
+  }
+  set memo($key) 0
+  set bits 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+    if {$direction eq "in" && ![$iterm isInputSignal]} continue
+    foreach other [$net getITerms] {
+      if {$direction eq "out" && ![$other isInputSignal]} continue
+      if {$direction eq "in" && ![$other isOutputSignal]} continue
+      set cell [$other getInst]
+      if {[is_logic_cell $cell]} {
+        set bits [expr {$bits | [chain_reach $cell $direction]}]
+      } else {
+        set bits [expr {$bits | [quantizer_chain_mask $cell]}]
+      }
+    }
+  }
+  set memo($key) $bits
+  return $bits
+}
+proc split_shared_quantizer_logic {} {
+  global chain_reach_memo
+  array unset chain_reach_memo
+  set block [ord::get_db_block]
+  set logic {}
+  set fanin [dict create]
+  set chains [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_logic_cell $inst]} continue
+    lappend logic $inst
+    set in [chain_reach $inst in]
+    dict set fanin [$inst getName] $in
+    dict set chains [$inst getName] [expr {$in | [chain_reach $inst out]}]
+  }
+  set copies 0
+  set settled [dict create]
+  while {1} {
+    set done 0
+    foreach inst $logic {
+      set name [$inst getName]
+      if {[dict get $chains $name] != 3 || [dict get $fanin $name] == 3 || [dict exists $settled $name]} continue
+      set net [[logic_output $inst] getNet]
+      if {[drives_control_pin $net]} {
+        dict set settled $name 1
+        continue
+      }
+      set ready 1
+      set chain1_loads {}
+      set other_loads 0
+      set remaining 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set bits [expr {[is_logic_cell $cell] ? [dict get $chains [$cell getName]] : [quantizer_chain_mask $cell]}]
+        if {$bits == 3 && [is_logic_cell $cell] && ![dict exists $settled [$cell getName]] \
+            && [dict get $fanin [$cell getName]] != 3} {
+          set ready 0
+          break
+        }
+        if {$bits == 2} {
+          lappend chain1_loads $load
+        } else {
+          incr other_loads
+          set remaining [expr {$remaining | $bits}]
+        }
+      }
+      if {!$ready} continue
+      dict set settled $name 1
+      incr done
+      if {![llength $chain1_loads] || !$other_loads || [llength [$net getBTerms]]} continue
+      set copy [odb::dbInst_create $block [$inst getMaster] ${name}_chain1]
+      set copy_net [odb::dbNet_create $block [$net getName]_chain1]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          [$copy findITerm $pin] connect $copy_net
+        } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      foreach load $chain1_loads {
+        $load disconnect
+        $load connect $copy_net
+      }
+      set in [dict get $fanin $name]
+      dict set chains $name [expr {$in | $remaining}]
+      dict set fanin ${name}_chain1 $in
+      dict set chains ${name}_chain1 [expr {$in | 2}]
+      dict set settled ${name}_chain1 1
+      lappend logic $copy
+      incr copies
+    }
+    if {!$done} break
+  }
+  return $copies
+}
+set shared_copies [split_shared_quantizer_logic]
+puts "quantizers: $shared_copies shared gates copied for chain 1"
+
 # Regions of the west strip
 # The regions steer global placement, which keeps every cell of no region
 # out of them, so each region holds its registers with the logic around
@@ -192,6 +352,52 @@ foreach inst [$block getInsts] {
   dict set cell_region [$inst getName] $region
 }
 set named [dict size $cell_region]
+
+# Logic that reads one threshold alone, its bank multiplexers and its
+# comparator, joins that threshold's slice. By votes the comparators went
+# with the envelope's buffers to the south end of the quantizer, and every
+# threshold's 14 bits then ran there from its flops.
+proc slice_readers {cell_region} {
+  set block [ord::get_db_block]
+  set owner [dict create]
+  dict for {name region} $cell_region {
+    if {![string match quantizer*_band*_* $region]} continue
+    set queue {}
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {![is_logic_cell $cell]} continue
+        set cell_name [$cell getName]
+        if {![dict exists $owner $cell_name]} {
+          dict set owner $cell_name $region
+        } elseif {[dict get $owner $cell_name] eq $region || [dict get $owner $cell_name] eq "many"} {
+          continue
+        } else {
+          dict set owner $cell_name many
+        }
+        lappend queue [[logic_output $cell] getNet]
+      }
+    }
+  }
+  set readers [dict create]
+  dict for {name region} $owner {
+    if {$region ne "many" && ![dict exists $cell_region $name]} {
+      dict set readers $name $region
+    }
+  }
+  return $readers
+}
+set readers [slice_readers $cell_region]
+set cell_region [dict merge $cell_region $readers]
+puts "regions: [dict size $readers] cells read one threshold alone and join its slice"
 
 # Logic takes the region that most of its neighbours have taken, one ring
 # of cells a round, so that a mux tree stays with the registers it reads.
@@ -276,15 +482,18 @@ puts [format "regions: %d cells named, %d more by connection, %d left free" \
 set region_llx $core_llx
 set region_urx [expr {$core_llx + $west_width}]
 set region_lly $core_lly
+# Each boundary sits at its running share of the height, rounded to a row.
+# Rounding each of the 51 heights up instead left the last region 73% full.
+set running_area 0.0
 foreach region $strip_regions {
   if {![llength [dict get $members $region]]} {
     error "no cell falls in region $region"
   }
+  set running_area [expr {$running_area + [dict get $region_area $region]}]
   if {$region eq [lindex $strip_regions end]} {
     set region_ury $core_ury
   } else {
-    set share [expr {[dict get $region_area $region] / $grouped_area}]
-    set region_ury [expr {$region_lly + [round_up [expr {$share * $column_height}] $row_height]}]
+    set region_ury [expr {$core_lly + [round_up [expr {$running_area / $grouped_area * $column_height}] $row_height]}]
   }
   set strip_region [odb::dbRegion_create $block $region]
   odb::dbBox_create $strip_region [expr {round($region_llx * $dbu)}] [expr {round($region_lly * $dbu)}] \

@@ -47,13 +47,15 @@ set dont_use {sg13g2_dlygate4sd* sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 s
 
 # Floorplan
 # The partitions stand in one column, chain 0 band 0 at the south. The west
-# strip holds the top's own cells, with their scan twins, at 30%: the
+# strip holds the top's own cells, with their scan twins, at 54%. The
 # partitions close every routing layer, so all vertical wires of the top run
-# on Metal2 and Metal4 in that strip, and at 54% they needed twice the tracks
-# there. The east strip holds the output buffers and one pair of TopMetal1
-# straps.
+# on Metal2 and Metal4 in that strip. At 54% they fit once each chain has its
+# own copy of the logic that synthesis shared between the quantizers and each
+# threshold's comparator stands in a slice beside its flops (floorplan.tcl;
+# the strip's demand by net group is in the run record of the top's layout).
+# The east strip holds the output buffers and one pair of TopMetal1 straps.
 set partition_order {u_chain0_band0 u_chain0_band1 u_chain1_band0 u_chain1_band1}
-set strip_utilization 0.30
+set strip_utilization 0.54
 set channel 20.0
 set partition_halo 4.8
 set core_margin {10.08 11.34}
@@ -61,7 +63,22 @@ set core_margin {10.08 11.34}
 # Placement regions of the west strip, south to north, found from register
 # names (region_of in floorplan.tcl). Logic joins the region of most of its
 # neighbours over nets of up to region_net_pins pins.
-set strip_regions {south stream0 quantizer0 stream1 stream2 quantizer1 stream3}
+# A quantizer's region is cut into slices, one for each threshold with both
+# its banks and the logic that reads it alone, band 0's south of the
+# quantizer's other registers and band 1's north of them, each nearer the
+# stream whose envelope it reads.
+proc quantizer_regions {chain} {
+  set regions {}
+  for {set index 0} {$index < 15} {incr index} {
+    lappend regions quantizer${chain}_band0_$index
+  }
+  lappend regions quantizer$chain
+  for {set index 0} {$index < 7} {incr index} {
+    lappend regions quantizer${chain}_band1_$index
+  }
+  return $regions
+}
+set strip_regions [list south stream0 {*}[quantizer_regions 0] stream1 stream2 {*}[quantizer_regions 1] stream3]
 set stream_bits 14
 set region_net_pins 16
 
@@ -135,8 +152,9 @@ set partition_clock_stages 3
 # path, so the top's registers end up behind the partitions' middle. The
 # chains aim the partitions' registers 0.3 ns ahead of the top's own, which
 # puts the mean over all registers, 70% of them in the partitions, at the
-# interface's nominal once routed. A chain of three at 0.1 ns ahead put it
-# 0.2 ns late.
+# interface's nominal once routed. The clock stage sizes them on placement
+# estimates and the closing stage sizes them again on extracted wires. A
+# chain of three at 0.1 ns ahead put the mean 0.2 ns late.
 set partition_clock_aim -0.30
 set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Limits, flat over every register and SRAM clock pin
@@ -160,6 +178,7 @@ set extraction_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # by the spread of the kit's maximum and minimum rule sets, as sign-off does.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_hold_margin 0.03
+set eco_rounds 2
 # Cells are sized on estimated wires until routing is done, and these read
 # the paths that end up worst as much as 0.55 ns too well. A path that met
 # there is not sized for speed again, so the closing repair on extracted
