@@ -31,6 +31,55 @@ if {[info commands hold_net_layers] ne ""} {
   puts "clock trunks: [llength $trunks] nets, held by the clock layer range alone"
 }
 
+# Narrowed trunks
+# Where other wires crowd it, the router narrows a trunk to the default width.
+# Each such trunk is routed anew together with the nets beside the narrowed
+# piece, which then find their way around it. Returns whether any was.
+proc reroute_narrowed_trunks {label} {
+  global reports tech_lef lefs clock_ports partition_cell trunk_rounds route_iterations diode_cell
+  set block [ord::get_db_block]
+  set trunk_lefs [concat {*}[lmap lef [list $tech_lef {*}$lefs] { list --lef $lef }]]
+  set trunk_clocks [concat {*}[lmap port $clock_ports { list --clock $port }]]
+  set rerouted 0
+  for {set round 1} {$round <= $trunk_rounds} {incr round} {
+    write_def $reports/trunks_${label}_$round.def
+    set found [exec python3 scripts/trunk_neighbours.py --def $reports/trunks_${label}_$round.def {*}$trunk_lefs \
+      {*}$trunk_clocks --partition $partition_cell]
+    file delete $reports/trunks_${label}_$round.def
+    if {[string trim $found] eq ""} {
+      puts "trunks, $label: none narrowed after round [expr {$round - 1}]"
+      break
+    }
+    set nets {}
+    foreach line [split [string trim $found] \n] {
+      set names [lassign $line trunk layer run]
+      puts "trunks, $label, round $round: $trunk narrowed for $run um on $layer, beside [llength $names] nets"
+      lappend nets $trunk {*}$names
+    }
+    global_route -start_incremental
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc_trunks_${label}_$round.rpt -droute_end_iter $route_iterations -verbose 1
+    set rerouted 1
+  }
+  if {$rerouted} {
+    if {[check_antennas -report_file $reports/antenna_trunks_$label.rpt]} {
+      repair_antennas $diode_cell
+      detailed_route -output_drc $reports/route_drc_trunks_${label}_antenna.rpt -droute_end_iter $route_iterations -verbose 1
+    }
+    global_connect
+  }
+  return $rerouted
+}
+
+# Trunks first, since rerouting one moves the clock under every repair
+reroute_narrowed_trunks first
+
 # Pins and places of a net's cells, to find the nets that an edit touched
 proc net_signature {net} {
   lsort [lmap iterm [$net getITerms] {
@@ -66,129 +115,185 @@ set reset_slack [shift_reset_slack]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d design rule violations, reset removal %.3f ns" \
   $setup $hold $rules [shift_reset_slack]]
 
-if {$setup >= $eco_setup_margin && $hold >= 0 && $rules == 0 && $reset_slack >= 0} {
-  puts "eco: nothing to fix"
-  save_stage eco
-  file copy -force $reports/before/timing.txt $reports/timing.txt
-} else {
-  # One round of repair on the extracted wires. Only new and resized cells
-  # may move, and only the nets whose pins changed or moved are routed anew.
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-      dict set signatures [$net getName] [net_signature $net]
+# Partition pin chains on extracted wires
+# The clock stage sized the chains on placement estimates, and routing then
+# moved the pins by different amounts (0.09 to 0.17 ns in the first layout of
+# the 54% strip). Each buffer of a chain in turn takes the size that brings
+# the middle of its partition's registers closest to the aim.
+set signatures {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set partition_aim [expr {[own_clock_mean clk slow] + $partition_clock_aim}]
+set chain_swaps 0
+foreach name $partition_order {
+  set pin [get_pins $name/$partition_clock_pin]
+  # The buffers are named ${name}_clock<stage><serial>
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_clock* [$inst getName]]} {
+      lappend chain $inst
     }
   }
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {![llength $chain]} {
+    error "no clock buffer at the pin of $name"
   }
-  set cells_before [placed_cells]
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
+  set chain [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chain]
+  set before [expr {[partition_centre $pin slow] - $partition_aim}]
+  foreach buffer $chain {
+    $buffer setDoNotTouch 0
+  }
+  foreach round {1 2} {
+    foreach buffer $chain {
+      set best {}
+      foreach cell $partition_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set error [expr {[partition_centre $pin slow] - $partition_aim}]
+        if {$best eq {} || abs($error) < abs([lindex $best 1])} {
+          set best [list $cell $error]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+  }
+  foreach buffer $chain {
+    $buffer setDoNotTouch 1
+    if {[[$buffer getMaster] getName] ne [dict get $masters [$buffer getName]]} {
+      incr chain_swaps
+    }
+  }
+  puts [format "%s: chain %s, registers' middle %+.3f ns from the aim, was %+.3f ns" $name \
+    [join [lmap buffer $chain { string map {sg13g2_ {}} [[$buffer getMaster] getName] }] " "] \
+    [expr {[partition_centre $pin slow] - $partition_aim}] $before]
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set rules [design_rule_violations]
+set reset_slack [shift_reset_slack]
 
-  # Hold repair leaves the reset pins' removal checks alone, so a delay cell
-  # goes before each reset pin that still misses.
-  if {[shift_reset_slack] < $eco_hold_margin} {
-    set delayed 0
-    foreach {port clock pins} $shift_reset_pins {
-      foreach pin [get_pins $pins] {
-        set slack [get_property $pin slack_min]
-        if {![string is double -strict $slack] || $slack >= $eco_hold_margin} continue
-        set name [string map {. _ $ _ / _} [get_full_name $pin]]
-        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
-          -buffer_name ${name}_hold -net_name ${name}_hold_net
-        incr delayed
+# Rounds of repair on the extracted wires. Only new and resized cells may
+# move, and only the nets whose pins changed or moved are routed anew. The
+# wires of a round's new cells can leave a hold or removal check a little
+# short once extracted (-0.011 ns in one layout), which a second round mends.
+set eco_round 0
+set trunk_checks 0
+while {1} {
+  while {1} {
+    if {$setup >= $eco_setup_margin && $hold >= 0 && $rules == 0 && $reset_slack >= 0 && !$chain_swaps} {
+      if {!$eco_round} {
+        puts "eco: nothing to fix"
+        save_stage eco
+        file copy -force $reports/before/timing.txt $reports/timing.txt
+      }
+      break
+    }
+    if {$eco_round > 0 && $hold >= 0 && $rules == 0 && $reset_slack >= 0 && $setup >= 0} break
+    if {$eco_round == $eco_rounds} break
+    incr eco_round
+    if {$eco_round > 1} {
+      set signatures {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+          dict set signatures [$net getName] [net_signature $net]
+        }
+      }
+      set masters {}
+      foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
       }
     }
-    puts [format "eco: %d delay cells before reset pins, removal now %.3f ns" $delayed [shift_reset_slack]]
-  }
-  set_dont_use $dont_use
+    set cells_before [placed_cells]
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    # Hold repair leaves the reset pins' removal checks alone, so a delay cell
+    # goes before each reset pin that still misses.
+    if {[shift_reset_slack] < $eco_hold_margin} {
+      set delayed 0
+      foreach {port clock pins} $shift_reset_pins {
+        foreach pin [get_pins $pins] {
+          set slack [get_property $pin slack_min]
+          if {![string is double -strict $slack] || $slack >= $eco_hold_margin} continue
+          set name [string map {. _ $ _ / _} [get_full_name $pin]]
+          insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+            -buffer_name ${name}_hold -net_name ${name}_hold_net
+          incr delayed
+        }
+      }
+      puts [format "eco: %d delay cells before reset pins, removal now %.3f ns" $delayed [shift_reset_slack]]
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    set_dont_use $dont_use
+
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+          && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      set name [$net getName]
+      if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+    global_route -end_incremental
+    puts "eco: [expr {[placed_cells] - $cells_before}] cells added, $touched nets to route anew"
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set violations [check_antennas -report_file $reports/antenna.rpt]
+    if {$violations} {
+      repair_antennas $diode_cell
+      detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter $route_iterations -verbose 1
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    save_stage eco
+    read_corner_parasitics $extraction_rules $reports/parasitics
+    report_stage_timing $reports
+    set chain_swaps 0
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set rules [design_rule_violations]
+    set reset_slack [shift_reset_slack]
+    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d design rule violations, reset removal %.3f ns" \
+      $eco_round $setup $hold $rules $reset_slack]
   }
 
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-  global_route -end_incremental
-  puts "eco: [expr {[placed_cells] - $cells_before}] cells added, $touched nets to route anew"
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set violations [check_antennas -report_file $reports/antenna.rpt]
-  if {$violations} {
-    repair_antennas $diode_cell
-    detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter $route_iterations -verbose 1
-  }
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
+  # The repairs' routing can narrow a trunk again. Once it is rerouted,
+  # a failing check gets one more round.
+  if {$trunk_checks || ![reroute_narrowed_trunks last]} break
+  incr trunk_checks
   save_stage eco
   read_corner_parasitics $extraction_rules $reports/parasitics
   report_stage_timing $reports
-}
-# Narrowed trunks
-# Where other wires crowd it, the router narrows a trunk to the default width.
-# Each such trunk is routed anew together with the nets beside the narrowed
-# piece, which then find their way around it.
-set trunk_lefs [concat {*}[lmap lef [list $tech_lef {*}$lefs] { list --lef $lef }]]
-set trunk_clocks [concat {*}[lmap port $clock_ports { list --clock $port }]]
-set rerouted 0
-for {set round 1} {$round <= $trunk_rounds} {incr round} {
-  write_def $reports/trunks_$round.def
-  set found [exec python3 scripts/trunk_neighbours.py --def $reports/trunks_$round.def {*}$trunk_lefs \
-    {*}$trunk_clocks --partition $partition_cell]
-  file delete $reports/trunks_$round.def
-  if {[string trim $found] eq ""} {
-    puts "trunks: none narrowed after round [expr {$round - 1}]"
-    break
-  }
-  set nets {}
-  foreach line [split [string trim $found] \n] {
-    set names [lassign $line trunk layer run]
-    puts "trunks, round $round: $trunk narrowed for $run um on $layer, beside [llength $names] nets"
-    lappend nets $trunk {*}$names
-  }
-  global_route -start_incremental
-  foreach name [lsort -unique $nets] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/route_drc_trunks_$round.rpt -droute_end_iter $route_iterations -verbose 1
-  set rerouted 1
-}
-if {$rerouted} {
-  if {[check_antennas -report_file $reports/antenna_trunks.rpt]} {
-    repair_antennas $diode_cell
-    detailed_route -output_drc $reports/route_drc_trunks_antenna.rpt -droute_end_iter $route_iterations -verbose 1
-  }
-  global_connect
-  save_stage eco
-  read_corner_parasitics $extraction_rules $reports/parasitics
-  report_stage_timing $reports
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set rules [design_rule_violations]
+  set reset_slack [shift_reset_slack]
+  puts [format "trunks rerouted: setup %.3f ns, hold %.3f ns, %d design rule violations, reset removal %.3f ns" \
+    $setup $hold $rules $reset_slack]
+  incr eco_rounds
 }
 
 puts [format "eco: %d s, worst setup slack %.3f ns, worst hold slack %.3f ns" \

@@ -104,6 +104,20 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
+
+# Rerouting the repaired nets can send a few of them round crowded gcells,
+# and such a net then misses its slew by far (4.4 ns, 2.3 ns of wire, in
+# one layout of the 54% strip). They get another round of repair.
+for {set round 1} {$round <= 2 && ([sta::worst_slack -max] < 0 || [sta::max_slew_violation_count] > 0)} {incr round} {
+  puts [format "global route, extra repair %d: setup %.3f ns, %d slew violations" $round \
+    [sta::worst_slack -max] [sta::max_slew_violation_count]]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_stage_timing $reports/global_repaired
 report_top_clocks $reports/global_tree.txt
 puts [format "global route repaired at %d s: setup %.3f ns, hold %.3f ns" [stage_time] \
