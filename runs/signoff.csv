@@ -19,16 +19,16 @@ thornback_dpd,bench_latency_cycles,15
 thornback_dpd,bench_latency_spread_cycles,0
 thornback_dpd,bench_register_ack_cycles_max,5
 thornback_dpd,bench_throughput_pct,100
-thornback_dpd,cell_area_um2,356836
-thornback_dpd,core_area_um2,4.62497e+06
-thornback_dpd,die_area_um2,4.72197e+06
+thornback_dpd,cell_area_um2,359596
+thornback_dpd,core_area_um2,4.20084e+06
+thornback_dpd,die_area_um2,4.29476e+06
 thornback_dpd,excepted_endpoints,282
 thornback_dpd,exceptions,28
-thornback_dpd,hold_slack_ns,0.066097
+thornback_dpd,hold_slack_ns,0.073141
 thornback_dpd,max_delays_ns,27.5
 thornback_dpd,period_ns,7.5
-thornback_dpd,power_mw,166.974
-thornback_dpd,setup_slack_ns,0.68476
+thornback_dpd,power_mw,166.361
+thornback_dpd,setup_slack_ns,0.38365
 thornback_dpd,synth_cells,16471
 thornback_dpd,timed_endpoints,16366
-thornback_dpd,wire_length_um,2.49467e+06
+thornback_dpd,wire_length_um,1.87489e+06
