@@ -136,7 +136,8 @@ yet.
        the die is about 1.29 mm wide, not 1.40.
      - Corrected in the architecture.
      - The measured outlines in the README at RTL freeze. Routing later
-       widened the west strip to about 305 um, so the die is 1.50 mm wide.
+       widened the west strip to about 305 um (1.50 mm die), and release
+       1.3 returned it to 54%, 169.92 um (1.37 mm die, row R23).
 
 Second review
 -------------
@@ -276,18 +277,24 @@ way, from the requirements and the plan alone.
      - The rule reads "in every 16 consecutive cycles".
      - Testbench run ``offset_gaps``.
    * - R23
-     - moderate, not adopted
+     - moderate, adopted in release 1.3
      - The strip was widened for the north-south wires, most of them taken
        to be the quantizers' threshold reads. With each chain's threshold
        banks placed beside its quantizer, about 120 wires would cross and
        the 54% strip might route, saving about 10% of the die.
-     - None: the floorplan already puts each chain's threshold banks in its
-       quantizer's region, between the chain's two stream regions, and the
-       strip at 54% failed global routing with that arrangement. The
-       demand on Metal2 there was not broken down by net, so which buses
-       fill it is not known.
-     - Run ``top-route-strip54`` and the strip trials in the run record of
-       the top's layout.
+     - Release 1.3 broke the strip's demand down by net group
+       (``scripts/strip_demand.py``). At 54% the busiest cut carried 1,009
+       wires at global route, and 618 of them were the quantizer's own
+       nets, not the loader's or coefficient buses (35 wires) and not pin
+       access. Synthesis had built the threshold write path's decode and
+       data terms once for both quantizers, about 300 wires from one
+       quantizer to the other, and placement had gathered each chain's
+       comparators at one end of its region, so every threshold's 14 bits
+       ran there. The floorplan now gives chain 1 its own copy of the
+       shared gates and puts each threshold's comparator in a slice beside
+       its flops. The strip is at 54% and the die 9% smaller.
+     - Runs ``strip-base54`` and ``strip-attempt1`` to ``-attempt3`` and
+       the release 1.3 layout (run record of release 1.3).
    * - R24
      - minor
      - The outline table did not add up: the core's width less the column
@@ -392,6 +399,8 @@ held. Four faults were shown.
        against 1,274 tracks (79%, Metal4 alone 88%). South of the first
        quantizer no cut carries more than 545.
      - ``scripts/strip_cuts.py`` on the final DEF of the release layout.
+       In release 1.3, at 54%, ``make strip-demand-top`` finds 622 wires
+       at the busiest cut against 385 tracks a layer (Metal4 at 86%).
    * - R30
      - minor
      - The clock budget allowed 1.5 ns to the partition pins and 2.0 ns
@@ -533,4 +542,115 @@ below.
      - Recounted on the layout of release 1.1, every layer named: 1,084
        wires at y = 2,125 um, 952 of them on Metal2 and Metal4 (75% of
        their tracks).
-     - ``scripts/strip_cuts.py`` on the final DEF.
+     - ``scripts/strip_cuts.py`` on the final DEF. Release 1.3 counts
+       the cuts by layer and net group with ``make strip-demand-top``.
+
+Review of the 54% strip
+-----------------------
+
+Release 1.3 took the west strip from 30% to 54% (169.92 um), copied the
+logic that synthesis shared between the two quantizers, and cut each
+quantizer's region into one slice a threshold. This changes the top's
+floorplan and its south pin positions, so it was reviewed from the
+requirements, the plan and the interface document by working cases through
+the first routed layout of the change. The strip routed with no router
+marker, the busiest cut fell from 1,137 to 582 wires, every pin stayed on
+its edge and the straps stayed in their lanes. Nine cases failed or were at
+risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R42
+     - major
+     - The mean ``clk`` arrival was 2.041 ns at the slow corner, 0.011 ns
+       inside the interface's tolerance, and the spread 0.630 ns. The
+       partition pin chains, sized in whole buffers on placement
+       estimates, ended 0.06 to 0.13 ns off their aim, and routing moved
+       the pins apart by another 0.07 ns (1.016 to 1.188 ns). The flow's
+       own final report read a flat spread of 0.701 ns.
+     - The closing stage reroutes narrowed clock trunks before its repair
+       and sizes every buffer of the pin chains again on extracted wires,
+       which brought each partition's registers within 0.03 ns of the aim.
+       The routed tree of the top's own registers still moves by up to
+       0.3 ns between layouts of this strip (the release record lists
+       2.10 to 2.40 ns at the slow corner), so the mean is read on every
+       layout.
+     - ``make clock-insertion`` at both corners on the release layout:
+       2.102 and 0.950 ns, spread 0.546 ns (run ``checks-1.3``).
+   * - R43
+     - moderate
+     - 55 south pins, 47 of them connected, sat at x = 180 to 228 um,
+       under the southern partition and outside the strip, and 29 of their
+       nets ran west in the 11.34 um margin below it. The integration
+       notes had them under the west strip.
+     - None to the layout. Packing all south pins under the strip moved
+       the clock pins, and the tree built from them put the mean arrival
+       at 2.258 / 1.005 ns, outside the tolerance at the fast corner. The
+       pins stay where the 1.2 floorplan's rule puts them, and the
+       integration notes give their span and the nets under the partition.
+     - The integration notes' pin section, measured on the release DEF.
+   * - R44
+     - moderate
+     - Each of the 51 region heights was rounded up to a row, which left
+       the last region, ``stream3``, at 73% of its area, and placement
+       raised its density target to 0.74 (GPL-0302).
+     - Each region's boundary is its running share of the height, rounded
+       once.
+     - The floorplan log of the release layout: every region at 50 to 61%,
+       and placement raises the target to 0.61 at most.
+   * - R45
+     - moderate
+     - The plan, the integration notes, the interface's latency figures,
+       the README and rows R12, R23, R29 and R41 gave the 30% floorplan.
+       The committed strap feed points lay at x = 1,490.68 um, outside the
+       new die.
+     - Documents and feed points renewed from the release layout.
+     - ``make strap-sources-check`` and ``make partition-sources-check``
+       in the top's sign-off target; the release record.
+   * - R46
+     - minor
+     - The copies went beyond the decode and data terms: 205 of them were
+       synthesis buffers, and one was the core reset's ``scan_mode``
+       bypass, whose copy drove 637 reset pins of chain 1.
+     - Gates that drive reset, clock or scan enable pins are left whole.
+       Buffers are copied like any other gate.
+     - Sign-off's ``equiv``, ``rtl`` and ``crossings`` checks of the final
+       netlist (run ``top-signoff-1.3``).
+   * - R47
+     - minor
+     - ``make route-trial-top`` builds the placement and tree of the
+       build folder it is given, so a trial in the project's build leaves
+       stages that no longer match the final layout.
+     - None to the flow. The trials of the release record ran in copies
+       of the project, each with a build folder of its own.
+     - The release record.
+   * - R48
+     - minor
+     - 28 of the 212 spare gates stood in the east strip, which holds only
+       the output buffers, against 12 in release 1.2.
+     - None. The clusters are shared by the strips' areas, and the east
+       strip's spares serve the output buffers and the partitions' east
+       pins.
+     - Not covered by a run.
+   * - R49
+     - minor
+     - The worst setup paths moved into the quantizer, the bank select to
+       the region register and the threshold read-back, with 0.18 to
+       0.31 ns less slack than in release 1.2.
+     - None. The paths close at sign-off, the read-back at +0.384 ns and
+       the bank select at +0.432 ns.
+     - Sign-off's ``slack`` check (run ``top-signoff-1.3``).
+   * - R50
+     - minor
+     - Metal4 runs at 86 to 89% of its tracks over eight cuts of the
+       quantizer stretch, and the closing stage routed 480 nets anew (27
+       in release 1.2).
+     - None. Detailed routing closes with no violation.
+     - Router markers and sign-off's ``drc`` (run ``top-signoff-1.3``).

@@ -12,7 +12,7 @@ name the run that measured them (``runs/runs.csv``).
 Outline and pins
 ----------------
 
-The block is 1,501.44 by 3,144.96 um (4.722 mm2), with its core 10.08 um in
+The block is 1,365.60 by 3,144.96 um (4.295 mm2), with its core 10.08 um in
 from the west and east edges and 11.34 um from the north and south edges.
 Every signal pin sits on an edge, as the interface document's top port
 table gives.
@@ -28,18 +28,22 @@ south       97      Metal4      register port, ``clk``, ``reg_clk``, ``rst_n``,
 north       0
 ==========  ======  ==========  ================================================
 
-The south pins lie under the west strip, within the first 316 um from the
-west edge, because the southern partition is flush with the core's south
-edge. The clock pins sit near the middle of that stretch with 20 um left
-free on each side, so the chip's clock route can reach them at twice the
-minimum width.
+The south pins lie within the first 470 um from the west edge (x = 61 to
+469 um). The west strip ends at x = 180 um, so 54 register port pins
+(``reg_rdata``, ``reg_ack``, ``reg_addr``, ``reg_wdata`` and their kin) lie
+under the southern partition, and the block routes their nets west in the
+11.34 um between the partition and the south edge. The clock pins sit near
+the middle of the strip, ``clk`` at x = 102.24 um and ``reg_clk`` at 132.00 um,
+with 23 um free west of ``clk``, 29.8 um between them and 28.8 um east of
+``reg_clk``, so the chip's clock route can reach them at twice the minimum
+width.
 
 Signals are routed on Metal1 to Metal5. TopMetal1 carries power straps in
 the top's strips and over the partitions, and TopMetal2 carries the
 block's supply pins. Every layer is filled, so the block leaves almost no
-track free over it: 1 of the 786 TopMetal2 tracks, 25 of the 658 TopMetal1
+track free over it: 1 of the 786 TopMetal2 tracks, 13 of the 599 TopMetal1
 tracks and a few on each lower layer, which the abstract keeps open
-(``build/handoff/check/abstract_tracks.txt``, run ``handoff-1.2``; release
+(``build/handoff/check/abstract_tracks.txt``, run ``handoff-1.3``; release
 1.0 had 608 TopMetal2 tracks free before fill). Chip routes must go around
 the block.
 
@@ -48,11 +52,13 @@ Power
 
 The block has one supply pair, VDD and VSS at 1.2 V nominal, with pins on
 its TopMetal2 straps (2.2 um wide, 87.36 um pitch, running east and west
-across the core). All 36 VDD and 36 VSS straps span the whole core width.
-Over each partition they run in the lanes that its TopMetal2 fill leaves
-open (below). The chip's TopMetal2 straps must meet every strap at both
-the west and the east edge of the block, where each ends about 10 um
-inside the outline. Sign-off fed the grid at exactly those 144 points
+across the core). 36 VDD and 36 VSS straps span the whole core width.
+Three more of each run in the channels between the partitions, from
+x = 166.5 um to 12.5 um short of the east edge. Over each partition the
+straps run in the lanes that its TopMetal2 fill leaves open (below). The
+chip's TopMetal2 straps must meet every strap at each end that comes within
+20 um of the west or east edge, where the full straps end about 10 um
+inside the outline. Sign-off fed the grid at exactly those 150 points
 (``signoff/thornback_dpd.sources.toml``), and fed each partition's
 TopMetal1 pins only where the straps cross them, 270 points a net
 (``signoff/dpd_band.sources.toml``). Feeding from one edge alone is not
@@ -61,13 +67,13 @@ covered.
 =======================================  ================  ======================
 Figure                                   Value             Run
 =======================================  ================  ======================
-power on the workload, typical corner    167.0 mW          ``top-signoff-1.2``
+power on the workload, typical corner    166.4 mW          ``top-signoff-1.3``
 current per rail on the workload         about 138 mA      from the power
-static drop inside the top, both ends    0.310%            ``top-signoff-1.2``
-static drop inside a partition           0.046%            ``band-signoff-1.2``
+static drop inside the top, both ends    0.276%            ``top-signoff-1.3``
+static drop inside a partition           0.046%            ``band-signoff-1.3``
 static drop limit per rail               3%                requirements
-share the block uses, both levels        0.36%
-share left to the chip                   2.64%
+share the block uses, both levels        0.32%
+share left to the chip                   2.68%
 =======================================  ================  ======================
 
 The power, the current and the drops are computed at the typical corner
@@ -90,21 +96,21 @@ latency at the ports" gives the nominal latency (2.13 ns slow, 0.87 ns
 fast) and its tolerance. A neighbour that exchanges samples with the block
 must clock its own registers within 0.1 ns of that nominal, since the
 block's constraints leave 0.2 ns for the two trees together. The layout of
-release 1.2 measures 2.135 ns and 0.941 ns (``checks-1.2``). The top's own
-registers, those on the sample inputs among them, arrive at 2.325 and
-1.000 ns, and the partitions' at 2.056 and 0.917 ns, and the port slacks
+release 1.3 measures 2.102 ns and 0.950 ns (``checks-1.3``). The top's own
+registers, those on the sample inputs among them, arrive at 2.256 and
+1.007 ns, and the partitions' at 2.038 and 0.926 ns, and the port slacks
 below are timed with those real arrivals. The insertion from the ``clk``
-pin to the latest register is 2.463 ns at the slow corner against the
-limit of 5.1 ns, with a spread of 0.544 ns.
+pin to the latest register is 2.435 ns at the slow corner against the
+limit of 5.1 ns, with a spread of 0.546 ns.
 
 =========  ===================  ===================  ====================
 Ports      Budget outside       Setup slack, slow    Hold slack, fast
 =========  ===================  ===================  ====================
-``in_*``   3.0 ns input delay   +1.256 ns            +0.095 ns
-``out_*``  3.4 ns output delay  +1.404 ns            +0.250 ns
+``in_*``   3.0 ns input delay   +1.363 ns            +0.082 ns
+``out_*``  3.4 ns output delay  +1.391 ns            +0.244 ns
 =========  ===================  ===================  ====================
 
-The slacks are from flat timing of the release layout (``checks-1.2``)
+The slacks are from flat timing of the release layout (``checks-1.3``)
 with the 0.2 ns window for the neighbours' trees already taken, so they
 are what remains beyond the interface's budgets. They count from the
 block's own mean arrival. The register port has 10 ns of input and output
@@ -158,7 +164,7 @@ the resets are held high while shifting. Chain 7 ends with the 78 ``reg_clk``
 flops behind the lockup latch, which opens on the low phase of ``clk``, so
 its one hop between clocks holds in shift. ``make scan-shift`` shifts three
 patterns through every chain of the final netlists with no mismatch
-(``checks-1.2``).
+(``checks-1.3``).
 
 SRAMs and their test pins
 -------------------------
@@ -215,8 +221,8 @@ does not see the fill. The fill's effect on timing is measured by the
 router's extraction in the fill stage, and the release record gives it.
 A chip that extracts the block with fill as grounded metal should expect
 setup to read up to 0.089 ns less than the signed figures in a partition
-and 0.119 ns less in the top's own logic, and hold a little more
-(``fill-1.1``, ``fill-1.2``).
+and 0.056 ns less in the top's own logic, and hold a little more
+(``fill-1.1``, ``fill-1.3``).
 
 Antennas
 --------
@@ -224,8 +230,8 @@ Antennas
 The sign-off command's antenna check passes at both levels. The kit's
 antenna deck passes most nets into a partition's pins because it counts a
 driver that only a higher metal joins. A stricter copy of the deck, which
-does not, found no violation on the filled GDS of the top of release 1.2
-in 19 minutes (``antenna-1.2``), nor on the partition's, which is the same
+does not, found no violation on the filled GDS of the top of release 1.3
+in 20 minutes (``antenna-1.3``), nor on the partition's, which is the same
 layout as in release 1.1, in 6 minutes (``antenna-1.1``).
 
 Corners
@@ -286,10 +292,10 @@ The timing models' setup and hold checks carry the grade's derates, and
 their delays take the reader's design-wide derates, as the top's own
 constraints apply them to the partitions' views. Their clock tree paths
 give the mean late and early arrival at the registers. At each corner the
-models' port timing lies within 0.019 ns of flat timing of the routed top
-(``build/handoff/check/port_timing.txt``, run ``handoff-1.2``). The same
+models' port timing lies within 0.021 ns of flat timing of the routed top
+(``build/handoff/check/port_timing.txt``, run ``handoff-1.3``). The same
 check holds the models' clock latency to the interface's nominal, and the
-models give 2.133 ns at the slow corner and 0.943 ns at the fast one.
+models give 2.101 ns at the slow corner and 0.951 ns at the fast one.
 Every read-back passes.
 
 The project's constraints count the port delays from the register nearest
@@ -309,9 +315,9 @@ What is open
   Metal1 pin shapes, with 9,216 markers, all inside the kit's twelve SRAM
   layouts (768 in each) (``top-drc-extra``). The same run on release 1.1
   takes the partitions as black boxes, since their own runs passed, and
-  found no marker (``top-drc-extra-1.1``), and so did the run on release
-  1.2's top (``top-drc-extra-1.2``). The SRAMs' own layout was not
-  looked at again.
+  found no marker (``top-drc-extra-1.1``), and so did the runs on the tops
+  of releases 1.2 and 1.3 (``top-drc-extra-1.2``, ``top-drc-extra-1.3``).
+  The SRAMs' own layout was not looked at again.
 * The typical corner is timed flat for the hand-off only. Sign-off judges
   timing at the slow and fast corners.
 * The SRAM's fast view is at -55 C, and the margin for it is an estimate

@@ -45,6 +45,13 @@ DAC interface. The register port has 10 ns of input and output delay on its
 20 ns clock. In the RTL the scan outputs are driven low and the scan inputs
 are unread until the chains are stitched in the layout.
 
+In the layout's netlist each ``scan_out`` bit is the last flop of its chain,
+so outside shift it is not held low. It follows that flop's functional value
+and changes with the data. ``scan_out[0]`` to ``scan_out[6]`` come from the
+partitions' own ``scan_out`` pins, which are likewise the last flop of each
+partition chain, and ``scan_out[7]`` from the last ``reg_clk`` flop of chain
+7. The chip must not take these outputs for constants in functional mode.
+
 Clock latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -73,13 +80,15 @@ The figures are the mean late arrival, with derates, over the 8,383
 registers of ``clk`` in the flat layout, as ``make clock-insertion``
 measures it. They were set from an earlier layout and are held fixed, so
 every later tree must land within the tolerance, and the check fails when
-one does not. Release 1.2 measures 2.135 ns and 0.941 ns (run
-``checks-1.2``). Inside that mean the top's own registers, the sample input
-registers among them, arrive at 2.325 and 1.000 ns, and the partitions'
-registers at 2.056 and 0.917 ns. Sign-off's clock check, on its own
-extraction, finds every register on a functional port path within 0.085 ns
-of the mean, against its limit of 0.5 ns, and sign-off times the port paths
-with the real arrivals. Releases 1.0 and 1.1 missed the nominal on wires extracted with
+one does not. Release 1.3 measures 2.102 ns and 0.950 ns (run
+``checks-1.3``), 0.028 and 0.080 ns from the nominal. Inside that mean the
+top's own registers, the sample input registers among them, arrive at
+2.256 and 1.007 ns, and the partitions' registers at 2.038 and 0.926 ns.
+Sign-off's clock check, on its own extraction, finds every register on a
+functional port path within 0.114 ns of the mean at the slow corner,
+against its limit of 0.5 ns, and sign-off times the port paths with the
+real arrivals. Release
+1.2 measured 2.135 and 0.941 ns. Releases 1.0 and 1.1 missed the nominal on wires extracted with
 the technology LEF's via resistance (2.268 / 1.018 ns and 2.389 / 1.021 ns,
 run ``breakdown-1.1``). The register port's budgets count from the mean
 arrival of ``reg_clk`` in the same way, and are wide enough that its

@@ -298,32 +298,44 @@ east of the column holds the output buffers. Samples enter on the west edge
 and leave on the east edge. The register port, the clocks, resets and scan
 ports enter on the south edge.
 
-The west strip was first sized at 54% for the top's own cells, 169 um wide.
-Global routing could not pass it, because the partitions close every layer
-from Metal1 to TopMetal1 over their outlines, so every wire of the top that
-runs north or south must do so in the strip, on Metal2 and Metal4. The
-quantizers' threshold reads and the coefficient buses then needed about
-twice the tracks that the strip gives (Metal2 at 176% of its capacity). The
-strip is therefore sized at 30% of its area for the top's own cells, which
-routes with no overflow. Its width follows the cell area, and is 305.76 um
-in the current floorplan, beside a column of 1,147.68 um (the partitions
-with a 4.8 um halo on each side) and the east strip of 27.84 um. The run record of the top's layout has
-the trials.
+The west strip holds the top's own cells at 54% of its area, 169.92 um wide
+beside a column of 1,147.68 um (the partitions with a 4.8 um halo on each
+side) and the east strip of 27.84 um. The partitions close every layer from
+Metal1 to TopMetal1 over their outlines, so every wire of the top that runs
+north or south must do so in the strip, on Metal2 and Metal4. Releases 1.0
+to 1.2 widened the strip to 30% (305.76 um), because at 54% global routing
+failed with Metal2 at 176% of its capacity. Release 1.3 found where those
+tracks went and returned to 54%. The run record of release 1.3 has the
+breakdown and the trials.
 
-Each chain's threshold banks, 616 flops with both banks, sit in that chain's
-quantizer region between its two partitions (chain 0 at y = 975 to 1,331 um,
-chain 1 at 2,151 to 2,442 um for nine in ten of them), so the 1,232 threshold
-bits never run the length of the strip. Only the loader's write bus and the
-coefficient buses do. The busiest cuts across the routed strip lie inside the
-quantizer regions, where the comparators read the banks. In the
-layout of release 1.1 the worst cut, at y = 2,125 um by chain 1's
-quantizer, crosses 1,084 wires: 383 on Metal2, 569 on Metal4, 80 on Metal3
-and 52 on Metal5, against 637 tracks a layer at the 0.48 um pitch. The 952
-on Metal2 and Metal4 take 75% of their tracks, and Metal4 alone 89%. At
-y = 1,200 um the count is 933. South of the first quantizer, where the
-register port and the loader sit, no cut carries more than 736.
-``scripts/strip_cuts.py`` counts them on the final DEF, here at every 25 um
-across the west strip (x = 10.08 to 315.84 um).
+Two things filled the strip, and both lay inside the quantizers. Synthesis
+builds the threshold write path's index decode and data terms once for both
+chains, since both quantizers compute them from the same loader registers,
+and the two quantizers stand some 1,400 um apart. About 300 wires ran from
+one to the other. In each quantizer, placement gathered the comparators at
+one end of the region, next to the envelope's source, so the 14 bits of
+every threshold ran there from its flops. The floorplan stage therefore
+gives chain 1 a copy of each gate that serves both quantizers, back to the
+registers that feed both, and leaves the original to chain 0. Gates that
+drive reset, clock or scan enable pins are not copied, and the copies keep
+the function. Each quantizer's region is then cut into 22 slices, one per
+threshold: band 0's fifteen at the south next to the stream whose envelope
+they read, the quantizer's other registers, then band 1's seven. A slice
+holds both banks of its threshold and every gate whose fan-in holds that
+threshold alone, which is its bank multiplexers and its comparator. Only
+the envelope, the bank select, the write bus and the comparators' results
+now run the length of a quantizer.
+
+Each chain's 616 threshold flops sit between its two partitions (chain 0 at
+y = 586 to 1,349 um, chain 1 at 2,034 to 2,793 um). The busiest cuts across
+the routed strip still lie in the quantizer regions. In the layout of
+release 1.3 the worst, at y = 1,174 um in chain 0's quantizer, crosses 622
+wires: 245 on Metal2, 330 on Metal4 and 47 on the horizontal layers,
+against 385 tracks a layer at the 0.48 um pitch (Metal4 at 86%). The
+quantizers' own nets are 55 of them, the loader's threshold bus 151, the
+coefficient buses 111 and the threshold read-back 140. ``make
+strip-demand-top`` counts the wires across every 25 um of the strip, by
+layer and net group, on the routed DEF.
 
 Clocking
 --------
@@ -353,27 +365,31 @@ binding. What binds is the mean.
 ================================  ==================  =================  =========
 Budget, slow corner               Plan                Measured           Limit
 ================================  ==================  =================  =========
-mean arrival at clk registers     2.13 ns +- 0.10     2.135 ns           interface
-mean arrival, fast corner         0.87 ns +- 0.10     0.941 ns           interface
-top clock pin to partition pin    1.2 ns +- 0.10      1.18 to 1.21 ns    1.5 ns
+mean arrival at clk registers     2.13 ns +- 0.10     2.102 ns           interface
+mean arrival, fast corner         0.87 ns +- 0.10     0.950 ns           interface
+top clock pin to partition pin    1.2 ns +- 0.10      1.11 to 1.22 ns    1.5 ns
 partition pin to its registers    0.65 to 0.90 ns     0.68 to 0.93 ns
-top's registers, mean             2.3 ns              2.325 ns
-partitions' registers, mean       2.05 ns             2.056 ns
-insertion, pin to any sink        2.5 ns              2.463 ns           5.1 ns
-spread over all sinks             0.6 ns              0.544 ns           0.7 ns
+top's registers, mean             2.3 ns              2.256 ns
+partitions' registers, mean       2.05 ns             2.038 ns
+insertion, pin to any sink        2.5 ns              2.435 ns           5.1 ns
+spread over all sinks             0.6 ns              0.546 ns           0.7 ns
 SRAM clock lead on its captures   0.2 ns              0.113 ns           inside the spread
 ================================  ==================  =================  =========
 
 The measured column comes from ``make checks`` and ``make clock-breakdown``
-on the layout of release 1.2 (the flat figures) and from the top's tree
+on the layout of release 1.3 (the flat figures) and from the top's tree
 report of the same layout (the pin figures), on wires extracted with the
-technology LEF's via resistance. The vias add 0.10 ns to the mean at the
-slow corner and 0.12 ns at the fast one (``make clock-breakdown-cuts``).
-Wires and vias do not speed up at the fast corner as the cells do, so the
-fast figure sits 0.07 ns above its nominal where the slow one is on it.
-The top's registers arrive 0.27 ns after the partitions' at the slow
-corner. Sign-off's clock check, on its own extraction, still finds every
-register on a functional port path within 0.085 ns of the mean, against its
+technology LEF's via resistance. In release 1.2 the vias added 0.10 ns to
+the mean at the slow corner and 0.12 ns at the fast one (``make
+clock-breakdown-cuts``). Wires and vias do not speed up at the fast corner
+as the cells do, so the fast figure sits 0.08 ns above its nominal where
+the slow one is 0.03 ns below it. The top's registers arrive 0.22 ns after
+the partitions' at the slow corner. In the 54% strip the routed tree of the
+top's own registers moved by up to 0.3 ns between layouts that differed
+only in placement, since its trunks route round the crowded quantizer
+stretches, so the mean is read on every layout (run record of release
+1.3). Sign-off's clock check, on its own extraction, still finds every
+register on a functional port path within 0.114 ns of the mean, against its
 limit of 0.5 ns.
 Release 1.1 put three buffers at every pin and let the builder choose weak
 cells, and measured 2.389 and 1.021 ns. ``runs/release_1_2.rst`` gives the
@@ -454,9 +470,9 @@ TopMetal2 straps meet them at the block's west and east edges, and each
 strap is fed at both ends. Sign-off feeds the top's grid at exactly those
 points (``signoff/thornback_dpd.sources.toml``, written from the final
 layout by ``make strap-sources``). On the workload the block draws about
-138 mA at the typical corner (165.6 mW at 1.2 V), and the top's static drop
-is 0.309% against its share of 1.0% with the straps at 87.36 um (0.283% at
-75.6 um in release 1.0). Each partition is fed only where the straps cross
+138 mA at the typical corner (166.4 mW at 1.2 V), and the top's static drop
+is 0.276% against its share of 1.0% with the straps at 87.36 um (0.309% on
+the 1.50 mm die of release 1.2). Each partition is fed only where the straps cross
 its TopMetal1 pins, 270 points a net, and drops 0.046% against its 2.0%. A
 chip that feeds the straps from one edge alone must check its own share,
 since that was estimated by hand at about 1.4% at the earlier pitch.
@@ -580,7 +596,7 @@ release run of a level over 10,000 cells takes the kit's main rules only,
 and both levels are over that size. The partition's working runs add the
 extra rules and pass with them (906 s on its 0.87 mm2). The top's runs keep
 to the main rules, in release and working runs alike, since with the extra
-rules the deck takes about two hours on the 4.7 mm2 die. It was run so
+rules the deck took about two hours on the 4.7 mm2 die of release 1.0. It was run so
 once, outside sign-off, on the release layout (115 minutes). Every rule
 passed but the off-grid check of Metal1 pin shapes, whose 9,216 markers
 all lie inside the twelve SRAMs, 768 in each. They come from the kit's own
@@ -610,12 +626,12 @@ port buffers, spare cells and antenna diodes, fill aside.
 ================================  ===================  ====================
 Outline                           dpd_band             thornback_dpd
 ================================  ===================  ====================
-die (um)                          1,138.08 x 763.56    1,501.44 x 3,144.96
-core (um)                         1,122.72 x 748.44    1,481.28 x 3,122.28
-utilization at the floorplan      54%                  west strip 30%
+die (um)                          1,138.08 x 763.56    1,365.60 x 3,144.96
+core (um)                         1,122.72 x 748.44    1,345.44 x 3,122.28
+utilization at the floorplan      54%                  west strip 54%
 channels between partitions                            22.68 um
 ================================  ===================  ====================
 
 The partition's core follows from its measured cell area at 54% and 1.5:1.
 The top's die follows from the column of four partitions, the channels, the
-west strip at 30% and an east strip of 27.84 um for the output buffers.
+west strip at 54% and an east strip of 27.84 um for the output buffers.

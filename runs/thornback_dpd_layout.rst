@@ -9,6 +9,9 @@ at the slow corner unless named otherwise.
 Routing needed a wider west strip
 ---------------------------------
 
+(Release 1.3 found the cause of this demand and returned the strip to 54%;
+``runs/release_1_3.rst`` has the breakdown.)
+
 With the west strip sized at 54% for the top's own cells (169.44 um), global
 routing stopped with overflow (GRT-0116). The partitions close Metal1 to
 TopMetal1 over their whole outline, so every vertical wire of the top runs

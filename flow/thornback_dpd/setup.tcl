@@ -52,7 +52,7 @@ set dont_use {sg13g2_dlygate4sd* sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 s
 # on Metal2 and Metal4 in that strip. At 54% they fit once each chain has its
 # own copy of the logic that synthesis shared between the quantizers and each
 # threshold's comparator stands in a slice beside its flops (floorplan.tcl;
-# the strip's demand by net group is in the run record of the top's layout).
+# the strip's demand by net group is in the run record of release 1.3).
 # The east strip holds the output buffers and one pair of TopMetal1 straps.
 set partition_order {u_chain0_band0 u_chain0_band1 u_chain1_band0 u_chain1_band1}
 set strip_utilization 0.54
