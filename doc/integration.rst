@@ -197,22 +197,23 @@ in which the block's TopMetal2 straps run. The partition's abstract
 ==========  ===============  ===============  ===============
 Layer       dpd_band         thornback_dpd    Limits
 ==========  ===============  ===============  ===============
-Activ       36.20%           36.44%           35% to 55%
-GatPoly     22.91%           23.19%           15% or more
-Metal1      43.46%           44.71%           35% to 60%
-Metal2      37.07%           37.66%           35% to 60%
-Metal3      38.32%           39.36%           35% to 60%
-Metal4      43.36%           41.69%           35% to 60%
-Metal5      54.07%           51.76%           35% to 60%
-TopMetal1   31.07%           27.43%           25% to 70%
-TopMetal2   42.55%           46.65%           25% to 70%
+Activ       36.20%           37.10%           35% to 55%
+GatPoly     22.91%           21.93%           15% or more
+Metal1      43.46%           43.72%           35% to 60%
+Metal2      37.07%           36.90%           35% to 60%
+Metal3      38.32%           37.82%           35% to 60%
+Metal4      43.36%           42.64%           35% to 60%
+Metal5      54.07%           51.32%           35% to 60%
+TopMetal1   31.07%           28.66%           25% to 70%
+TopMetal2   42.55%           46.41%           25% to 70%
 ==========  ===============  ===============  ===============
 
 The figures are whole-die densities from each level's sign-off run
-(``band-signoff-1.2``, ``top-signoff-1.2``), and every 800 um window
+(``band-signoff-1.3``, ``top-signoff-1.3``), and every 800 um window
 passes as well. Unfilled, release 1.0 had 14% on Metal2 and 5% on Metal5
-at both levels. The density rules took 175 s of the partition's sign-off
-and 843 s of the top's, and the fill stages 284 s and 433 s.
+at both levels. The density rules took 159 s of the partition's sign-off
+and 928 s of the top's in release 1.3, and the fill stages 284 s and 433 s
+in release 1.2.
 
 The fill is in each level's final database and DEF as fill shapes on the
 metal layers, and in the GDS on the kit's fill datatype. Activ fill has no

@@ -1,6 +1,6 @@
 run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells,commit or note
 band-synth-depth2,2026-12-19,dpd_band,synthesis,0.16,,,,,219083,16852,bed70c8 RTL; synthesis estimate; clock gates forced (18)
-band-synth-depth2-nogates,2026-12-19,dpd_band,synthesis,0.12,,,,,221123,17172,bed70c8 RTL; clock gating left to the automatic choice, which placed none
+band-synth-depth2-nogates,2026-12-19,dpd_band,synthesis,0.12,,,,,221123,17172,bed70c8 RTL; clock gating left to the automatic choice; it placed none
 band-synth-depth3,2026-12-19,dpd_band,synthesis,0.07,,,,,296058,23021,bed70c8 RTL with MEMORY_DEPTH = 3 in a copy under build/; 4 SRAMs
 band-place-depth2,2026-12-19,dpd_band,placement,0.594,0.000,-0.489,0.0993,not routed,256356,18797,bed70c8 RTL; slow corner ideal clocks; hold not repaired yet
 top-synth,2026-12-19,thornback_dpd,synthesis,0.01,,,,,247764,16221,e18084d RTL; partitions as black boxes; 284916 um2 with scan flops
@@ -100,3 +100,24 @@ release-1.2,2026-12-20,both,release,,,,,,,,2e5bcb4 fresh clone with an empty bui
 handoff-1.2,2026-12-20,both,hand-off views,1.819,0.000,0.133,,,,,2e5bcb4 release build; make handoff in 15 min 43 s; every read-back and handoff-check pass; models' clk latency 2.133 / 0.943 ns; model port timing within 0.019 ns of flat; typical flat setup and hold; density equal to sign-off's
 ci-2e5bcb4,2026-12-20,both,CI (make test),,,,,,,,2e5bcb4 fresh clone with an empty HOME; .ci/run passed in 468 s
 top-drc-extra-1.2,2026-12-20,thornback_dpd,extra DRC rules,,,,,0,,,0e6bb2a filled top (DEF equal to release 1.2); signoff --only drc with extra_rules = true outside sign-off; partitions as black boxes; PASS; 1138 s
+strip-release-1.2,2026-12-20,thornback_dpd,strip breakdown,,,,,,,,2e5bcb4 routed DEF of release 1.2; scripts/strip_demand.py; busiest cut 1137 wires at y=2124 (quantizer 688); runs/release_1_3.rst
+strip-base54,2026-12-20,thornback_dpd,global route trial,0.256,,,109524 tracks over adjusted capacity; 35903 edges short,,,,ed10eec scripts with the strip at 54%; Metal2 129.5% Metal4 79.1%; busiest cut 1009 wires (quantizer 618); wirelength 3.68 m
+strip-attempt1,2026-12-20,thornback_dpd,global route trial,0.024,,,49849 over adjusted; 10179 edges short,,,,ed10eec plus the copies of the quantizers' shared gates (671); Metal2 95.7% Metal4 67.5%; busiest cut 808 (quantizer 396); 2.93 m
+strip-attempt1tm,2026-12-20,thornback_dpd,global route trial,0.300,,,46818 over adjusted; 9598 edges short,,,,attempt 1 with TopMetal1 as a signal layer; TopMetal1 76% used
+strip-attempt2,2026-12-20,thornback_dpd,global route trial,-0.419,,,69703 over adjusted; 18731 edges short,,,,attempt 1 plus a region slice per threshold joined by votes; busiest cut 859 (quantizer 403); 3.11 m
+strip-attempt3,2026-12-20,thornback_dpd,global route trial,0.189,,,22698 over adjusted; 0 edges short,,,,attempt 2 with every gate that reads one threshold alone in its slice (4648 cells); Metal2 79.0% Metal4 62.7%; busiest cut 638 (quantizer 78); 2.45 m
+strip-widths,2026-12-20,thornback_dpd,global route trials,,,,,,,,attempt 1 at 30/35/40/41/42/44/45%: free tracks on every crowded edge up to 40% (229.44 um); 41% left 48 edges short; attempt 3 at 56% clean and 58% 39 edges short
+layout-54-first,2026-12-20,thornback_dpd,final,0.310,0.000,0.064,0,0,,,first layout of attempt 3 (58af4b8 floorplan before the review's fixes); clk mean 2.041 / 0.914 ns; spread 0.630 ns; 55 south pins under partition 0
+layout-54-packed,2026-12-20,thornback_dpd,final,0.331,0.000,0.053,0,0,,,south pins packed under the strip; clk mean 2.258 / 1.005 ns (fails both corners); not taken
+layout-54-aim40,2026-12-20,thornback_dpd,final,0.218,0.000,0.054,0,0,,,packed south pins with the chains aimed 0.40 ns ahead; clk mean 2.312 / 1.053 ns (fails); not taken
+tree-1000,2026-12-20,thornback_dpd,final,0.354,0.000,0.082,0,0,,,clock tree with -distance_between_buffers 1000; partition pins within 0.04 ns; clk mean 2.404 / 1.111 ns (fails); not taken
+fill-1.3,2026-12-20,thornback_dpd,fill,0.059,0.000,0.082,,,,,66d89bd; router's extraction: unfilled +0.115 ns; filled +0.080 ns; grounded +0.059 ns setup; fast hold +0.082 ns throughout
+checks-1.3,2026-12-20,both,own checks,0.271,0.000,0.046,,,,,66d89bd final layouts; make checks passes; clk mean 2.102 / 0.950 ns; insertion 2.435 ns; spread 0.546 ns; SRAM hold into +0.109 ns; scan-shift and reset-x pass
+top-record-1.3,2026-12-20,thornback_dpd,sign-off,0.384,0.000,0.073,0,0,359596,,66d89bd layout; --record; SIGNOFF PASS with 30 checks and density; 166.4 mW; IR 0.276% end-fed; die 4294757 um2; renewed runs/signoff.csv (e2e4a0f)
+antenna-1.3,2026-12-20,thornback_dpd,extra DRC deck,,,,,0,,,66d89bd filled top GDS (final DEF equal to release 1.3's); stricter antenna deck; no violation; 20 min 8 s
+top-drc-extra-1.3,2026-12-20,thornback_dpd,extra DRC rules,,,,,0,,,66d89bd filled top (final DEF equal to release 1.3's); signoff --only drc with extra_rules = true outside sign-off; partitions as black boxes; PASS; 1038 s
+band-signoff-1.3,2026-12-20,dpd_band,sign-off,0.557,0.000,0.042,0,0,265421,16678,e2e4a0f fresh clone; --release; SIGNOFF PASS with 29 checks and density; 36.0 mW; IR 0.046% at the straps' vias; partition layout unchanged
+top-signoff-1.3,2026-12-20,thornback_dpd,sign-off,0.384,0.000,0.073,0,0,359596,,e2e4a0f fresh clone; --release; SIGNOFF PASS with 30 checks and density; 166.4 mW; IR 0.276% end-fed; port skew 0.114 ns func slow; die 1365.60 x 3144.96 um; 82536 cells in all levels
+release-1.3,2026-12-20,both,release,,,,,,,,e2e4a0f fresh clone with an empty build; make -k signoff in 56 min 17 s; both levels SIGNOFF PASS under --release with density; every own check passes; clk mean 2.102 / 0.950 ns; final top DEF equal to the project build's
+ci-e2e4a0f,2026-12-20,both,CI (make test),,,,,,,,e2e4a0f fresh clone with an empty HOME; .ci/run passed in 458 s (7 min 38 s)
+handoff-1.3,2026-12-20,both,hand-off views,1.433,0.000,0.101,,,,,e2e4a0f release build; make handoff; every read-back and handoff-check pass; models' clk latency 2.101 / 0.951 ns; model port timing within 0.021 ns of flat; typical flat setup +1.433 ns and hold +0.101 ns (shift)
