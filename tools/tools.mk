@@ -81,3 +81,9 @@ check_session = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) -log $(2) $
 SIM_NETLIST_FLAGS ?= --timescale 1ns/10ps -nospecify
 # Hooks that the top's stage scripts source for the router's own commands
 TOP_PNR_HOOKS ?= tools/pnr_hooks_top.tcl
+
+# Combinational equivalence of two cone modules named cone, register by
+# register: $(call equivalence_cones,DIR,LIBS) proves DIR/layout.v against
+# DIR/reference.v
+equivalence_cones = cd "$$(realpath $(1))" && $(EQCHECK) reference.v layout.v --top cone --paired \
+	$(foreach lib,$(2),--lib $(lib)) --report report.json --log eqcheck.log --threads 4
