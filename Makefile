@@ -22,7 +22,7 @@ RTL_TOP := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/magnitude_estimator.sv \
 RTL := $(RTL_BAND) $(RTL_TOP)
 
 include tools/tools.mk
-include mk/model.mk mk/bench.mk mk/flow.mk mk/flow_top.mk mk/checks.mk mk/release.mk mk/ci.mk
+include mk/model.mk mk/bench.mk mk/flow.mk mk/flow_top.mk mk/checks.mk mk/eco.mk mk/release.mk mk/ci.mk
 
 .PHONY: all
 all: test

@@ -1,4 +1,5 @@
-# Landing checks: the bench and mutants in sign-off, the model test, the
+# Landing checks: the bench and mutants in sign-off, those of release 1.4's
+# patched RTL and bench too, the model test, the
 # partition through placement with equivalence of its synthesized and placed
 # netlists, the early constraint runs of both levels and the floorplan check
 # with its bad-input test
@@ -17,6 +18,6 @@ signoff-mutants:
 early-band: $(BUILD)/dpd_band/place/dpd_band.odb
 	$(SIGNOFF) run signoff/dpd_band.toml --early $(BUILD)/dpd_band/place/dpd_band.def --out $(BUILD)/signoff/early_band
 
-test: model-test signoff-bench signoff-mutants ci-band equivalence-band equivalence-band-placed \
+test: model-test signoff-bench signoff-mutants eco-bench eco-bench-base-test signoff-bench-eco signoff-mutants-eco ci-band equivalence-band equivalence-band-placed \
 	equivalence-band-placed-test equivalence-mutant equivalence-mutant-test equivalence-mutant-read7 \
 	equivalence-mutant-read8 equivalence-mutant-readback-test early-band early-top
