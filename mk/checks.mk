@@ -3,7 +3,7 @@
 # The checks only read what the layout flows left, and never start them, so
 # a missing input fails the check rather than starting a run.
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_TESTS := $(CHECKS)/test
 CHECK_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 CHECK_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -273,6 +273,7 @@ scan-shift-test:
 	echo "as expected: $$flop with SCE tied low fails the shift"
 
 # Four-state reset from all-X on the RTL and on the synthesized netlists
+CHECK_RESET_RTL ?= $(RTL)
 CHECK_RESET_TOP_NETLIST ?= $(BUILD)/thornback_dpd/synth/thornback_dpd.v
 CHECK_RESET_BAND_NETLIST ?= $(BUILD)/dpd_band/synth/dpd_band.v
 
@@ -290,7 +291,7 @@ reset_x = mkdir -p $(1) && \
 reset-x: reset-x-rtl reset-x-synth
 
 reset-x-rtl:
-	@status=0; $(call reset_x,$(CHECKS)/reset_x/rtl,$(SIM_BENCH_FLAGS),$(RTL)); exit $$status
+	@status=0; $(call reset_x,$(CHECKS)/reset_x/rtl,$(SIM_BENCH_FLAGS),$(CHECK_RESET_RTL)); exit $$status
 
 reset-x-synth:
 	@status=0; \

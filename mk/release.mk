@@ -1,7 +1,7 @@
 # Sign-off of every level from a clean checkout, the hand-off views and the
 # pictures of the records. None of this runs in CI.
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 PICTURE_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 
 .PHONY: signoff signoff-band handoff pictures
@@ -15,28 +15,44 @@ SIGNOFF_BARS ?= --release
 signoff-band: final-band
 	signoff run signoff/dpd_band.toml $(SIGNOFF_BARS) --out $(BUILD)/signoff/dpd_band
 
+# Release 1.4 is the metal-only change on release 1.3's top: the partition,
+# release 1.3's layout, then the change and its own checks
 signoff: signoff-band
+	$(MAKE) final-top TOP_VIEW_SET=final
+	$(MAKE) signoff-eco TOP_VIEW_SET=final SIGNOFF_BARS="$(SIGNOFF_BARS)"
+	$(MAKE) checks-eco TOP_VIEW_SET=final
+
+# Release 1.3's own top, as it was signed off
+.PHONY: signoff-release-1.3
+signoff-release-1.3: signoff-band
 	$(MAKE) final-top TOP_VIEW_SET=final
 	$(MAKE) signoff-top TOP_VIEW_SET=final SIGNOFF_BARS="$(SIGNOFF_BARS)"
 	$(MAKE) checks
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with the
 # measured clock trunk report of each, whatever its verdict, then the
-# hand-off read back as integration reads it
+# hand-off read back as integration reads it. The top is release 1.4's,
+# the metal-only change; HANDOFF_FINAL=$(TOP_DIR)/final HANDOFF_CHECK_VARS=
+# hands off release 1.3's.
+HANDOFF_FINAL ?= $(ECO_FINAL)
+HANDOFF_CHECK_VARS ?= $(ECO_CHECK_VARS)
+HANDOFF_CHECKS = $(or $(patsubst CHECKS=%,%,$(filter CHECKS=%,$(HANDOFF_CHECK_VARS))),$(CHECKS))
+
 handoff: final-band
 	$(MAKE) final-top TOP_VIEW_SET=final
+	$(MAKE) $(HANDOFF_FINAL)/$(TOP_NAME).gds TOP_VIEW_SET=final
 	$(MAKE) views-top-handoff
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dpd_band $(HANDOFF)/thornback_dpd
 	cp $(BUILD)/dpd_band/final/dpd_band.gds $(BUILD)/dpd_band/views/dpd_band.lef \
 		$(BUILD)/dpd_band/views/dpd_band_*.lib $(BUILD)/dpd_band/views/dpd_band.v \
 		$(BUILD)/dpd_band/views/dpd_band_*.spef constraints/dpd_band_*.sdc $(HANDOFF)/dpd_band/
-	cp $(TOP_DIR)/final/thornback_dpd.gds $(TOP_DIR)/final/thornback_dpd.v \
-		$(TOP_DIR)/final/parasitics/thornback_dpd_slow.spef $(TOP_DIR)/final/parasitics/thornback_dpd_fast.spef \
+	cp $(HANDOFF_FINAL)/thornback_dpd.gds $(HANDOFF_FINAL)/thornback_dpd.v \
+		$(HANDOFF_FINAL)/parasitics/thornback_dpd_slow.spef $(HANDOFF_FINAL)/parasitics/thornback_dpd_fast.spef \
 		$(TOP_HANDOFF_FILES) $(HANDOFF)/thornback_dpd/
-	$(MAKE) -k clock-trunks || true
-	cp $(BUILD)/checks/clock_trunks_dpd_band.txt $(HANDOFF)/dpd_band/
-	cp $(BUILD)/checks/clock_trunks_thornback_dpd.txt $(HANDOFF)/thornback_dpd/
-	$(MAKE) flat-timing-typ
+	$(MAKE) -k clock-trunks $(HANDOFF_CHECK_VARS) || true
+	cp $(HANDOFF_CHECKS)/clock_trunks_dpd_band.txt $(HANDOFF)/dpd_band/
+	cp $(HANDOFF_CHECKS)/clock_trunks_thornback_dpd.txt $(HANDOFF)/thornback_dpd/
+	$(MAKE) flat-timing-typ $(HANDOFF_CHECK_VARS)
 	$(MAKE) handoff-check
 	$(MAKE) density
 	cp $(DENSITY)/dpd_band.txt $(HANDOFF)/dpd_band/density_dpd_band.txt
@@ -47,21 +63,21 @@ handoff: final-band
 # abstract, Liberty at three corners with the partitions' own views, the
 # typical SPEF, and the constraints of both modes with the port references
 # written in. They are only read from the layout, never started from here.
-TOP_HANDOFF_VIEWS := $(TOP_DIR)/views_handoff
+TOP_HANDOFF_VIEWS ?= $(dir $(HANDOFF_FINAL))views_handoff
 TOP_HANDOFF_CORNERS := slow typ fast
 TOP_HANDOFF_LIBS_slow := $(CHECK_CELL_LIB)_slow_1p08V_125C.lib $(TOP_BAND_VIEWS)/dpd_band_slow.lib
 TOP_HANDOFF_LIBS_typ := $(CHECK_CELL_LIB)_typ_1p20V_25C.lib $(TOP_BAND_VIEWS)/dpd_band_typ.lib
 TOP_HANDOFF_LIBS_fast := $(CHECK_CELL_LIB)_fast_1p32V_m40C.lib $(TOP_BAND_VIEWS)/dpd_band_fast.lib
-TOP_HANDOFF_SPEF_slow := $(TOP_DIR)/final/parasitics/thornback_dpd_slow.spef
+TOP_HANDOFF_SPEF_slow := $(HANDOFF_FINAL)/parasitics/thornback_dpd_slow.spef
 TOP_HANDOFF_SPEF_typ := $(TOP_HANDOFF_VIEWS)/thornback_dpd_typ.spef
-TOP_HANDOFF_SPEF_fast := $(TOP_DIR)/final/parasitics/thornback_dpd_fast.spef
+TOP_HANDOFF_SPEF_fast := $(HANDOFF_FINAL)/parasitics/thornback_dpd_fast.spef
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF_VIEWS)/thornback_dpd,.lef _slow.lib _typ.lib _fast.lib _typ.spef \
 	_func.sdc _shift.sdc)
 TOP_HANDOFF_BLOATS := 1 2 3 5 10
 
 $(TOP_HANDOFF_VIEWS)/database.sum: top-stamp-always
-	@test -f $(TOP_DIR)/final/$(TOP_NAME).odb || { echo "$(TOP_DIR)/final/$(TOP_NAME).odb is missing: make final-top first"; exit 1; }
-	@$(call top_stamp,$(TOP_DIR)/final/$(TOP_NAME).odb $(TOP_HANDOFF_SPEF_slow) $(TOP_HANDOFF_SPEF_fast) \
+	@test -f $(HANDOFF_FINAL)/$(TOP_NAME).odb || { echo "$(HANDOFF_FINAL)/$(TOP_NAME).odb is missing: make its layout first"; exit 1; }
+	@$(call top_stamp,$(HANDOFF_FINAL)/$(TOP_NAME).odb $(TOP_HANDOFF_SPEF_slow) $(TOP_HANDOFF_SPEF_fast) \
 		$(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF_LIBS_$(corner))),)
 
 $(TOP_HANDOFF_VIEWS)/timing_model.sdc: constraints/$(TOP_NAME)_func.sdc
@@ -73,7 +89,7 @@ $(TOP_HANDOFF_VIEWS)/timing_model.sdc: constraints/$(TOP_NAME)_func.sdc
 # writes the abstracts too, and the typical one the SPEF.
 $(TOP_HANDOFF_VIEWS)/model/$(TOP_NAME)_%.lib: $(TOP_HANDOFF_VIEWS)/database.sum $(TOP_HANDOFF_VIEWS)/timing_model.sdc \
 		flow/$(TOP_NAME)/views.tcl $(TOP_LAYOUT_SCRIPTS)
-	VIEW_CORNER=$* VIEW_FOLDER=$(TOP_HANDOFF_VIEWS) VIEW_LIBS="$(TOP_HANDOFF_LIBS_$*)" \
+	VIEW_CORNER=$* VIEW_FINAL=$(HANDOFF_FINAL) VIEW_FOLDER=$(TOP_HANDOFF_VIEWS) VIEW_LIBS="$(TOP_HANDOFF_LIBS_$*)" \
 		VIEW_SDC=$(TOP_HANDOFF_VIEWS)/timing_model.sdc \
 		$(call top_layout,flow/$(TOP_NAME)/views.tcl,$(TOP_HANDOFF_VIEWS)/views_$*.log) > /dev/null \
 		|| { tail -20 $(TOP_HANDOFF_VIEWS)/views_$*.log; exit 1; }
@@ -84,7 +100,7 @@ $(TOP_HANDOFF_SPEF_typ): $(TOP_HANDOFF_VIEWS)/model/$(TOP_NAME)_typ.lib
 
 $(TOP_HANDOFF_VIEWS)/model/latency_%.txt: $(TOP_HANDOFF_VIEWS)/model/$(TOP_NAME)_%.lib flow/$(TOP_NAME)/view_latency.tcl
 	@status=0; $(call check_run,flow/$(TOP_NAME)/view_latency.tcl,$@,CHECK_LIBS="$(CHECK_LIBS_$*)" \
-		CHECK_DESIGN=$(TOP_NAME) CHECK_NETLISTS="$(TOP_DIR)/final/$(TOP_NAME).v $(TOP_BAND_VIEWS)/dpd_band.v" \
+		CHECK_DESIGN=$(TOP_NAME) CHECK_NETLISTS="$(HANDOFF_FINAL)/$(TOP_NAME).v $(TOP_BAND_VIEWS)/dpd_band.v" \
 		CHECK_SPEF=$(TOP_HANDOFF_SPEF_$*) CHECK_PARTITION_CELL=dpd_band \
 		CHECK_PARTITION_SPEF=$(TOP_BAND_VIEWS)/dpd_band_$*.spef \
 		CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SDC=$(TOP_HANDOFF_VIEWS)/timing_model.sdc CHECK_CORNER=$*); \
@@ -102,7 +118,7 @@ $(TOP_HANDOFF_VIEWS)/$(TOP_NAME).lef: $(TOP_HANDOFF_VIEWS)/model/$(TOP_NAME)_slo
 
 $(TOP_HANDOFF_VIEWS)/$(TOP_NAME)_%.sdc: constraints/$(TOP_NAME)_%.sdc $(TOP_HANDOFF_VIEWS)/database.sum \
 		$(TOP_HANDOFF_SPEF_typ) flow/$(TOP_NAME)/handoff_sdc.tcl $(TOP_LAYOUT_SCRIPTS)
-	VIEW_MODE=$* VIEW_SDC=$< VIEW_OUT=$@ \
+	VIEW_MODE=$* VIEW_FINAL=$(HANDOFF_FINAL) VIEW_SDC=$< VIEW_OUT=$@ \
 		$(foreach corner,$(TOP_HANDOFF_CORNERS),VIEW_LIBS_$(corner)="$(TOP_HANDOFF_LIBS_$(corner))" \
 		VIEW_SPEF_$(corner)=$(TOP_HANDOFF_SPEF_$(corner))) \
 		$(call top_layout,flow/$(TOP_NAME)/handoff_sdc.tcl,$(@D)/sdc_$*.log) > /dev/null \
@@ -232,8 +248,11 @@ DENSITY_THREADS ?= 4
 density: $(DENSITY)/dpd_band.txt $(DENSITY)/thornback_dpd.txt
 	cat $^
 
+DENSITY_GDS_dpd_band := $(BUILD)/dpd_band/final/dpd_band.gds
+DENSITY_GDS_thornback_dpd ?= $(HANDOFF_FINAL)/thornback_dpd.gds
+
 define density_rule
-$(DENSITY)/$(1).txt: $(BUILD)/$(1)/final/$(1).gds scripts/density_summary.py
+$(DENSITY)/$(1).txt: $(DENSITY_GDS_$(1)) scripts/density_summary.py
 	rm -rf $(DENSITY)/$(1) && mkdir -p $(DENSITY)/$(1)
 	cd $(dir $(DENSITY_DECK)) && $(DENSITY_PYTHON) run_drc.py --path=$$(abspath $$<) --topcell=$(1) \
 		--density_only --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(DENSITY)/$(1)) \

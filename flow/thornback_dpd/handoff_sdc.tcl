@@ -20,7 +20,9 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build/final/$design.odb
+# The final layout of release 1.3, or of a later metal-only change
+set final [expr {[info exists ::env(VIEW_FINAL)] ? $::env(VIEW_FINAL) : "$build/final"}]
+read_db $final/$design.odb
 set ::clock_tree_built 1
 read_sdc_strict $source_sdc
 source $rc_settings

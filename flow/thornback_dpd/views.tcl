@@ -17,7 +17,9 @@ foreach lef $lefs {
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $build/final/$design.odb
+# The final layout of release 1.3, or of a later metal-only change
+set final [expr {[info exists ::env(VIEW_FINAL)] ? $::env(VIEW_FINAL) : "$build/final"}]
+read_db $final/$design.odb
 set block [ord::get_db_block]
 
 # Abstract
@@ -92,7 +94,7 @@ set_propagated_clock [all_clocks]
 
 # The final stage extracted the slow and fast corners. The typical one is
 # extracted here from the same database and rules.
-set spef $build/final/parasitics/${design}_$corner.spef
+set spef $final/parasitics/${design}_$corner.spef
 if {![file exists $spef]} {
   set spef [dict get [write_corner_spefs $extraction_rules $folder [list $corner]] $corner]
 }
