@@ -18,6 +18,6 @@ signoff-mutants:
 early-band: $(BUILD)/dpd_band/place/dpd_band.odb
 	$(SIGNOFF) run signoff/dpd_band.toml --early $(BUILD)/dpd_band/place/dpd_band.def --out $(BUILD)/signoff/early_band
 
-test: model-test signoff-bench signoff-mutants eco-bench eco-bench-base-test signoff-bench-eco signoff-mutants-eco ci-band equivalence-band equivalence-band-placed \
+test: model-test signoff-bench signoff-mutants eco-bench eco-bench-base-test signoff-bench-eco signoff-mutants-eco equivalence-mutant-eco ci-band equivalence-band equivalence-band-placed \
 	equivalence-band-placed-test equivalence-mutant equivalence-mutant-test equivalence-mutant-read7 \
 	equivalence-mutant-read8 equivalence-mutant-readback-test early-band early-top

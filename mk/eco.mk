@@ -237,3 +237,16 @@ doc/images/thornback_dpd_eco_patch.png: $(ECO_FINAL)/$(TOP_NAME).def scripts/lay
 		PICTURE_LEFS="$(PICTURE_PLATFORM)/lef/sg13g2_tech.lef $(PICTURE_PLATFORM)/lef/sg13g2_stdcell.lef $(PICTURE_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BUILD)/dpd_band/views/dpd_band.lef" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(ECO_FINAL)/picture.log; exit 1; }
+
+# Survivor 22 of the change's mutation run is mutant 21 of release 1.3's
+# (bit 1 of read_count inverted at its incrementer). make
+# equivalence-mutant proves it equal from reset on the patched loader too,
+# in a tree that holds the patched RTL and links the rest of the project.
+ECO_MUTANT_TREE := $(ECO)/mutant_tree
+
+.PHONY: equivalence-mutant-eco
+equivalence-mutant-eco: $(ECO_SRC)/design.json
+	rm -rf $(ECO_MUTANT_TREE) && mkdir -p $(ECO_MUTANT_TREE)/build
+	for entry in $$(ls -A | grep -v -x -e rtl -e build -e .git); do ln -s $(CURDIR)/$$entry $(ECO_MUTANT_TREE)/$$entry; done
+	cp -r $(ECO_SRC)/rtl $(ECO_MUTANT_TREE)/rtl
+	$(MAKE) -C $(ECO_MUTANT_TREE) equivalence-mutant BUILD=build
