@@ -654,3 +654,91 @@ risk.
        in release 1.2).
      - None. Detailed routing closes with no violation.
      - Router markers and sign-off's ``drc`` (run ``top-signoff-1.3``).
+
+Review of the absent-index flag
+-------------------------------
+
+Release 1.4 flags a COEF_DATA write to an absent index in the chain's
+STATUS error bit and puts the metal revision in ID [7:4], as a metal-only
+change. Before the gate patch was drawn, the RTL patch (``eco/rtl.patch``)
+was reviewed from the requirements and the interface document by working
+cases through it, most of them in simulation of the patched top at depth 2
+and depth 3. The RTL behaved as intended in every case. The interface
+document no longer matched it, and three cases where requests meet were
+missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R51
+     - major
+     - The interface gave ID as ``0x5444_5002`` with only the depth in
+       it, said that a write to an absent index has no effect, and named
+       an armed chain as the only cause of the error bit. A bench written
+       from it fails on the patched RTL.
+     - The register map gives ``0x5444_5012`` with the metal revision in
+       [7:4]. The text gives both causes of the error bit and tells
+       software to read COEF_ADDR to tell them apart.
+     - The patched bench's ``absent_index`` (ID, flag, advance), and
+       ``make eco-bench-base-test``, which sees it fail on release 1.3's
+       RTL with 21 failures.
+   * - R52
+     - minor
+     - The table of where requests meet had no row for an absent-index
+       write while armed, none for one served in the cycle its chain's
+       swap is taken, and the ``reg_rst_n`` row did not say when the flag
+       comes.
+     - Three rows. While armed the refusal wins. In the swap's own cycle
+       the chain is still armed, so the write is refused. Under
+       ``reg_rst_n`` the flag comes only with the advance.
+     - ``absent_index`` arms each chain and moves the marker over 36
+       offsets, so both outcomes occur on both chains (12 performed and 24
+       refused on each), and checks STATUS and COEF_ADDR after each. It
+       accepts either outcome in the swap's own cycle, so that cycle rests
+       on the RTL trace. The ``reg_rst_n`` case was simulated in the review
+       only, and no project test covers it.
+   * - R53
+     - minor
+     - A new set of base layers built from the patched RTL would still
+       report metal revision 1.
+     - The interface says that the revision counts metal-only changes on
+       one set of base layers and starts at 0 on new ones. The RTL keeps
+       ``METAL_REVISION`` as a parameter of the loader.
+     - Not covered by a test. It applies to a later base-layer release.
+   * - R54
+     - minor
+     - The patch's comments named a release that the documents did not
+       define, and one repeated the code.
+     - Both comments shortened to labels. The revision rule is in the
+       interface.
+     - Not a behaviour. Read in ``eco/rtl.patch``.
+   * - R55
+     - none
+     - A write to index 6 or 7 of each partition, with samples on both
+       chains. A read of the same indices. A write to a valid index.
+     - None. Only chain p/2's bit is set, the write is acknowledged and
+       advances COEF_ADDR, and no partition is written. A read returns 0
+       and sets nothing.
+     - ``absent_index``: every partition and both indices, neighbours and
+       every loaded shadow region read back, outputs compared.
+   * - R56
+     - none
+     - ``rst_n`` while an absent-index write waits for its gap, and a STATUS
+       clear racing the flag.
+     - None. The access fails and the core reset clears the bit. A clear
+       and the flag never share a cycle, since one access is served at a
+       time.
+     - ``core_reset`` for the failed access. The race was traced in the
+       RTL only.
+   * - R57
+     - none
+     - An absent-index write while the reset-seen bit is set.
+     - None. The port refuses it without the core, so no flag is set.
+     - ``reg_reset`` and ``core_reset`` for refused writes. The absent
+       index in particular was simulated in the review only.

@@ -163,7 +163,8 @@ band p % 2.
 =======  ==========  ======  ==============  ===================================
 Address  Name        Access  Reset           Fields
 =======  ==========  ======  ==============  ===================================
-0x00     ID          RO      0x5444_5002     identifier, low nibble the depth
+0x00     ID          RO      0x5444_5012     identifier, [7:4] the metal
+                                             revision, [3:0] the depth
 0x01     CONTROL     WO      0               [0] arm chain 0, [1] arm chain 1,
                                              [4] disarm chain 0, [5] disarm
                                              chain 1
@@ -196,14 +197,22 @@ partition's chain, and a read returns it from there. Either access then
 advances COEF_ADDR: the index counts up to the last coefficient (5 at depth
 2), then returns to 0 and the region counts up, and region 127 wraps to 0
 within the same partition. An index of 6 or 7 at depth 2 names no
-coefficient: a write has no effect and a read returns 0, and the address still
-advances.
+coefficient. A write there changes no coefficient and sets the chain's error
+bit, a read returns 0 and sets nothing, and the address advances after
+either.
 
 A CONTROL write with an arm bit sets that chain's armed flag, and one with a
 disarm bit clears it. Where both bits of one chain are set, disarm wins. The
 STATUS error bit of a chain is set by a coefficient or threshold write to
 that chain while its swap is armed. Such a write changes nothing else and
-does not advance COEF_ADDR.
+does not advance COEF_ADDR. The bit is also set by a coefficient write to an
+absent index of an unarmed chain, which is acknowledged and advances
+COEF_ADDR, so software tells the two causes apart by reading COEF_ADDR.
+
+The metal revision in ID [7:4] counts metal-only changes made on one set of
+base layers. It is 0 up to release 1.3 and 1 from release 1.4, which added
+the error bit for absent indices. A release on new base layers starts again
+at 0.
 
 Handshake
 ---------
@@ -293,6 +302,18 @@ samples                                            access waits for the chain's 
 Coefficient or threshold write while the chain's   Acknowledged without effect,
 swap is armed                                      the chain's error bit is set,
                                                    COEF_ADDR does not advance.
+Coefficient write to an absent index while the     As any write while armed:
+chain's swap is armed                              acknowledged without effect,
+                                                   the error bit is set, and
+                                                   COEF_ADDR does not advance.
+Coefficient write to an absent index served in     The error bit is set either
+the cycle that its chain's swap is taken           way. The chain is still armed
+                                                   in that cycle, so the write is
+                                                   refused and COEF_ADDR stays. A
+                                                   write served a cycle later is
+                                                   acknowledged and advances
+                                                   COEF_ADDR, so COEF_ADDR shows
+                                                   which happened.
 Arm written in the same cycle as a marked sample   The arm takes effect from the
 reaches the quantizer stage                        next cycle. That sample does not
                                                    swap; the next marked one does.
@@ -325,10 +346,14 @@ is set                                             one access at a time.
                                                    ``clk`` edges); otherwise it
                                                    drops it. A coefficient access
                                                    still waiting for a gap by then
-                                                   is never performed. One already
-                                                   performed stays done, and its
-                                                   acknowledge is withdrawn once
-                                                   the core sees the request low.
+                                                   is never performed, and a write
+                                                   to an absent index sets the
+                                                   error bit only together with
+                                                   its COEF_ADDR advance. One
+                                                   already performed stays done,
+                                                   and its acknowledge is
+                                                   withdrawn once the core sees
+                                                   the request low.
 A request in the first cycle after ``rst_n``       After a pulse of 60 ns or more:
 rises                                              held until the register side
                                                    sees the core out of reset,
