@@ -233,7 +233,7 @@ pictures: doc/images/thornback_dpd_eco_patch.png
 doc/images/thornback_dpd_eco_patch.png: $(ECO_FINAL)/$(TOP_NAME).def scripts/layout_picture.tcl scripts/def_nets_only.py
 	mkdir -p $(@D)
 	python3 scripts/def_nets_only.py $< --nets $(ECO_PATCH_DIR)/changed_nets.txt --output $(ECO_FINAL)/patch_nets.def
-	PICTURE_DEF=$(ECO_FINAL)/patch_nets.def PICTURE_PNG=$@ PICTURE_WIDTH=700 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_DEF=$(ECO_FINAL)/patch_nets.def PICTURE_PNG=$@ PICTURE_WIDTH=420 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 		PICTURE_LEFS="$(PICTURE_PLATFORM)/lef/sg13g2_tech.lef $(PICTURE_PLATFORM)/lef/sg13g2_stdcell.lef $(PICTURE_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BUILD)/dpd_band/views/dpd_band.lef" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(ECO_FINAL)/picture.log; exit 1; }

@@ -11,6 +11,7 @@ MAIN_FIGURES = [
     "ir_drop_pct", "drc_violations", "router_violations", "lines_percent", "branches_percent",
     "mutants_percent", "control_mutants_percent", "bench_throughput_pct",
     "bench_latency_cycles", "bench_latency_spread_cycles", "all_levels_cells",
+    "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted",
 ]
 
 
