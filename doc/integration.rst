@@ -9,6 +9,25 @@ reference for ports, registers and the handshake, and the Thornback-DPD
 specification for the function, the floorplan and the clock tree. Figures
 name the run that measured them (``runs/runs.csv``).
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of release 1.3's top. It flags a
+COEF_DATA write to an absent index in the chain's STATUS error bit, and ID
+reads ``0x5444_5012``, with the metal revision 1 in bits 7:4 (interface
+document, "Register map"). The base layers are release 1.3's: every cell,
+its place and orientation, and the fill cells. Only the masks of Metal1,
+Via1, Metal2, Via2 and Metal3 change, on 24 nets in the west strip, and 73
+fill shapes on Metal2 and Metal3 are gone from beside the new wires. Via3
+and every layer above it are release 1.3's, so are the outline, the pins
+and their order, and the partitions with their GDS and views. The abstract
+(LEF) that the hand-off writes has release 1.3's outline, signal pins,
+supply pins and obstructions on every layer but Metal1, where 9 of the
+obstruction's blocks became 6 around the changed wires. A chip route cannot
+use the block's Metal1 either way. The timing models, netlist, parasitics,
+constraints and GDS are written again from the change's layout (run
+``handoff-1.4``).
+
 Outline and pins
 ----------------
 
@@ -43,9 +62,9 @@ the top's strips and over the partitions, and TopMetal2 carries the
 block's supply pins. Every layer is filled, so the block leaves almost no
 track free over it: 1 of the 786 TopMetal2 tracks, 13 of the 599 TopMetal1
 tracks and a few on each lower layer, which the abstract keeps open
-(``build/handoff/check/abstract_tracks.txt``, run ``handoff-1.3``; release
-1.0 had 608 TopMetal2 tracks free before fill). Chip routes must go around
-the block.
+(``build/handoff/check/abstract_tracks.txt``, runs ``handoff-1.3`` and
+``handoff-1.4``; release 1.0 had 608 TopMetal2 tracks free before fill).
+Chip routes must go around the block.
 
 Power
 -----
@@ -67,10 +86,10 @@ covered.
 =======================================  ================  ======================
 Figure                                   Value             Run
 =======================================  ================  ======================
-power on the workload, typical corner    166.4 mW          ``top-signoff-1.3``
+power on the workload, typical corner    166.4 mW          ``top-signoff-1.4``
 current per rail on the workload         about 138 mA      from the power
-static drop inside the top, both ends    0.276%            ``top-signoff-1.3``
-static drop inside a partition           0.046%            ``band-signoff-1.3``
+static drop inside the top, both ends    0.276%            ``top-signoff-1.4``
+static drop inside a partition           0.046%            ``band-signoff-1.4``
 static drop limit per rail               3%                requirements
 share the block uses, both levels        0.32%
 share left to the chip                   2.68%
@@ -96,12 +115,16 @@ latency at the ports" gives the nominal latency (2.13 ns slow, 0.87 ns
 fast) and its tolerance. A neighbour that exchanges samples with the block
 must clock its own registers within 0.1 ns of that nominal, since the
 block's constraints leave 0.2 ns for the two trees together. The layout of
-release 1.3 measures 2.102 ns and 0.950 ns (``checks-1.3``). The top's own
-registers, those on the sample inputs among them, arrive at 2.256 and
-1.007 ns, and the partitions' at 2.038 and 0.926 ns, and the port slacks
-below are timed with those real arrivals. The insertion from the ``clk``
-pin to the latest register is 2.435 ns at the slow corner against the
-limit of 5.1 ns, with a spread of 0.546 ns.
+release 1.4 measures 2.100 ns and 0.949 ns (``checks-1.4``), and release
+1.3's 2.102 ns and 0.950 ns (``checks-1.3``). The tree is the same in both,
+and release 1.3's own layout read as release 1.4's is gives 2.100 and
+0.949 ns (``flat-1.3-def``). In release 1.3 the top's own registers, those
+on the sample inputs among them, arrive at 2.256 and 1.007 ns, and the
+partitions' at 2.038 and 0.926 ns, and the port slacks below are timed with
+those real arrivals. The table is release 1.3's (``checks-1.3``). The change
+of release 1.4 touches no path from or to a sample port. The insertion from
+the ``clk`` pin to the latest register is 2.431 ns at the slow corner
+against the limit of 5.1 ns, with a spread of 0.544 ns (``checks-1.4``).
 
 =========  ===================  ===================  ====================
 Ports      Budget outside       Setup slack, slow    Hold slack, fast
@@ -164,7 +187,7 @@ the resets are held high while shifting. Chain 7 ends with the 78 ``reg_clk``
 flops behind the lockup latch, which opens on the low phase of ``clk``, so
 its one hop between clocks holds in shift. ``make scan-shift`` shifts three
 patterns through every chain of the final netlists with no mismatch
-(``checks-1.3``).
+(``checks-1.3``, and ``checks-1.4`` on release 1.4's netlist).
 
 SRAMs and their test pins
 -------------------------
@@ -210,7 +233,9 @@ TopMetal2   42.55%           46.41%           25% to 70%
 
 The figures are whole-die densities from each level's sign-off run
 (``band-signoff-1.3``, ``top-signoff-1.3``), and every 800 um window
-passes as well. Unfilled, release 1.0 had 14% on Metal2 and 5% on Metal5
+passes as well. Release 1.4 reads the same to two decimals on every layer
+(``top-signoff-1.4``), since the change removed only 73 small fill shapes
+from Metal2 and Metal3. Unfilled, release 1.0 had 14% on Metal2 and 5% on Metal5
 at both levels. The density rules took 159 s of the partition's sign-off
 and 928 s of the top's in release 1.3, and the fill stages 284 s and 433 s
 in release 1.2.
@@ -231,9 +256,10 @@ Antennas
 The sign-off command's antenna check passes at both levels. The kit's
 antenna deck passes most nets into a partition's pins because it counts a
 driver that only a higher metal joins. A stricter copy of the deck, which
-does not, found no violation on the filled GDS of the top of release 1.3
-in 20 minutes (``antenna-1.3``), nor on the partition's, which is the same
-layout as in release 1.1, in 6 minutes (``antenna-1.1``).
+does not, found no violation on the filled GDS of the top of release 1.4
+in 18 minutes (``antenna-1.4``), nor on release 1.3's (``antenna-1.3``), nor
+on the partition's, which is the same layout as in release 1.1, in 6
+minutes (``antenna-1.1``).
 
 Corners
 -------
@@ -294,9 +320,10 @@ their delays take the reader's design-wide derates, as the top's own
 constraints apply them to the partitions' views. Their clock tree paths
 give the mean late and early arrival at the registers. At each corner the
 models' port timing lies within 0.021 ns of flat timing of the routed top
-(``build/handoff/check/port_timing.txt``, run ``handoff-1.3``). The same
-check holds the models' clock latency to the interface's nominal, and the
-models give 2.101 ns at the slow corner and 0.951 ns at the fast one.
+(``build/handoff/check/port_timing.txt``, run ``handoff-1.4``, as in
+``handoff-1.3``). The same check holds the models' clock latency to the
+interface's nominal, and release 1.4's models give 2.099 ns at the slow
+corner and 0.950 ns at the fast one (release 1.3's 2.101 and 0.951 ns).
 Every read-back passes.
 
 The project's constraints count the port delays from the register nearest
@@ -317,7 +344,8 @@ What is open
   layouts (768 in each) (``top-drc-extra``). The same run on release 1.1
   takes the partitions as black boxes, since their own runs passed, and
   found no marker (``top-drc-extra-1.1``), and so did the runs on the tops
-  of releases 1.2 and 1.3 (``top-drc-extra-1.2``, ``top-drc-extra-1.3``).
+  of releases 1.2, 1.3 and 1.4 (``top-drc-extra-1.2``,
+  ``top-drc-extra-1.3``, ``top-drc-extra-1.4``).
   The SRAMs' own layout was not looked at again.
 * The typical corner is timed flat for the hand-off only. Sign-off judges
   timing at the slow and fast corners.

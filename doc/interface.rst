@@ -5,6 +5,13 @@ This is what is seen at the ports and registers of ``thornback_dpd`` and of
 its partition ``dpd_band``. The arithmetic and the pipeline are in the
 Thornback-DPD specification.
 
+It describes release 1.4, a metal-only change of release 1.3 on Metal1 to
+Metal3 and their vias. The ports, pins and outline are release 1.3's, and
+so is the abstract but for Metal1 obstructions (Thornback-DPD integration
+notes). The change flags a write to an absent coefficient index in STATUS
+and puts the metal revision in ID, so ID reads ``0x5444_5012`` (release 1.3
+read ``0x5444_5002``).
+
 Top ports
 ---------
 
@@ -80,8 +87,13 @@ The figures are the mean late arrival, with derates, over the 8,383
 registers of ``clk`` in the flat layout, as ``make clock-insertion``
 measures it. They were set from an earlier layout and are held fixed, so
 every later tree must land within the tolerance, and the check fails when
-one does not. Release 1.3 measures 2.102 ns and 0.950 ns (run
-``checks-1.3``), 0.028 and 0.080 ns from the nominal. Inside that mean the
+one does not. Release 1.4 measures 2.100 ns and 0.949 ns (run
+``checks-1.4``), 0.030 and 0.079 ns from the nominal, and release 1.3
+measured 2.102 ns and 0.950 ns (run ``checks-1.3``). The two releases share
+the clock tree and every wire of it above Via2. Their figures differ by how
+the layout was read for extraction, since release 1.3's own layout read as
+release 1.4's is gives 2.100 and 0.949 ns (``runs/release_1_4.rst``).
+In release 1.3, inside that mean the
 top's own registers, the sample input registers among them, arrive at
 2.256 and 1.007 ns, and the partitions' registers at 2.038 and 0.926 ns.
 Sign-off's clock check, on its own extraction, finds every register on a

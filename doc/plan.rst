@@ -230,6 +230,9 @@ coefficients.
 A coefficient or threshold write to a chain whose swap is armed is
 acknowledged without effect and sets that chain's sticky error bit. The port
 therefore never waits for a frame marker. Software can disarm a pending swap.
+From release 1.4 a coefficient write to an absent index of an unarmed chain
+sets the same bit, while it is still acknowledged and advances COEF_ADDR.
+The change was made in metal only (``runs/release_1_4.rst``).
 
 Clocks, modes and resets
 ------------------------
@@ -586,7 +589,9 @@ share of the top's ``clk`` flops and then chain k mod 2 of partition k div 2.
 The ``reg_clk`` flops sit at the tail of chain 7 behind a lockup latch, so the
 only hop between clocks runs from ``clk`` to ``reg_clk``. No chain ends on a
 synchronizer's first stage. About 1% of the cells are spare gates, placed
-after global placement for later metal-only changes.
+after global placement for later metal-only changes. Release 1.4 used ten
+of the top's spares near the loader for the absent-index flag and the metal
+revision in ID (``runs/release_1_4.rst``).
 
 Physical checks
 ---------------

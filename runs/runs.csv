@@ -121,3 +121,14 @@ top-signoff-1.3,2026-12-20,thornback_dpd,sign-off,0.384,0.000,0.073,0,0,359596,,
 release-1.3,2026-12-20,both,release,,,,,,,,e2e4a0f fresh clone with an empty build; make -k signoff in 56 min 17 s; both levels SIGNOFF PASS under --release with density; every own check passes; clk mean 2.102 / 0.950 ns; final top DEF equal to the project build's
 ci-e2e4a0f,2026-12-20,both,CI (make test),,,,,,,,e2e4a0f fresh clone with an empty HOME; .ci/run passed in 458 s (7 min 38 s)
 handoff-1.3,2026-12-20,both,hand-off views,1.433,0.000,0.101,,,,,e2e4a0f release build; make handoff; every read-back and handoff-check pass; models' clk latency 2.101 / 0.951 ns; model port timing within 0.021 ns of flat; typical flat setup +1.433 ns and hold +0.101 ns (shift)
+eco-route-first,2026-12-21,thornback_dpd,metal-only route,,,,,3,,,working tree before 54d94d9: gate patch on the nearest spare clusters; scratch route of the 24 changed nets on Metal1 to Metal3; 3 violations at spare pins under other Metal2 (spare_0_nor2_1 A; spare_2_inv_2 Y; spare_3_inv_2 Y); the same 3 with -spread_off_track and with -or_seed 7
+eco-signoff-first,2026-12-21,thornback_dpd,sign-off,0.381,0.000,0.073,0,0,359600,,working tree before 54d94d9: first routed change (spares with clear pins); working run; SIGNOFF FAIL: electrical (slew 0.871 ns at spare_1_a21oi_1 A1/A2 on a 200 um old next-state net); frozen (layers listed Metal1 to Metal3); goals (nets_rerouted 25 against 24; the fill counts as a net); record (no row yet)
+eco-signoff-record,2026-12-21,thornback_dpd,sign-off,0.382,0.000,0.073,0,0,359600,,85822ca change with chain 1's a21oi in cluster 3; signoff --record; SIGNOFF PASS with 31 checks; 166.4 mW; frozen 0 cells added/removed/resized/moved; nets_rerouted 25 (24 nets and the fill)
+flat-1.3-def,2026-12-21,thornback_dpd,flat checks,0.175,0.000,0.045,,,,,release 1.3's final DEF (equal to e2e4a0f's) read through the change's final stage with no net changed; flat setup func slow +0.175 ns; hold func fast +0.082 and shift fast +0.045 ns; clk mean 2.100 / 0.949 ns; equal to the change's flat figures
+antenna-1.4,2026-12-21,thornback_dpd,extra DRC deck,,,,,0,,,85822ca filled GDS of the change (final DEF equal to release 1.4's); stricter antenna deck; no violation; 18 min 18 s
+top-drc-extra-1.4,2026-12-21,thornback_dpd,extra DRC rules,,,,,0,,,85822ca filled change top (final DEF equal to release 1.4's); signoff --only drc with extra_rules = true outside sign-off; partitions as black boxes; PASS; 976 s
+band-signoff-1.4,2026-12-21,dpd_band,sign-off,0.557,0.000,0.042,0,0,265421,,deb9993 fresh clone; --release; SIGNOFF PASS with 29 checks and density; 36.0 mW; the partition of release 1.3 rebuilt
+top-signoff-1.4,2026-12-21,thornback_dpd,sign-off,0.382,0.000,0.073,0,0,359596,,deb9993 fresh clone; signoff/thornback_dpd_eco.toml --release; SIGNOFF PASS with 31 checks and density; frozen 0 cells added/removed/resized/moved and 25 nets rerouted (24 and the fill); 166.4 mW; IR 0.276% end-fed; 82473 cells in all levels
+checks-1.4,2026-12-21,thornback_dpd,own checks,0.175,0.000,0.045,,,,,deb9993 fresh clone; make checks-eco on the change: clk mean 2.100 / 0.949 ns; insertion 2.431 ns; spread 0.544 ns; trunks 95 and 80 nets; SRAM hold into +0.109 ns; scan shift and reset X pass; cone proof EQUIVALENT and release 1.3's NOT-EQUIVALENT; masks Metal1 to Metal3 and Via1 Via2 only; Metal4 test fails as it must
+release-1.4,2026-12-21,both,release,,,,,,,,deb9993 fresh clone with an empty build; make -k signoff in 52 min 59 s; dpd_band and the change SIGNOFF PASS under --release with density; every own check passes; release 1.3's final top DEF and the change's final DEF equal to the project build's
+handoff-1.4,2026-12-21,both,hand-off views,1.433,0.000,0.101,,,,,deb9993 release build; make handoff of release 1.4's top in 12 min 22 s; every read-back and handoff-check pass; models' clk latency 2.099 / 0.950 ns; model port timing within 0.021 ns of flat; typical flat setup +1.433 ns and hold +0.101 ns (shift); abstract equal to release 1.3's but for Metal1 obstructions (9 blocks became 6)
