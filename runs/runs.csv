@@ -132,3 +132,4 @@ top-signoff-1.4,2026-12-21,thornback_dpd,sign-off,0.382,0.000,0.073,0,0,359596,,
 checks-1.4,2026-12-21,thornback_dpd,own checks,0.175,0.000,0.045,,,,,deb9993 fresh clone; make checks-eco on the change: clk mean 2.100 / 0.949 ns; insertion 2.431 ns; spread 0.544 ns; trunks 95 and 80 nets; SRAM hold into +0.109 ns; scan shift and reset X pass; cone proof EQUIVALENT and release 1.3's NOT-EQUIVALENT; masks Metal1 to Metal3 and Via1 Via2 only; Metal4 test fails as it must
 release-1.4,2026-12-21,both,release,,,,,,,,deb9993 fresh clone with an empty build; make -k signoff in 52 min 59 s; dpd_band and the change SIGNOFF PASS under --release with density; every own check passes; release 1.3's final top DEF and the change's final DEF equal to the project build's
 handoff-1.4,2026-12-21,both,hand-off views,1.433,0.000,0.101,,,,,deb9993 release build; make handoff of release 1.4's top in 12 min 22 s; every read-back and handoff-check pass; models' clk latency 2.099 / 0.950 ns; model port timing within 0.021 ns of flat; typical flat setup +1.433 ns and hold +0.101 ns (shift); abstract equal to release 1.3's but for Metal1 obstructions (9 blocks became 6)
+ci-98a79c0,2026-12-21,both,CI (make test),,,,,,,,98a79c0 fresh clone with an empty HOME; .ci/run passed in 637 s (10 min 37 s); the patched bench's 12 runs; absent_index fails on release 1.3's RTL; the change's sign-off bench and mutants; mutant 22 proved on the patched loader
