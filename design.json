@@ -63,7 +63,8 @@
       "+test=saturation",
       "+test=scan_mode",
       "+test=offset_gaps",
-      "+test=disarm_race"
+      "+test=disarm_race",
+      "+test=absent_index"
     ],
     "timescale": "1ns/1ps"
   },

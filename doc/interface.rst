@@ -5,12 +5,11 @@ This is what is seen at the ports and registers of ``thornback_dpd`` and of
 its partition ``dpd_band``. The arithmetic and the pipeline are in the
 Thornback-DPD specification.
 
-It describes release 1.4, a metal-only change of release 1.3 on Metal1 to
-Metal3 and their vias. The ports, pins and outline are release 1.3's, and
-so is the abstract but for Metal1 obstructions (Thornback-DPD integration
-notes). The change flags a write to an absent coefficient index in STATUS
-and puts the metal revision in ID, so ID reads ``0x5444_5012`` (release 1.3
-read ``0x5444_5002``).
+It describes release 1.5, the second set of base layers. Its function is
+release 1.4's: a write to an absent coefficient index sets the chain's
+STATUS error bit. The ports, pins, outline and abstract are release 1.3's.
+ID holds a base-layer revision of its own, so it reads ``0x5444_5102``, and
+every ``scan_out`` bit is held low outside shift.
 
 Top ports
 ---------
@@ -52,12 +51,14 @@ DAC interface. The register port has 10 ns of input and output delay on its
 20 ns clock. In the RTL the scan outputs are driven low and the scan inputs
 are unread until the chains are stitched in the layout.
 
-In the layout's netlist each ``scan_out`` bit is the last flop of its chain,
-so outside shift it is not held low. It follows that flop's functional value
-and changes with the data. ``scan_out[0]`` to ``scan_out[6]`` come from the
-partitions' own ``scan_out`` pins, which are likewise the last flop of each
-partition chain, and ``scan_out[7]`` from the last ``reg_clk`` flop of chain
-7. The chip must not take these outputs for constants in functional mode.
+In the layout's netlist each ``scan_out`` bit is the last flop of its chain
+gated by ``scan_en``, so it is low whenever ``scan_en`` is low, as in the RTL,
+and carries the chain only in shift. ``scan_out[0]`` to ``scan_out[6]`` come
+from the partitions' own ``scan_out`` pins, which are gated the same way
+inside the partition, and ``scan_out[7]`` from the last ``reg_clk`` flop of
+chain 7 through the top's own gate. Releases up to 1.4 drove the last flop
+straight to the port, so there the bits followed the data in functional
+mode.
 
 Clock latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +176,8 @@ band p % 2.
 =======  ==========  ======  ==============  ===================================
 Address  Name        Access  Reset           Fields
 =======  ==========  ======  ==============  ===================================
-0x00     ID          RO      0x5444_5012     identifier, [7:4] the metal
+0x00     ID          RO      0x5444_5102     identifier, [11:8] the base
+                                             revision, [7:4] the metal
                                              revision, [3:0] the depth
 0x01     CONTROL     WO      0               [0] arm chain 0, [1] arm chain 1,
                                              [4] disarm chain 0, [5] disarm
@@ -210,8 +212,8 @@ advances COEF_ADDR: the index counts up to the last coefficient (5 at depth
 2), then returns to 0 and the region counts up, and region 127 wraps to 0
 within the same partition. An index of 6 or 7 at depth 2 names no
 coefficient. A write there changes no coefficient and sets the chain's error
-bit, a read returns 0 and sets nothing, and the address advances after
-either.
+bit, a read returns 0 and sets nothing, and after either the address
+advances to index 0 of the next region.
 
 A CONTROL write with an arm bit sets that chain's armed flag, and one with a
 disarm bit clears it. Where both bits of one chain are set, disarm wins. The
@@ -221,10 +223,26 @@ does not advance COEF_ADDR. The bit is also set by a coefficient write to an
 absent index of an unarmed chain, which is acknowledged and advances
 COEF_ADDR, so software tells the two causes apart by reading COEF_ADDR.
 
-The metal revision in ID [7:4] counts metal-only changes made on one set of
-base layers. It is 0 up to release 1.3 and 1 from release 1.4, which added
-the error bit for absent indices. A release on new base layers starts again
-at 0.
+ID [31:12] is the block's identifier, ``0x54445`` in every release. Up to
+release 1.4 this document gave the identifier as [31:8] (``0x544450``).
+From release 1.5 bits [11:8] hold the base revision, so software that tells
+the block by its identifier must compare [31:12] only.
+
+The base revision counts releases on new base layers from release 1.5 on,
+and is 0 in every release before it. The metal revision counts metal-only
+changes made on one set of base layers, and starts again at 0 with each new
+base revision. A layout that is rebuilt but not released takes neither.
+Each field holds 0 to 15, and a 16th release of either kind needs a new
+identifier. Releases 1.0 to 1.3 read the same ID and behave the same at the
+registers.
+
+=======  =============  ==============  ===============
+Release  Base revision  Metal revision  ID (depth 2)
+=======  =============  ==============  ===============
+1.0-1.3  0              0               ``0x5444_5002``
+1.4      0              1               ``0x5444_5012``
+1.5      1              0               ``0x5444_5102``
+=======  =============  ==============  ===============
 
 Handshake
 ---------
@@ -318,14 +336,28 @@ Coefficient write to an absent index while the     As any write while armed:
 chain's swap is armed                              acknowledged without effect,
                                                    the error bit is set, and
                                                    COEF_ADDR does not advance.
-Coefficient write to an absent index served in     The error bit is set either
-the cycle that its chain's swap is taken           way. The chain is still armed
-                                                   in that cycle, so the write is
-                                                   refused and COEF_ADDR stays. A
-                                                   write served a cycle later is
-                                                   acknowledged and advances
-                                                   COEF_ADDR, so COEF_ADDR shows
-                                                   which happened.
+Coefficient write to an absent index that meets    The order is free, and the
+the marked sample that takes its chain's swap      error bit is set either way.
+                                                   The core refuses the write if
+                                                   the chain is armed in the
+                                                   cycle that serves it, the
+                                                   cycle the swap is taken
+                                                   included, and otherwise
+                                                   performs it. That cycle
+                                                   depends on where the request
+                                                   crosses into ``clk``, so it
+                                                   cannot be placed against the
+                                                   swap from the ports. A refused
+                                                   write leaves COEF_ADDR, and
+                                                   the chain stays armed until
+                                                   the swap. A performed one
+                                                   advances COEF_ADDR by one and
+                                                   changes no coefficient, so
+                                                   COEF_ADDR shows which
+                                                   happened. Moved later against
+                                                   the marker, a write can turn
+                                                   from refused to performed,
+                                                   never back.
 Arm written in the same cycle as a marked sample   The arm takes effect from the
 reaches the quantizer stage                        next cycle. That sample does not
                                                    swap; the next marked one does.
@@ -361,7 +393,11 @@ is set                                             one access at a time.
                                                    is never performed, and a write
                                                    to an absent index sets the
                                                    error bit only together with
-                                                   its COEF_ADDR advance. One
+                                                   its COEF_ADDR advance. A
+                                                   write that reaches the core
+                                                   while its chain is armed is
+                                                   refused and sets the bit, as
+                                                   without the reset. One
                                                    already performed stays done,
                                                    and its acknowledge is
                                                    withdrawn once the core sees

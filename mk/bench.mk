@@ -4,7 +4,7 @@ BENCH_TOP := thornback_dpd_tb
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS ?= 7.5
 BENCH_RUNS ?= workload loading swap startup core_reset reg_reset armed_write saturation scan_mode \
-	offset_gaps disarm_race
+	offset_gaps disarm_race absent_index
 
 SRAM_VERILOG := $(KIT)/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG := $(KIT)/libs.ref/sg13g2_stdcell/verilog
@@ -110,6 +110,63 @@ $(BENCH_TAKE_DIR)/%.caught: $(BENCH_TAKE_DIR)/files.f
 	touch $@
 
 test: bench-take-test
+
+# The absent_index run must catch each of these faults of the loader and the
+# register side, each on its own patched copy of the RTL, with the messages
+# of the checks that the fault breaks. Built without the checks inside the
+# design, as sign-off builds it.
+BENCH_ABSENT_DIR := $(BUILD)/bench_absent
+BENCH_ABSENT_FAULTS := coefficient_loader_flag_at_take coefficient_loader_gap_after_cut \
+	coefficient_loader_absent_shortcut coefficient_loader_absent_clamped \
+	coefficient_loader_absent_index_kept register_port_partial_reset coefficient_loader_swap_unflagged \
+	coefficient_loader_refused_advance coefficient_loader_refused_disarm coefficient_loader_refusal_in_gap
+
+# A write cut by reg_rst_n
+BENCH_ABSENT_MESSAGES_coefficient_loader_flag_at_take := 'cut by reg_rst_n .*: error bit set, COEF_ADDR left'
+BENCH_ABSENT_MESSAGES_coefficient_loader_gap_after_cut := 'with no gap on its chain: performed while waiting for a gap'
+BENCH_ABSENT_MESSAGES_coefficient_loader_absent_shortcut := 'dropped, though acknowledged before the reset' \
+	'absent-index writes cut by reg_rst_n did not end both dropped and performed'
+BENCH_ABSENT_MESSAGES_register_port_partial_reset := 'STATUS read in the first reg_clk cycle after reg_rst_n rose gives' \
+	'COEF_DATA write in the first reg_clk cycle after reg_rst_n rose acknowledged .*not as failed'
+
+# Both cases
+BENCH_ABSENT_MESSAGES_coefficient_loader_absent_clamped := 'reads [0-9a-f]* after absent-index writes cut by reg_rst_n' \
+	'reads [0-9a-f]* after a performed absent-index write'
+BENCH_ABSENT_MESSAGES_coefficient_loader_absent_index_kept := 'cut by reg_rst_n .*COEF_ADDR moved elsewhere' \
+	'after a performed absent-index write .*not by one step'
+
+# A write against the marker that takes the swap
+BENCH_ABSENT_MESSAGES_coefficient_loader_swap_unflagged := 'after a refused absent-index write .*expected error bit 1[23] alone'
+BENCH_ABSENT_MESSAGES_coefficient_loader_refused_advance := 'while STATUS [0-9a-f]* still shows the chain armed'
+BENCH_ABSENT_MESSAGES_coefficient_loader_refused_disarm := 'disarmed without its swap'
+BENCH_ABSENT_MESSAGES_coefficient_loader_refusal_in_gap := 'absent-index writes against the swap of chain [01] out of order'
+
+.PHONY: bench-absent-test
+bench-absent-test: $(BENCH_ABSENT_FAULTS:%=$(BENCH_ABSENT_DIR)/%.caught)
+	@echo "absent_index caught all $(words $(BENCH_ABSENT_FAULTS)) faults"
+
+.PRECIOUS: $(BENCH_ABSENT_DIR)/%/files.f
+$(BENCH_ABSENT_DIR)/%/files.f: tests/cases/%.patch $(BENCH_SRC) $(BENCH_CELLS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $<
+	! diff -rq rtl $(@D)/rtl > /dev/null
+	printf '%s\n' $(BENCH_DEFINES) $(patsubst rtl/%,$(@D)/rtl/%,$(BENCH_SRC)) -v $(BENCH_CELLS) > $@
+
+$(BENCH_ABSENT_DIR)/%.caught: $(BENCH_ABSENT_DIR)/%/files.f mk/bench.mk
+	rm -f $@
+	$(if $(BENCH_ABSENT_MESSAGES_$*),,$(error no messages listed for the fault $*))
+	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,absent_index) \
+		> $(@:.caught=.log) 2>&1 || true
+	if $(call bench_passed,$(@:.caught=.log)); then echo "absent_index passed with $*, see $(@:.caught=.log)"; exit 1; fi
+	for message in $(BENCH_ABSENT_MESSAGES_$*); do \
+	  grep -q "BENCH FAIL.*$$message" $(@:.caught=.log) \
+	    || { echo "absent_index with $* did not report: $$message, see $(@:.caught=.log)"; exit 1; }; \
+	done
+	touch $@
+
+test: bench-absent-test
 
 # Mutant 21 of the top's mutation run, which no bench can catch, proved equal
 # to the original loader from reset. The mutant's synthesized netlist is

@@ -11,7 +11,7 @@ module thornback_dpd_tb;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_COEF_ADDR = 8'h03;
   localparam logic [7:0] ADDR_COEF_DATA = 8'h04;
-  localparam logic [31:0] ID_VALUE = 32'h5444_5002;
+  localparam logic [31:0] ID_VALUE = 32'h5444_5102;
 
   localparam int LATENCY = 15;
   localparam int RING = 32;
@@ -28,6 +28,7 @@ module thornback_dpd_tb;
   localparam int REGISTER_ACK_BOUND = 5;
   localparam int COEFFICIENT_ACK_BOUND = 12;
   localparam logic [31:0] FAILED_RDATA = 32'h8000_0000;
+  localparam logic [31:0] STATUS_ERROR = 32'h0000_3000;
   localparam real RESET_MIN_NS = 60.0;
   localparam real REG_PERIOD_NS = 20.0;
   localparam int HELD_TAKE_EDGE = 5;
@@ -185,8 +186,6 @@ module thornback_dpd_tb;
 
   // COEF_ADDR as read: [13:12] partition, [10:8] index, [6:0] region
   logic [13:0] coef_addr;
-  bit coef_addr_open;
-  logic [13:0] coef_addr_alt;
 
   sample_t history_x [4][3];
   envelope_t history_a [4][3];
@@ -228,6 +227,7 @@ module thornback_dpd_tb;
   int hold_count [2];
   bit frames_random;
   bit frame_request [2];
+  realtime frame_time [2];
   bit control_busy [2];
   bit storm [2];
   bit storm_new [2];
@@ -283,8 +283,6 @@ module thornback_dpd_tb;
   bit request_unseen;
   logic [31:0] cut_expected;
   bit cut_known;
-  bit cut_has_alt;
-  logic [31:0] cut_alt;
   bit cut_refused;
   bit unknown_reads_ok;
   bit failure_allowed;
@@ -358,8 +356,6 @@ module thornback_dpd_tb;
       end
     end
     coef_addr = '0;
-    coef_addr_open = 0;
-    coef_addr_alt = '0;
   endfunction
 
   function automatic void init_bench();
@@ -397,6 +393,7 @@ module thornback_dpd_tb;
       hold_state[c] = 0;
       hold_count[c] = 0;
       frame_request[c] = 0;
+      frame_time[c] = 0;
       control_busy[c] = 0;
       storm[c] = 0;
       storm_new[c] = 0;
@@ -446,8 +443,6 @@ module thornback_dpd_tb;
     request_unseen = 0;
     cut_expected = '0;
     cut_known = 0;
-    cut_has_alt = 0;
-    cut_alt = '0;
     cut_refused = 0;
     reset_seen = 1;
     unknown_reads_ok = 0;
@@ -661,6 +656,7 @@ module thornback_dpd_tb;
       return 1;
     if (frame_request[c]) begin
       frame_request[c] = 0;
+      frame_time[c] = $realtime;
       return 1;
     end
     // A random marker only while no swap is armed or being armed
@@ -874,26 +870,17 @@ module thornback_dpd_tb;
   function automatic void advance_coef_addr();
     logic [6:0] region_index = coef_addr[6:0];
     logic [2:0] index = coef_addr[10:8];
+    // From the last coefficient or an absent index, index 0 of the next region
     if (index < coef_count - 1)
       coef_addr[10:8] = index + 1;
-    else if (index == coef_count - 1) begin
+    else begin
       coef_addr[10:8] = 0;
       coef_addr[6:0] = region_index + 1;
-    end else begin
-      // Past the last coefficient the index may climb on or wrap with the
-      // region, so the next COEF_ADDR read accepts either.
-      coef_addr[10:8] = 0;
-      coef_addr[6:0] = region_index + 1;
-      coef_addr_alt = coef_addr;
-      coef_addr_alt[10:8] = index + 1;
-      coef_addr_alt[6:0] = region_index;
-      coef_addr_open = 1;
     end
   endfunction
 
   function automatic void model_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
-                                       output logic [31:0] expected, output bit known,
-                                       output bit has_alt, output logic [31:0] alt);
+                                       output logic [31:0] expected, output bit known);
     int c;
     int band;
     int j;
@@ -904,8 +891,6 @@ module thornback_dpd_tb;
 
     expected = '0;
     known = 1;
-    has_alt = 0;
-    alt = '0;
     if (threshold_slot(addr, c, band, j)) begin
       shadow = !bank_pointer[c];
       if (write) begin
@@ -940,17 +925,10 @@ module thornback_dpd_tb;
       ADDR_COEF_ADDR: begin
         if (write) begin
           coef_addr = {wdata[13:12], 1'b0, wdata[10:8], 1'b0, wdata[6:0]};
-          coef_addr_open = 0;
         end
         expected = {18'b0, coef_addr};
-        if (coef_addr_open) begin
-          has_alt = 1;
-          alt = {18'b0, coef_addr_alt};
-        end
       end
       ADDR_COEF_DATA: begin
-        if (coef_addr_open)
-          fail("bench: COEF_DATA access before COEF_ADDR was read back after an unused index");
         p = coef_addr[13:12];
         c = p / 2;
         index = coef_addr[10:8];
@@ -963,7 +941,8 @@ module thornback_dpd_tb;
             if (index < coef_count) begin
               coef_mirror[p][shadow][region_index][index] = wdata[23:0];
               coef_known[p][shadow][region_index][index] = 1;
-            end
+            end else
+              sticky[c] = 1;
             advance_coef_addr();
           end
         end else begin
@@ -1121,20 +1100,19 @@ module thornback_dpd_tb;
     end else if (!cut_known) begin
       if (!unknown_reads_ok)
         fail($sformatf("bench: read of address %h whose data was never written", request.addr));
-    end else if (rdata !== cut_expected && !(cut_has_alt && rdata === cut_alt))
+    end else if (rdata !== cut_expected)
       fail($sformatf("read of address %h served before the core reset gives %h, expected %h",
                      request.addr, rdata, cut_expected));
   endfunction
 
   function automatic void check_normal_ack(input request_t request, input logic [31:0] rdata);
     logic [31:0] expected;
-    logic [31:0] alt;
     bit known;
-    bit has_alt;
 
+    // The test applies an unchecked write to the model itself
     if (request.raw) begin
-      if (request.write)
-        fail("bench: unchecked access must be a read");
+      if (request.write && rdata !== '0)
+        fail($sformatf("reg_rdata is %h during the acknowledge of a write", rdata));
       return;
     end
     if (request.addr == ADDR_ID && !request.write && !depth_known) begin
@@ -1145,23 +1123,15 @@ module thornback_dpd_tb;
       else
         coef_count = coefficient_count(depth);
     end
-    model_access(request.write, request.addr, request.data, expected, known, has_alt, alt);
+    model_access(request.write, request.addr, request.data, expected, known);
     if (request.write) begin
       if (rdata !== '0)
         fail($sformatf("reg_rdata is %h during the acknowledge of a write", rdata));
     end else if (!known) begin
       if (!unknown_reads_ok)
         fail($sformatf("bench: read of address %h whose data was never written", request.addr));
-    end else if (rdata !== expected) begin
-      if (has_alt && rdata === alt) begin
-        coef_addr = alt[13:0];
-        $display("NOTE COEF_ADDR past an unused index reads %h (index climbs in the region)", rdata);
-      end else
-        fail($sformatf("read of address %h gives %h, expected %h", request.addr, rdata, expected));
-    end else if (has_alt)
-      $display("NOTE COEF_ADDR past an unused index reads %h (next region)", rdata);
-    if (request.addr == ADDR_COEF_ADDR && !request.write)
-      coef_addr_open = 0;
+    end else if (rdata !== expected)
+      fail($sformatf("read of address %h gives %h, expected %h", request.addr, rdata, expected));
   endfunction
 
   task automatic register_process();
@@ -1277,6 +1247,15 @@ module thornback_dpd_tb;
     end
   endtask
 
+  // Scan outputs stay low whenever scan_en is low
+  task automatic scan_out_process();
+    forever begin
+      @(posedge clk);
+      if (scan_en === 1'b0 && scan_out !== 8'h00)
+        fail($sformatf("scan_out is %h while scan_en is low", scan_out));
+    end
+  endtask
+
   // Whether the port can have taken the open request, edge by edge
   task automatic request_edge_process();
     forever begin
@@ -1300,7 +1279,7 @@ module thornback_dpd_tb;
         request_unseen = !request_seen;
         cut_refused = refused(current_request);
         model_access(current_request.write, current_request.addr, current_request.data, cut_expected,
-                     cut_known, cut_has_alt, cut_alt);
+                     cut_known);
       end
       reset_seen = 1;
 
@@ -1602,7 +1581,7 @@ module thornback_dpd_tb;
     for (int p = 2 * c; p < 2 * c + 2; p++)
       for (int k = 0; k < region_count[c][shadow]; k++) begin
         region_index = region_list[c][shadow][k];
-        if (coef_addr_open || coef_addr != coef_addr_of(p, region_index, 0))
+        if (coef_addr != coef_addr_of(p, region_index, 0))
           set_coef_addr(p, region_index, 0);
         for (int index = 0; index < coef_count; index++)
           write_coef(random_coef(index, profile));
@@ -1615,7 +1594,7 @@ module thornback_dpd_tb;
     for (int p = 2 * c; p < 2 * c + 2; p++)
       for (int k = 0; k < region_count[c][shadow]; k++) begin
         region_index = region_list[c][shadow][k];
-        if (coef_addr_open || coef_addr != coef_addr_of(p, region_index, 0))
+        if (coef_addr != coef_addr_of(p, region_index, 0))
           set_coef_addr(p, region_index, 0);
         for (int index = 0; index < coef_count; index++)
           check_register(ADDR_COEF_DATA);
@@ -2803,6 +2782,448 @@ module thornback_dpd_tb;
     drain();
   endtask
 
+  // Absent coefficient indices
+
+  function automatic int unsigned post_unchecked_write(input logic [7:0] addr, input logic [31:0] data);
+    pending.push_back('{raw: 1'b1, write: 1'b1, addr: addr, data: data});
+    issued++;
+    return issued;
+  endfunction
+
+  function automatic int unsigned post_unchecked_read(input logic [7:0] addr);
+    pending.push_back('{raw: 1'b1, write: 1'b0, addr: addr, data: test_rand()});
+    issued++;
+    return issued;
+  endfunction
+
+  function automatic logic [31:0] error_bit(input int c);
+    return 32'h0000_1000 << c;
+  endfunction
+
+  // COEF_ADDR one step on from an address, by the model's rule
+  function automatic bit one_step(input logic [13:0] from, input logic [13:0] to);
+    logic [13:0] saved = coef_addr;
+    bit result;
+
+    coef_addr = from;
+    advance_coef_addr();
+    result = to === coef_addr;
+    coef_addr = saved;
+    return result;
+  endfunction
+
+  function automatic bit region_reached(input int c, input int region_index);
+    for (int bank = 0; bank < 2; bank++)
+      for (int k = 0; k < region_count[c][bank]; k++)
+        if (region_list[c][bank][k] == region_index)
+          return 1;
+    return 0;
+  endfunction
+
+  // The last coefficient of a region and the first of the next, either side
+  // of the absent indices, read back from the shadow bank
+  task automatic check_neighbours(input int p, input int region_index, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit known;
+
+    set_coef_addr(p, region_index, coef_count - 1);
+    for (int k = 0; k < 2; k++) begin
+      read_unchecked(ADDR_COEF_DATA, data);
+      model_access(0, ADDR_COEF_DATA, '0, expected, known);
+      require(known, $sformatf("bench: neighbour %0d of region %0d in partition %0d was never loaded", k,
+                               region_index, p));
+      if (known && data !== expected)
+        fail($sformatf("coefficient %0d of region %0d in partition %0d reads %h after %s, expected %h",
+                       k ? 0 : coef_count - 1, k ? region_index + 1 : region_index, p, data, what, expected));
+    end
+  endtask
+
+  // A write to an absent index, then a read of the same address
+  task automatic absent_write(input int p, input int region_index, input int index);
+    int c = p / 2;
+    logic [31:0] data;
+    logic [31:0] after_write;
+    logic [31:0] after_read;
+
+    write_register(ADDR_STATUS, STATUS_ERROR);
+    set_coef_addr(p, region_index, index);
+    write_register(ADDR_COEF_DATA, test_rand());
+    require(!completed_failed && completed_rdata === '0,
+            $sformatf("write to absent index %0d of partition %0d acknowledged with reg_rdata %h", index, p,
+                      completed_rdata));
+    require_status(STATUS_ERROR, error_bit(c),
+                   $sformatf("a write to absent index %0d of partition %0d", index, p));
+    read_register(ADDR_COEF_ADDR, after_write);
+
+    write_register(ADDR_STATUS, STATUS_ERROR);
+    set_coef_addr(p, region_index, index);
+    read_register(ADDR_COEF_DATA, data);
+    require(data === '0, $sformatf("read of absent index %0d of partition %0d gives %h", index, p, data));
+    require_status(STATUS_ERROR, '0, $sformatf("a read of absent index %0d of partition %0d", index, p));
+    read_register(ADDR_COEF_ADDR, after_read);
+    require(after_write === after_read,
+            $sformatf("COEF_ADDR %h after a write to absent index %0d of partition %0d, but %h after a read",
+                      after_write, index, p, after_read));
+  endtask
+
+  // An absent-index write that reg_rst_n cuts a given number of reg_clk and
+  // then clk edges after reg_req rises, and one access raised in the first
+  // reg_clk cycle after the pin rises again. Held access: 0 a STATUS read,
+  // 1 a COEF_ADDR read, 2 a COEF_DATA write. With no_gap the chain leaves
+  // no gap from before the write until well after the reset. Outcome: 0
+  // dropped, 1 performed, 2 acknowledged before the reset.
+  task automatic cut_absent_write(input int p, input int region_index, input int reg_edges, input int clk_edges,
+                                  input int held, input bit no_gap, output int outcome);
+    int c = p / 2;
+    int index = test_range(coef_count, 7);
+    logic [13:0] first_address = coef_addr_of(p, region_index, index);
+    logic [31:0] held_rdata;
+    logic [31:0] status;
+    logic [31:0] address;
+    int unsigned id;
+    bit cut;
+    bit held_failed;
+    bit flagged;
+    bit stepped;
+    string what;
+
+    write_register(ADDR_STATUS, 32'h0001_3000);
+    set_coef_addr(p, region_index, index);
+
+    if (no_gap)
+      hold_chain(c);
+    id = post_unchecked_write(ADDR_COEF_DATA, test_rand());
+    wait (raised >= id);
+    wait_reg(reg_edges);
+    wait_clk(clk_edges);
+    #0.8;
+    reg_rst_n = 0;
+    wait_request(id);
+    cut = completed_aborted;
+    if (no_gap)
+      release_hold(c);
+
+    // Raised in the first cycle after the release, at one of eight phases
+    wait_reg(2);
+    case (held)
+      0: id = post_unchecked_read(ADDR_STATUS);
+      1: id = post_unchecked_read(ADDR_COEF_ADDR);
+      default: id = post_request(1, ADDR_COEF_DATA, test_rand());
+    endcase
+    #(0.8 + 2.4 * ((reg_edges + clk_edges) % 8));
+    reg_rst_n = 1;
+    wait_request(id);
+    held_rdata = completed_rdata;
+    held_failed = completed_failed;
+
+    // Performed whole or not at all, told by STATUS and COEF_ADDR
+    read_unchecked(ADDR_STATUS, status);
+    read_unchecked(ADDR_COEF_ADDR, address);
+    what = $sformatf("an absent-index write to partition %0d cut by reg_rst_n %0d reg_clk and %0d clk edges after reg_req rose%s%s",
+                     p, reg_edges, clk_edges, no_gap ? " with no gap on its chain" : "",
+                     held == 2 ? ", with a COEF_DATA write held over the release" : "");
+    flagged = status[12 + c];
+    stepped = one_step(first_address, address[13:0]);
+    if (status[13:12] === 2'(1 << c) && stepped)
+      outcome = cut ? 1 : 2;
+    else if (status[13:12] === 2'b00 && address[13:0] === first_address)
+      outcome = 0;
+    else
+      outcome = 3;
+    if (outcome == 3)
+      fail($sformatf("STATUS %h and COEF_ADDR %h from %h after %s: error bit %s, COEF_ADDR %s", status,
+                     address, first_address, what, flagged ? "set" : "clear",
+                     stepped ? "one step on" : address[13:0] === first_address ? "left" : "moved elsewhere"));
+    else if (no_gap && outcome != 0)
+      fail($sformatf("COEF_ADDR %h from %h and STATUS %h after %s: performed while waiting for a gap",
+                     address, first_address, status, what));
+    else if (!cut && outcome != 2)
+      fail($sformatf("COEF_ADDR %h from %h and STATUS %h after %s: dropped, though acknowledged before the reset",
+                     address, first_address, status, what));
+
+    // The model takes what was read, so that a fault is reported once
+    sticky[0] = status[12];
+    sticky[1] = status[13];
+    coef_addr = address[13:0];
+    require(status === status_value(), $sformatf("STATUS %h after %s, expected %h", status, what, status_value()));
+
+    // The held access, taken with the reset-seen bit set
+    case (held)
+      0: require(!held_failed && held_rdata === status_value(),
+                 $sformatf("STATUS read in the first reg_clk cycle after reg_rst_n rose gives %h, expected %h (%s)",
+                           held_rdata, status_value(), what));
+      1: require(!held_failed && held_rdata === {18'b0, coef_addr},
+                 $sformatf("COEF_ADDR read in the first reg_clk cycle after reg_rst_n rose gives %h, expected %h (%s)",
+                           held_rdata, {18'b0, coef_addr}, what));
+      default: require(held_failed,
+                       $sformatf("COEF_DATA write in the first reg_clk cycle after reg_rst_n rose acknowledged with reg_rdata %h, not as failed (%s)",
+                                 held_rdata, what));
+    endcase
+  endtask
+
+  // An absent-index write posted just after a reg_clk edge, and the marker
+  // that takes the chain's armed swap a given number of clk edges later, or
+  // earlier for a negative offset. The chain's gap falls a given number of
+  // cycles after the posting. STATUS and COEF_ADDR are read straight after
+  // the acknowledge, so an armed chain there means that the write met it
+  // armed and must have been refused. Lead is the time from the marked
+  // sample to reg_req rising.
+  task automatic race_absent_write(input int c, input int region_index, input int offset, input int gap_delay,
+                                   output bit performed, output bit seen_armed, output realtime lead);
+    int p = 2 * c + test_range(0, 1);
+    int index = test_range(coef_count, 7);
+    bit armed_bank = bank_pointer[c];
+    logic [13:0] first_address = coef_addr_of(p, region_index, index);
+    logic [31:0] status;
+    logic [31:0] address;
+    realtime write_time;
+    int unsigned id;
+    string what;
+
+    write_register(ADDR_STATUS, STATUS_ERROR);
+    set_coef_addr(p, region_index, index);
+    control_write(32'(1) << c);
+    check_register(ADDR_STATUS);
+
+    @(posedge reg_clk);
+    #2;
+    gap_position[c] = (period_phase[c] + gap_delay) % 16;
+    fork
+      begin
+        wait_clk(offset > 0 ? offset : 0);
+        request_frame(c);
+      end
+      begin
+        wait_clk(offset < 0 ? -offset : 0);
+        id = post_unchecked_write(ADDR_COEF_DATA, test_rand());
+        wait (raised >= id);
+        write_time = $realtime;
+        wait_request(id);
+        require(!completed_failed && completed_rdata === '0,
+                $sformatf("absent-index write against the swap of chain %0d acknowledged with reg_rdata %h",
+                          c, completed_rdata));
+        read_unchecked(ADDR_STATUS, status);
+        read_unchecked(ADDR_COEF_ADDR, address);
+        performed = address[13:0] !== first_address;
+        seen_armed = status[c];
+        what = $sformatf("%s absent-index write to partition %0d against the swap of chain %0d (offset %0d)",
+                         performed ? "performed" : "refused", p, c, offset);
+
+        // Flagged either way, and refused while armed
+        require(status[13:12] === 2'(1 << c),
+                $sformatf("STATUS %h after a %s, expected error bit %0d alone", status, what, 12 + c));
+        if (performed) begin
+          require(one_step(first_address, address[13:0]),
+                  $sformatf("COEF_ADDR moved from %h to %h after a %s, not by one step", first_address,
+                            address[13:0], what));
+          require(!seen_armed,
+                  $sformatf("COEF_ADDR moved from %h to %h after a %s, while STATUS %h still shows the chain armed",
+                            first_address, address[13:0], what, status));
+        end
+        require(status[c] === (status[4 + c] === armed_bank),
+                $sformatf("STATUS %h after a %s: chain %0d %s", status, what, c,
+                          status[c] ? "armed on the new bank" : "disarmed without its swap"));
+      end
+    join
+    lead = write_time - frame_time[c];
+
+    // The swap is taken once the marker has passed the quantizer
+    wait_clk(12);
+    read_unchecked(ADDR_STATUS, status);
+    sticky[c] = 1;
+    if (performed) begin
+      coef_addr = address[13:0];
+    end
+    require(status === status_value(), $sformatf("STATUS %h after the marker that followed a %s, expected %h",
+                                                 status, what, status_value()));
+
+    // A performed write lands in the bank that was live, now the shadow
+    if (performed)
+      check_neighbours(p, region_index, $sformatf("a %s", what));
+  endtask
+
+  task automatic test_absent_index();
+    logic [31:0] data;
+    int p;
+    int region_index;
+    int index;
+    int target [2];
+    int spare [2];
+    int outcome;
+    int cut_outcomes [4] = '{0, 0, 0, 0};
+    int held;
+    int held_writes = 0;
+    int held_before;
+    bit performed;
+    bit seen_armed;
+    int races;
+    realtime lead;
+    realtime latest_refused [2];
+    realtime earliest_performed [2];
+    int outcomes [2][2] = '{'{0, 0}, '{0, 0}};
+    string pattern [2] = '{"", ""};
+
+    set_traffic(TRAFFIC_PERIODIC);
+    frames_random = 0;
+    start_up();
+
+    // Base revision 1, metal revision 0
+    read_unchecked(ADDR_ID, data);
+    require(data === ID_VALUE, $sformatf("ID reads %h, expected %h", data, ID_VALUE));
+
+    // Both chains live, with a second set in each shadow bank
+    for (int c = 0; c < 2; c++) begin
+      bring_up(c, COEF_NORMAL);
+      program_random_thresholds(c);
+      load_regions(c, COEF_NORMAL);
+    end
+
+    // A region per chain that no sample reaches, with the coefficients
+    // either side of its absent indices in both banks. Writes that land
+    // there show on read-back only, so one fault does not flood the
+    // output check.
+    for (int c = 0; c < 2; c++)
+      do
+        spare[c] = test_range(0, 126);
+      while (region_reached(c, spare[c]) || region_reached(c, spare[c] + 1));
+    for (int round = 0; round < 2; round++) begin
+      for (p = 0; p < 4; p++) begin
+        set_coef_addr(p, spare[p / 2], coef_count - 1);
+        write_coef(random_coef(coef_count - 1, COEF_NORMAL));
+        write_coef(random_coef(0, COEF_NORMAL));
+      end
+      if (round == 0) begin
+        arm_and_swap(0);
+        arm_and_swap(1);
+      end
+    end
+
+    // Writes cut by reg_rst_n while the chain leaves no gap, then swept in
+    // reg_clk and clk steps over the life of the access, with samples and
+    // gaps on both chains
+    held_before = held_taken_count[1];
+    for (int c = 0; c < 2; c++) begin
+      p = 2 * c + test_range(0, 1);
+      cut_absent_write(p, spare[c], 2, 1, c, 1, outcome);
+    end
+    for (int step = 0; step < 24; step++) begin
+      p = test_range(0, 3);
+      held = (step + step / 3) % 3;
+      cut_absent_write(p, spare[p / 2], step / 3, step % 3, held, 0, outcome);
+      cut_outcomes[outcome]++;
+      held_writes += held == 2;
+    end
+    $display("NOTE absent-index writes cut by reg_rst_n: %0d dropped, %0d performed, %0d acknowledged before the reset",
+             cut_outcomes[0], cut_outcomes[1], cut_outcomes[2]);
+    require(cut_outcomes[0] > 0 && cut_outcomes[1] > 0,
+            "bench: absent-index writes cut by reg_rst_n did not end both dropped and performed");
+    require(held_taken_count[1] - held_before == held_writes,
+            $sformatf("bench: %0d of %0d writes held over reg_rst_n counted for the fifth-edge take",
+                      held_taken_count[1] - held_before, held_writes));
+    clear_reset_seen();
+    for (p = 0; p < 4; p++)
+      check_neighbours(p, spare[p / 2], "absent-index writes cut by reg_rst_n");
+
+    // Writes that meet the swap of their chain end one of two ways. The
+    // marker moves in steps of 8 clk edges from well after the write, then
+    // a clk edge at a time across the decision to before it, and the
+    // chain's gap moves a cycle against the write from one race to the
+    // next. Ordered by the measured lead, refused writes must all come
+    // first.
+    for (int c = 0; c < 2; c++) begin
+      latest_refused[c] = -1.0e9;
+      earliest_performed[c] = 1.0e9;
+      races = 0;
+      for (int offset = 56; offset >= -8; offset -= offset > 16 ? 8 : 1) begin
+        race_absent_write(c, spare[c], offset, races % 16, performed, seen_armed, lead);
+        races++;
+        outcomes[c][performed]++;
+        pattern[c] = {performed ? "P" : seen_armed ? "A" : "R", pattern[c]};
+        if (performed && lead < earliest_performed[c])
+          earliest_performed[c] = lead;
+        if (!performed && lead > latest_refused[c])
+          latest_refused[c] = lead;
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      $display("NOTE chain %0d absent-index writes against the swap at offsets -8 to 15 and 16 to 56 in steps of 8: %s (P performed, R refused, A refused and still armed after), last refused %0.1f ns and first performed %0.1f ns from the marker",
+               c, pattern[c], latest_refused[c], earliest_performed[c]);
+      require(latest_refused[c] < earliest_performed[c],
+              $sformatf("absent-index writes against the swap of chain %0d out of order: refused %0.1f ns from the marker, performed from %0.1f ns",
+                        c, latest_refused[c], earliest_performed[c]));
+    end
+    require(outcomes[0][0] > 0 && outcomes[0][1] > 0 && outcomes[1][0] > 0 && outcomes[1][1] > 0,
+            "bench: the writes against the swap did not end both ways on both chains");
+
+    // Both absent indices of every partition, in a region that its chain's
+    // samples reach. The two regions from there on are loaded in every
+    // shadow bank, to show a write that lands in the wrong place.
+    for (int c = 0; c < 2; c++)
+      target[c] = region_list[c][bank_pointer[c]][test_range(0, region_count[c][bank_pointer[c]] - 1)];
+    for (p = 0; p < 4; p++)
+      for (int c = 0; c < 2; c++) begin
+        set_coef_addr(p, target[c], 0);
+        for (int k = 0; k < 2 * coef_count; k++)
+          write_coef(random_coef(k % coef_count, COEF_NORMAL));
+      end
+    for (p = 0; p < 4; p++)
+      for (index = coef_count; index < 8; index++)
+        absent_write(p, target[p / 2], index);
+    for (p = 0; p < 4; p++)
+      for (int c = 0; c < 2; c++) begin
+        set_coef_addr(p, target[c], 0);
+        for (int k = 0; k < 2 * coef_count; k++)
+          check_register(ADDR_COEF_DATA);
+      end
+    verify_regions(0);
+    verify_regions(1);
+
+    // Error bits clear only where 1 is written
+    write_register(ADDR_STATUS, STATUS_ERROR);
+    for (int c = 0; c < 2; c++) begin
+      set_coef_addr(2 * c + test_range(0, 1), test_range(0, 127), test_range(coef_count, 7));
+      write_register(ADDR_COEF_DATA, test_rand());
+      check_register(ADDR_COEF_ADDR);
+    end
+    require_status(STATUS_ERROR, STATUS_ERROR, "absent-index writes to both chains");
+    write_register(ADDR_STATUS, ~STATUS_ERROR);
+    require_status(STATUS_ERROR, STATUS_ERROR, "a STATUS write of 1 to every bit but the error bits");
+    write_register(ADDR_STATUS, error_bit(0));
+    require_status(STATUS_ERROR, error_bit(1), "a STATUS write of 1 to the error bit of chain 0");
+    set_coef_addr(test_range(0, 1), test_range(0, 127), test_range(coef_count, 7));
+    write_register(ADDR_COEF_DATA, test_rand());
+    check_register(ADDR_COEF_ADDR);
+    write_register(ADDR_STATUS, error_bit(1));
+    require_status(STATUS_ERROR, error_bit(0), "a STATUS write of 1 to the error bit of chain 1");
+    write_register(ADDR_STATUS, error_bit(0));
+    check_register(ADDR_STATUS);
+
+    // An armed chain refuses the write, flags it and keeps COEF_ADDR
+    for (int c = 0; c < 2; c++) begin
+      p = 2 * c + test_range(0, 1);
+      region_index = test_range(0, 127);
+      index = test_range(coef_count, 7);
+      control_write(32'(1) << c);
+      set_coef_addr(p, region_index, index);
+      write_register(ADDR_COEF_DATA, test_rand());
+      require(!completed_failed && completed_rdata === '0,
+              $sformatf("write to absent index %0d of armed partition %0d acknowledged with reg_rdata %h", index,
+                        p, completed_rdata));
+      read_register(ADDR_COEF_ADDR, data);
+      require(data === {18'b0, coef_addr_of(p, region_index, index)},
+              $sformatf("COEF_ADDR %h after a refused write to absent index %0d of partition %0d", data, index, p));
+      require_status(STATUS_ERROR | 32'h3, error_bit(c) | 32'(1) << c,
+                     $sformatf("a write to absent index %0d of armed partition %0d", index, p));
+      control_write(32'h10 << c);
+      write_register(ADDR_STATUS, error_bit(c));
+      check_register(ADDR_STATUS);
+    end
+
+    wait_clk(300);
+    drain();
+  endtask
+
   // Resets through the scan-mode bypass, with no sample near a release
   task automatic test_scan_mode();
     scan_mode = 1;
@@ -2873,7 +3294,7 @@ module thornback_dpd_tb;
     stim_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
     test_state = 64'hd1b5_4a32_d192_ed03 ^ (longint'(seed) * 64'h0000_0001_0000_0193);
     port_state = 64'h8cb9_2ba7_2f3d_8dd7 ^ longint'(seed);
-    watchdog_ns = 400_000.0;
+    watchdog_ns = 600_000.0;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     fork
@@ -2882,6 +3303,7 @@ module thornback_dpd_tb;
       sample_process();
       register_process();
       request_edge_process();
+      scan_out_process();
       core_reset_process();
       register_reset_process();
       core_release_process();
@@ -2904,6 +3326,7 @@ module thornback_dpd_tb;
       "scan_mode": test_scan_mode();
       "offset_gaps": test_offset_gaps();
       "disarm_race": test_disarm_race();
+      "absent_index": test_absent_index();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
