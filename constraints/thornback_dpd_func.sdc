@@ -41,9 +41,10 @@ set_input_delay {*}$core_side -min [expr {-$neighbour_window}] $sample_inputs
 set_output_delay {*}$core_side -max [expr {3.4 + $neighbour_window}] $sample_outputs
 set_output_delay {*}$core_side -min [expr {-$neighbour_window}] $sample_outputs
 
-# The scan ports carry no data in this mode, but the chains' ends reach
-# them, so they keep half of the clk period. scan_out[7] leaves the reg_clk
-# tail of its chain and is timed on that side, below.
+# The scan ports carry no data in this mode. Gates with scan_en hold the
+# outputs low, but a partition's timing view still has the arc from its
+# chain's last flop, so they keep half of the clk period. scan_out[7] leaves
+# the reg_clk tail of its chain and is timed on that side, below.
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_side -max 3.75 [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0.0 [get_ports scan_in*]

@@ -187,7 +187,17 @@ the resets are held high while shifting. Chain 7 ends with the 78 ``reg_clk``
 flops behind the lockup latch, which opens on the low phase of ``clk``, so
 its one hop between clocks holds in shift. ``make scan-shift`` shifts three
 patterns through every chain of the final netlists with no mismatch
-(``checks-1.3``, and ``checks-1.4`` on release 1.4's netlist).
+(``checks-1.5``).
+
+From release 1.5 each ``scan_out`` bit is its chain's last flop ANDed with
+``scan_en``, inside the partition for bits 0 to 6 and in the top for bit 7,
+so the bits are low in functional use and in the capture cycle, as in the
+RTL. Up to release 1.4 they followed the last flop of each chain at all
+times. The tester must therefore raise ``scan_en`` before it strobes the
+first bit of an unload, which the usual protocol does. The arc from
+``scan_en`` to ``scan_out`` is in the timing views but is timed in neither
+mode, since each mode holds ``scan_en`` constant. In shift it costs the
+chains' ends one gate, against a 20 ns output budget.
 
 SRAMs and their test pins
 -------------------------

@@ -38,7 +38,7 @@ CHECK_TOP_SPEF_typ ?= $(BUILD)/thornback_dpd/views_handoff/thornback_dpd_typ.spe
 # The top read flat, with both SPEF files of the corner
 check_flat = CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_DESIGN=thornback_dpd \
 	CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_BAND_NETLIST)" \
-	CHECK_SPEF=$(or $(CHECK_TOP_SPEF_$(1)),$(subst %,$(1),$(CHECK_TOP_SPEF))) \
+	CHECK_SPEF=$(or $(CHECK_TOP_SPEF_$(1)),$(subst %,$(1),$(CHECK_TOP_SPEF))) CHECK_FILL_DEF=$(CHECK_TOP_DEF) \
 	CHECK_PARTITION_CELL=dpd_band CHECK_PARTITION_SPEF=$(subst %,$(1),$(CHECK_BAND_SPEF))
 
 # The partition alone, from its views
@@ -61,9 +61,10 @@ check_failure = grep -E -- '$(3)' $(1) > /dev/null || { echo "no failure like '$
 
 .PHONY: checks checks-test
 
-checks: clock-insertion clock-trunks flat-timing scan-shift reset-x
+checks: clock-insertion clock-trunks flat-timing scan-shift reset-x bench-band-netlist chains-top
 
-checks-test: clock-insertion-test clock-trunks-test flat-timing-test scan-shift-test reset-x-test
+checks-test: clock-insertion-test clock-trunks-test flat-timing-test flat-timing-fill-test scan-shift-test reset-x-test \
+	bench-band-netlist-test bench-top-scan-test chains-top-test
 
 # Clock insertion and spread (review R7)
 CLOCK_INSERTION_SETTINGS = CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_COUNT=12 CHECK_CLOCKS="clk reg_clk" \
@@ -218,6 +219,84 @@ flat-timing-test:
 	[ $$status = 1 ] || { echo "a 5 ns SRAM hold margin passed"; exit 1; }; \
 	$(call check_failure,$(CHECK_TESTS)/flat_timing/sram_bad.txt,$(CHECK_TESTS)/flat_timing/sram_good.txt,^FAIL hold into the SRAMs)
 
+# The top's final DEF extracted without its fill must fail the flat check
+# that the same layout with its fill passes (make flat-timing first)
+.PHONY: flat-timing-fill-test
+flat-timing-fill-test:
+	@test -f $(CHECKS)/flat_timing_func_slow.txt || { echo "no flat timing report: run make flat-timing first"; exit 1; }
+	rm -rf $(CHECK_TESTS)/no_fill && mkdir -p $(CHECK_TESTS)/no_fill
+	BAD_DEF=$(CHECK_TOP_DEF) BAD_OUT=$(CHECK_TESTS)/no_fill PARTITION_VIEWS=$(patsubst %/,%,$(dir $(CHECK_BAND_LEF))) \
+		$(call check_session,tests/cases/extract_without_fill.tcl,$(CHECK_TESTS)/no_fill/extract.log) > /dev/null \
+		|| { tail -5 $(CHECK_TESTS)/no_fill/extract.log; exit 1; }
+	@status=0; \
+	$(call check_run,scripts/flat_timing.tcl,$(CHECK_TESTS)/no_fill/flat_timing.txt,\
+		$(call check_flat,slow) CHECK_SPEF=$(CHECK_TESTS)/no_fill/thornback_dpd_slow.spef \
+		CHECK_SDC=constraints/thornback_dpd_func.sdc CHECK_MODE=func CHECK_CORNER=slow CHECK_PATHS=setup \
+		CHECK_SRAM_CELL=$(CHECK_SRAM)) | tail -n 1; \
+	[ $$status = 1 ] || { echo "the extraction without fill passed"; exit 1; }; \
+	$(call check_failure,$(CHECK_TESTS)/no_fill/flat_timing.txt,$(CHECKS)/flat_timing_func_slow.txt,^FAIL parasitics extracted with 0 fill shapes)
+
+# The partition bench on a partition netlist in the simulator, scan_en low:
+# scan_out must stay low outside shift, as the bench checks. The same runs
+# must fail on a copy whose scan output gates are buffers, as releases up
+# to 1.4 had them.
+CHECK_BENCH_BAND_NETLIST ?= $(CHECK_BAND_NETLIST)
+CHECK_BENCH_BAND := $(CHECKS)/bench_band
+CHECK_BENCH_BAND_SRC := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_VERILOG)/sg13g2_udp.v tb/dpd_band_tb.sv
+
+# $(call bench_band_netlist,OUT,NETLIST): status becomes 1 where a run fails
+bench_band_netlist = mkdir -p $(1) && \
+	printf '%s\n' $(BENCH_DEFINES) $(2) $(CHECK_BENCH_BAND_SRC) -v $(BENCH_CELLS) > $(1)/files.f && \
+	$(foreach run,$(BAND_BENCH_RUNS),{ $(SIM) $(SIM_NETLIST_FLAGS) -f $(1)/files.f $(SIM_TOP) dpd_band_tb +test=$(run) \
+		+period_ns=$(BENCH_PERIOD_NS) > $(1)/$(run).log 2>&1; $(call bench_passed,$(1)/$(run).log) \
+		&& echo "partition bench $(run) on $(2): BENCH PASS" \
+		|| { echo "partition bench $(run) on $(2): failed, see $(1)/$(run).log"; status=1; }; };)
+
+.PHONY: bench-band-netlist bench-band-netlist-test
+bench-band-netlist:
+	@test -f $(CHECK_BENCH_BAND_NETLIST) || { echo "$(CHECK_BENCH_BAND_NETLIST) is missing"; exit 1; }
+	@status=0; $(call bench_band_netlist,$(CHECK_BENCH_BAND)/good,$(CHECK_BENCH_BAND_NETLIST)) exit $$status
+
+bench-band-netlist-test:
+	@test -f $(CHECK_BENCH_BAND_NETLIST) || { echo "$(CHECK_BENCH_BAND_NETLIST) is missing"; exit 1; }
+	mkdir -p $(CHECK_BENCH_BAND)/bypassed
+	$(CHECK_PYTHON) tests/cases/bad_inputs.py scan-gate-bypassed --top dpd_band $(CHECK_BENCH_BAND_NETLIST) \
+		$(CHECK_BENCH_BAND)/bypassed/dpd_band.v
+	@status=0; $(call bench_band_netlist,$(CHECK_BENCH_BAND)/bypassed,$(CHECK_BENCH_BAND)/bypassed/dpd_band.v) \
+	[ $$status = 1 ] || { echo "the partition bench passed with the scan output gates bypassed"; exit 1; }; \
+	grep -h -m 1 'BENCH FAIL.*scan_out is .* outside shift' $(CHECK_BENCH_BAND)/bypassed/*.log \
+		|| { echo "no scan_out failure in $(CHECK_BENCH_BAND)/bypassed"; exit 1; }
+
+# The top bench's scan_mode run on the top's final netlist, whose scan_out
+# stays low with scan_en low (sign-off runs it on the same netlist), and on
+# the same netlist with the partitions' scan output gates bypassed, where
+# the bench must report scan_out
+CHECK_BENCH_TOP := $(CHECKS)/bench_top
+CHECK_BENCH_TOP_SRC := model/dpd_model_pkg.sv $(CHECK_TOP_NETLIST)
+
+# $(call bench_top_netlist,OUT,PARTITION_NETLIST): status becomes 1 where the run fails
+bench_top_netlist = mkdir -p $(1) && \
+	printf '%s\n' $(BENCH_DEFINES) $(CHECK_BENCH_TOP_SRC) $(2) $(filter-out tb/dpd_band_tb.sv,$(CHECK_BENCH_BAND_SRC)) \
+		tb/thornback_dpd_tb.sv -v $(BENCH_CELLS) > $(1)/files.f && \
+	{ $(SIM) $(SIM_NETLIST_FLAGS) -f $(1)/files.f $(SIM_TOP) thornback_dpd_tb +test=scan_mode \
+		+period_ns=$(BENCH_PERIOD_NS) > $(1)/scan_mode.log 2>&1; $(call bench_passed,$(1)/scan_mode.log) \
+		&& echo "top bench scan_mode on $(CHECK_TOP_NETLIST) and $(2): BENCH PASS" \
+		|| { echo "top bench scan_mode on $(CHECK_TOP_NETLIST) and $(2): failed, see $(1)/scan_mode.log"; status=1; }; }
+
+.PHONY: bench-top-scan-test
+bench-top-scan-test:
+	@test -f $(CHECK_TOP_NETLIST) -a -f $(CHECK_BENCH_BAND_NETLIST) || { echo "a final netlist is missing"; exit 1; }
+	@status=0; $(call bench_top_netlist,$(CHECK_BENCH_TOP)/good,$(CHECK_BENCH_BAND_NETLIST)); \
+	[ $$status = 0 ] || exit 1
+	mkdir -p $(CHECK_BENCH_TOP)/bypassed
+	$(CHECK_PYTHON) tests/cases/bad_inputs.py scan-gate-bypassed --top dpd_band $(CHECK_BENCH_BAND_NETLIST) \
+		$(CHECK_BENCH_TOP)/bypassed/dpd_band.v
+	@status=0; $(call bench_top_netlist,$(CHECK_BENCH_TOP)/bypassed,$(CHECK_BENCH_TOP)/bypassed/dpd_band.v); \
+	[ $$status = 1 ] || { echo "the top bench passed with the partitions' scan output gates bypassed"; exit 1; }; \
+	grep -m 1 'BENCH FAIL.*scan_out is .* while scan_en is low' $(CHECK_BENCH_TOP)/bypassed/scan_mode.log \
+		|| { echo "no scan_out failure in $(CHECK_BENCH_TOP)/bypassed"; exit 1; }
+
 # Scan shift (reviews R2 and R6): trace, then shift three patterns through
 # every chain with the partitions' resets watched
 CHECK_SCAN_NETLIST ?= $(CHECK_TOP_NETLIST)
@@ -270,7 +349,15 @@ scan-shift-test:
 	[ $$status = 1 ] || { echo "a chain with $$flop's SCE tied low passed"; exit 1; }; \
 	grep -q 'SCAN SHIFT FAIL: chain' $(CHECK_TESTS)/scan_shift/enable_tied/sim.log \
 		|| { echo "the shift with $$flop's SCE tied low did not fail on a chain"; exit 1; }; \
-	echo "as expected: $$flop with SCE tied low fails the shift"
+	echo "as expected: $$flop with SCE tied low fails the shift"; \
+	status=0; \
+	gate=$$($(CHECK_PYTHON) tests/cases/bad_inputs.py scan-gate-misfed --top dpd_band --port rst_n \
+		$(CHECK_SCAN_BAND_NETLIST) $(CHECK_TESTS)/scan_shift/scan_gate_misfed.v) || exit 1; \
+	$(call scan_shift,$(CHECK_TESTS)/scan_shift/gate_misfed,dpd_band,$(CHECK_TESTS)/scan_shift/scan_gate_misfed.v,$(SCAN_BAND_OPTIONS)); \
+	[ $$status = 1 ] || { echo "a scan output gate $$gate fed by rst_n passed"; exit 1; }; \
+	grep -E '^FAIL scan_in\[[0-9]+\]: chain broken after' $(CHECK_TESTS)/scan_shift/gate_misfed/chains.txt > /dev/null \
+		|| { echo "the trace through $$gate fed by rst_n does not break"; exit 1; }; \
+	echo "as expected: the scan output gate $$gate fed by rst_n breaks its chain"
 
 # Four-state reset from all-X on the RTL and on the synthesized netlists
 CHECK_RESET_RTL ?= $(RTL)

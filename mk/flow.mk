@@ -63,17 +63,18 @@ $(BAND_DEPTH3)/synth/dpd_band.v: $(RTL_BAND_DEPTH3) $(BAND_SDC) tools/synth.tcl
 .PHONY: synth-band-depth3
 synth-band-depth3: $(BAND_DEPTH3)/synth/dpd_band.v
 
-# Equivalence of the synthesized netlist with the RTL, scan outputs aside
+# Equivalence of the synthesized netlist with the RTL
 BAND_EQ := $(BAND)/equivalence
 
 # $(call band_equivalence_job,DIR,NETLIST,JOB) lays out a job in DIR: the
-# reference and a copy of NETLIST without the scan outputs, the synthesis
-# stages as hints, the libraries and JOB
+# reference and a copy of NETLIST, the synthesis stages as hints, the
+# libraries and JOB. The scan outputs are compared too: the RTL ties them
+# low, and the layout gates each chain's end with scan_en.
 define band_equivalence_job
 rm -rf $(1) && mkdir -p $(1)/in
-$(call equivalence_reference,dpd_band,$(1)/in,$(RTL_BAND),scan_out) > $(1)/reference.log 2>&1 \
+$(call equivalence_reference,dpd_band,$(1)/in,$(RTL_BAND),) > $(1)/reference.log 2>&1 \
 	|| { tail -20 $(1)/reference.log; exit 1; }
-python3 scripts/remove_ports.py --top dpd_band --port scan_out $(2) $(1)/in/netlist.v
+cp $(2) $(1)/in/netlist.v
 cp -r $(BAND)/synth/stages $(1)/in/stages
 cp $(CELL_LIB_SLOW) $(1)/in/cells.lib
 cp $(SRAM_LIB_SLOW) $(1)/in/sram.lib
@@ -131,6 +132,18 @@ equivalence-band-placed-test: equivalence-band-placed
 		$(BAND_EQ_SWAPPED)/in/netlist.v > $(BAND_EQ_SWAPPED)/swapped.txt
 	$(call equivalence_differs,$(BAND_EQ_SWAPPED))
 	@echo "the equivalence check caught $$(cat $(BAND_EQ_SWAPPED)/swapped.txt) swapped"
+
+# The same check must reject a copy whose scan output gates are buffers
+BAND_EQ_BYPASSED := $(BAND)/equivalence_bypassed
+
+.PHONY: equivalence-band-placed-gate-test
+equivalence-band-placed-gate-test: equivalence-band-placed
+	rm -rf $(BAND_EQ_BYPASSED) && mkdir -p $(BAND_EQ_BYPASSED)
+	cp -r $(BAND_EQ_PLACED)/in $(BAND_EQ_PLACED)/job.yaml $(BAND_EQ_BYPASSED)/
+	python3 tests/cases/bad_inputs.py scan-gate-bypassed --top dpd_band $(BAND_EQ_PLACED)/in/netlist.v \
+		$(BAND_EQ_BYPASSED)/in/netlist.v > $(BAND_EQ_BYPASSED)/bypassed.txt
+	$(call equivalence_differs,$(BAND_EQ_BYPASSED))
+	@echo "the equivalence check caught the scan output gates $$(cat $(BAND_EQ_BYPASSED)/bypassed.txt) bypassed"
 
 # Both modes' constraints on the placed design: every query matches and
 # every endpoint is constrained

@@ -279,6 +279,17 @@ chains-top: $(TOP_DIR)/final/$(TOP_NAME).odb
 		|| { grep FAIL $(TOP_DIR)/final/chains.log | head -20; exit 1; }
 	grep '^chain\|^scan chains' $(TOP_DIR)/final/chains.log
 
+# The same check against a written order with two flops of chain 0 swapped
+.PHONY: chains-top-test
+chains-top-test: $(TOP_DIR)/final/$(TOP_NAME).odb
+	awk '$$1 == 0 && $$2 == 1 { held = $$0; next } $$1 == 0 && $$2 == 2 { print; sub(/ 1 /, " 2 ", held); \
+		print held; next } { print }' $(TOP_DIR)/place/chains.txt > $(TOP_DIR)/final/chains_swapped.txt
+	! cmp -s $(TOP_DIR)/place/chains.txt $(TOP_DIR)/final/chains_swapped.txt
+	CHAIN_DB=$< CHAIN_ORDER=$(TOP_DIR)/final/chains_swapped.txt \
+		$(call top_layout,scripts/check_top_chains.tcl,$(TOP_DIR)/final/chains_swapped.log) > /dev/null \
+		&& { echo "the chain check passed a swapped order"; exit 1; } || true
+	grep -m 1 'FAIL.*chain 0 differs from the written order' $(TOP_DIR)/final/chains_swapped.log
+
 # Clock nets above the leaves on Metal4 and Metal5 in the final DEF
 .PHONY: clock-layers-top
 clock-layers-top: $(TOP_DIR)/final/$(TOP_NAME).def

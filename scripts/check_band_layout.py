@@ -4,7 +4,7 @@
 Scan: every scan flop sits in exactly one chain, the chains differ in
 length by one flop at most, and each chain runs from scan_in[k] through the
 flops in the order of chains.txt to scan_out[k], through buffers and delay
-cells only. Clock: every clock net that drives a buffer, inverter or clock gate of the
+cells, and at scan_out through one AND gate with scan_en. Clock: every clock net that drives a buffer, inverter or clock gate of the
 tree (a trunk above the leaves) carries the trunk rule
 and lies on Metal4 and Metal5, apart from short ways into pins, and never on
 Metal4 over an SRAM.
@@ -17,6 +17,8 @@ import sys
 SCAN_MASTERS = re.compile(r"^sg13g2_sdf")
 REPEATER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+GATE = re.compile(r"^sg13g2_and2_\d+$")
+SCAN_ENABLE = ("PIN", "scan_en")
 CLOCK_GATES = {"sg13g2_slgcp_1"}
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_LO", "L_HI"}
 TRUNK_LAYERS = {"Metal4", "Metal5"}
@@ -144,8 +146,16 @@ def check_scan(checker, units, components, nets, orders):
             expected = (name, "Q")
         port = f"scan_out[{chain}]"
         source = trace_back(at[("PORT", port)], nets, components, at)
-        if source is None or source[:2] != expected or source[2] % 2:
-            broken.append(f"{port} from {source}")
+        gate = source[0] if source is not None and source[1] == "X" else None
+        if gate is None or not GATE.match(components.get(gate, ("",))[0]):
+            broken.append(f"{port} from {source}, not from a gate with scan_en")
+        else:
+            inputs = {pin: trace_back(at[(gate, pin)], nets, components, at) for pin in ("A", "B")}
+            enables = [pin for pin, found in inputs.items() if found is not None and found[:2] == SCAN_ENABLE
+                       and found[2] % 2 == 0]
+            data = [found for pin, found in inputs.items() if pin not in enables[:1]]
+            if len(enables) < 1 or data[0] is None or data[0][:2] != expected or data[0][2] % 2:
+                broken.append(f"{port} through {gate} from {inputs}")
         checker.check(f"scan chain {chain}", not broken,
                       f"{len(order)} flops, scan_in[{chain}] to {port}" if not broken else "; ".join(broken[:5]))
 
@@ -225,6 +235,21 @@ def self_test(units, components, nets, orders, sizes, scan_only=False):
     faults = {
         "two flops swapped in chain 0": lambda c, n, o: o[0].insert(1, o[0].pop(2)),
     }
+    gates = sorted(name for name, (master, *_) in components.items()
+                   if GATE.match(master) and name.startswith("scan_out"))
+    reset = next((name for name, net in nets.items() if ("PIN", "rst_n") in net["pins"]), None)
+    if gates and reset:
+        def misfed(c, n, o):
+            for net in n.values():
+                if (gates[0], "B") in net["pins"]:
+                    net["pins"].remove((gates[0], "B"))
+            n[reset]["pins"].append((gates[0], "B"))
+        faults["a scan output gate fed by rst_n"] = misfed
+        faults["a scan output gate turned into an OR"] = lambda c, n, o: c.update(
+            {gates[0]: ("sg13g2_or2_1", *c[gates[0]][1:])})
+    else:
+        print("FAIL self-test: no scan output gate named scan_out* or no rst_n net")
+        return ["the scan output gates"]
     if not scan_only:
         trunk = max((name for name, net in nets.items() if net["rule"] == "clock_trunk"),
                     key=lambda name: sum(abs(x2 - x1) + abs(y2 - y1) for _, x1, y1, x2, y2 in nets[name]["wires"]))

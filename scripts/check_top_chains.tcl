@@ -16,6 +16,35 @@ read_db $::env(CHAIN_DB)
 set block [ord::get_db_block]
 set failures {}
 
+# Whether the gate's input other than PIN comes from PORT through buffers
+# and an even number of inverters, as a scan output's gate takes scan_en
+proc other_input_from {inst pin port} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $pin} continue
+    set net [$iterm getNet]
+    set inverted 0
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return [expr {!$inverted}]
+        }
+      }
+      set source {}
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set source [$driver getInst]
+        }
+      }
+      if {$source eq {} || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$source getMaster] getName] -> kind]} {
+        return 0
+      }
+      set inverted [expr {$inverted ^ ($kind eq "inv")}]
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
 # Chain elements that a net reaches, through buffers, delay cells and
 # inverters: {kind instance pin inverted}
 proc chain_loads {net} {
@@ -43,6 +72,12 @@ proc chain_loads {net} {
         lappend found [list partition [$inst getName] $pin $inverted]
       } elseif {$master eq $::lockup_cell && $pin eq "D"} {
         lappend found [list latch [$inst getName] $pin $inverted]
+      } elseif {[regexp {^sg13g2_and2_\d+$} $master] && [other_input_from $inst $pin $::scan_enable_port]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $inverted]
+          }
+        }
       } elseif {[regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$} $master -> kind]} {
         set flip [expr {[string match inv_* $kind] ? !$inverted : $inverted}]
         foreach output [$inst getITerms] {
@@ -97,7 +132,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   while {1} {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
-      lappend failures "chain $chain after [llength $traced] elements: [llength $loads] next elements ([join $loads {, }])"
+      lappend failures "chain $chain after [llength $traced] elements: [llength $loads] next elements ([join $loads {, }]); a chain passes only buffers, inverters and a scan output gate whose other input is $::scan_enable_port"
       break
     }
     lassign [lindex $loads 0] kind name pin inverted

@@ -68,6 +68,10 @@ proc fail {text} {
 }
 
 set wires [read_check_design]
+set fill_failure [extraction_fill_failure]
+if {$fill_failure ne ""} {
+  fail $fill_failure
+}
 read_check_constraints [check_env CHECK_SDC] $wires
 if {$wires eq "extracted"} {
   set missing [unannotated_drivers]

@@ -98,6 +98,37 @@ proc read_check_design {} {
   return $wires
 }
 
+# The fill that the extraction beside CHECK_SPEF saw against the fill of
+# the layout's DEF in CHECK_FILL_DEF. Fill adds about 1% of capacitance, and
+# one extraction without it moved the flat setup figure by 0.1 ns. Returns
+# a failure, or {} where they agree or no DEF is named.
+proc extraction_fill_failure {} {
+  set def [optional_env CHECK_FILL_DEF]
+  if {$def eq ""} {
+    return {}
+  }
+  set spef [check_env CHECK_SPEF]
+  set record [file join [file dirname $spef] extraction.txt]
+  if {![file isfile $record] || ![file isfile $def]} {
+    return "no extraction record $record or no DEF $def"
+  }
+  set in [open $record]
+  set text [read $in]
+  close $in
+  if {![regexp {fill_shapes (\d+)} $text -> extracted]} {
+    return "$record gives no fill_shapes"
+  }
+  set layout 0
+  if {![catch {exec grep -m 1 -E {^FILLS [0-9]+ ;} $def} line]} {
+    regexp {^FILLS (\d+)} $line -> layout
+  }
+  set ::extraction_fill [list $extracted $layout]
+  if {$extracted != $layout} {
+    return "parasitics extracted with $extracted fill shapes, the layout's DEF has $layout"
+  }
+  return {}
+}
+
 # Constraints with propagated clocks, then the wires
 proc read_check_constraints {sdc wires} {
   require_files [list $sdc]

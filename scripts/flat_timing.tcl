@@ -11,6 +11,10 @@ set path_count [check_env CHECK_PATH_COUNT 5]
 
 set failures {}
 set wires [read_check_design]
+set fill_failure [extraction_fill_failure]
+if {$fill_failure ne ""} {
+  lappend failures $fill_failure
+}
 read_check_constraints [check_env CHECK_SDC] $wires
 if {$wires eq "extracted"} {
   set missing [unannotated_drivers]
@@ -26,6 +30,9 @@ if {!$endpoints} {
 
 set lines [list [format "flat timing, %s mode, %s corner, %s parasitics, %d partition copies" \
   $mode $corner $wires [llength $::check_partitions]]]
+if {[info exists ::extraction_fill]} {
+  lappend lines [format "fill: %d shapes in the extraction, %d in the layout" {*}$::extraction_fill]
+}
 set figures {}
 foreach check $checks {
   set side [dict get {setup max hold min} $check]

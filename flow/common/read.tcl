@@ -112,6 +112,12 @@ proc write_corner_spefs {rules folder corners} {
   file mkdir $folder
   extract_parasitics -ext_model_file $rules
   write_spef $folder/nominal.spef
+
+  # The flat checks compare this with the layout's fill
+  set record [open $folder/extraction.txt w]
+  puts $record "fill_shapes [llength [[ord::get_db_block] getFills]]"
+  close $record
+
   set in [open $folder/nominal.spef]
   set text [read $in]
   close $in

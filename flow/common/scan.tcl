@@ -103,12 +103,14 @@ proc serpentine_order {flops} {
 # each about the same length and ordered by location. The flops are split
 # by height, the lower share going to the lower scan input, and each share
 # is threaded in a serpentine. SCD leaves the flop's own Q for the previous
-# flop's Q (or the scan input), and the last Q takes over the input of the
-# scan output's driver from its tie cell. No chain ends on a flop that
-# matches one of the synchronizer patterns, because its output would then
-# reach a port straight from a first stage. Returns the chains as lists of
-# instance names, in the order of the scan inputs.
-proc stitch_scan_chains {scan_masters in_ports out_ports sync_patterns} {
+# flop's Q (or the scan input). The scan output's driver, a buffer from the
+# RTL's tie, takes GATE_CELL, an AND of the last Q and the scan enable, in
+# place of the tie, so that the port stays low outside shift as in the RTL
+# and keeps its buffer. No chain ends on a
+# flop that matches one of the synchronizer patterns, because its output
+# would then reach a port straight from a first stage. Returns the chains as
+# lists of instance names, in the order of the scan inputs.
+proc stitch_scan_chains {scan_masters in_ports out_ports sync_patterns enable_port gate_cell} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -184,13 +186,34 @@ proc stitch_scan_chains {scan_masters in_ports out_ports sync_patterns} {
       error "driver [$driver getName] of $out_port is no buffer"
     }
     set tie_net [[lindex $driver_input 0] getNet]
-    [lindex $driver_input 0] disconnect
-    [lindex $driver_input 0] connect $previous
+    gate_buffer_input [lindex $driver_input 0] $previous $enable_port $gate_cell ${out_port}_gate
     remove_idle_ties $tie_net
 
     dict set result [lindex $ranks $chain] [lmap inst $order { $inst getName }]
   }
   lmap index [lsort -integer [dict keys $result]] { dict get $result $index }
+}
+
+# Drives a buffer's input from an AND of DATA and the enable port's net,
+# placed at the buffer
+proc gate_buffer_input {input data enable_port gate_cell name} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set buffer [$input getInst]
+  set name [string map {[ _ ] {}} $name]
+  set gate [odb::dbInst_create $block [$db findMaster $gate_cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $input disconnect
+  $input connect $net
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect [[$block findBTerm $enable_port] getNet]
+  [$gate findITerm X] connect $net
+  if {[$buffer isPlaced]} {
+    lassign [$buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  return $gate
 }
 
 proc matches_any {name patterns} {

@@ -18,7 +18,8 @@ check_macros
 
 # Scan chains by location
 set scan_masters [lmap {plain scan} $scan_pairs { set scan }]
-set chains [stitch_scan_chains $scan_masters $scan_in_ports $scan_out_ports $scan_sync_first_stages]
+set chains [stitch_scan_chains $scan_masters $scan_in_ports $scan_out_ports $scan_sync_first_stages \
+  $scan_enable_port $scan_out_gate]
 write_scan_chains $chains $reports/chains.txt
 puts "scan chains: [join [lmap chain $chains { llength $chain }] { and }] flops"
 

@@ -74,6 +74,8 @@ set scan_pairs {
 set scan_enable_port scan_en
 set scan_in_ports {scan_in[0] scan_in[1]}
 set scan_out_ports {scan_out[0] scan_out[1]}
+# Each scan output is its chain's last Q gated by scan_en
+set scan_out_gate sg13g2_and2_2
 # First stages of synchronizers, which may not end a chain. The partition
 # has none.
 set scan_sync_first_stages {}

@@ -94,17 +94,14 @@ if {$antennas} {
   lappend findings "$antennas antenna violations"
 }
 
-# The database with its fill, and a DEF without it for the GDS, which takes
-# the base layout's fill less what was removed here
+# The database with its fill
 write_db $reports/$design.odb
 write_def $reports/$design.def
 write_verilog $reports/$design.v
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
-write_def $reports/${design}_unfilled.def
 
-# Timing on extracted wires, as in the base layout's final stage
+# Timing on extracted wires, as in the base layout's final stage. The fill
+# must still be in the database here, as it is in the base layout's
+# extraction; release 1.4 removed it first and read 1.3% less capacitance.
 read_corner_parasitics $extraction_rules $reports/parasitics
 report_stage_timing $reports/func
 unset_case_analysis [get_ports $scan_enable_port]
@@ -136,6 +133,13 @@ puts $summary "findings [llength [concat $findings $clock_findings]]"
 close $summary
 puts [format "final: %d s, worst setup slack %.3f ns, worst hold slack %.3f ns" \
   [stage_time] [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# A DEF without fill for the GDS, which takes the base layout's fill less
+# what was removed here
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+write_def $reports/${design}_unfilled.def
 if {[llength $findings] || [llength $clock_findings]} {
   puts "final: [join [concat $findings $clock_findings] {; }]"
 }

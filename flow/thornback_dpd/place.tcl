@@ -214,11 +214,11 @@ proc stitch_top_chains {file} {
 
     set last_net [thread_flops $latch_net $order]
     set buffer [odb::dbInst_create $block [$db findMaster $::scan_out_buffer] ${::lockup_name}_out]
-    [$buffer findITerm A] connect $last_net
     [$buffer findITerm X] connect $out_net
     lassign [inst_centre [lindex $order end]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    gate_buffer_input [$buffer findITerm A] $last_net $::scan_enable_port $::scan_out_gate ${::lockup_name}_gate
     foreach inst $order {
       puts $out "$chain $position flop [string map {\\ {}} [$inst getName]] $::scan_tail_clock"
       incr position

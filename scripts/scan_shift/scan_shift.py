@@ -12,6 +12,9 @@ from netlist import read_netlists  # noqa: E402
 
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 LATCH = re.compile(r"^sg13g2_(dllrq|dlhq|dlhr|dlhrq|dllr)_\d+$")
+# A scan output's gate: an AND whose other input is the scan enable
+GATE = re.compile(r"^sg13g2_and2_\d+$")
+GATE_INPUTS = ("A", "B")
 REPEATER_OUTPUTS = ("X", "Y")
 FLOP_OUTPUTS = ("Q", "Q_N")
 
@@ -75,8 +78,29 @@ def collect_library_pins(modules):
     return pins
 
 
-def next_elements(level, starts, modules, library_pins, out_prefix):
-    """Chain elements reached from (net, inverted) pairs through repeaters."""
+def source_port(level, net):
+    """The input port that drives a net through repeaters, and whether they
+    invert it, or (None, False)."""
+    inverted = False
+    for _ in range(64):
+        ports = [bit for bit in level.port_nets.get(net, [])
+                 if level.module.directions.get(bit.split("[")[0]) == "input"]
+        if ports:
+            return ports[0], inverted
+        driver = level.drivers.get(net, [])
+        if len(driver) != 1 or not REPEATER.match(driver[0][1]):
+            return None, False
+        pins = level.module.instances[driver[0][0]][1]
+        if "A" not in pins:
+            return None, False
+        inverted ^= driver[0][1].startswith("sg13g2_inv")
+        net = level.net(pins["A"][0])
+    return None, False
+
+
+def next_elements(level, starts, modules, library_pins, out_prefix, enable=None):
+    """Chain elements reached from (net, inverted) pairs through repeaters,
+    and through AND gates whose other input is the scan enable port."""
     found = []
     seen = set()
     queue = list(starts)
@@ -97,6 +121,12 @@ def next_elements(level, starts, modules, library_pins, out_prefix):
                 for output in REPEATER_OUTPUTS:
                     if (instance, output) in level.outputs:
                         queue.append((level.outputs[(instance, output)], inverted ^ cell.startswith("sg13g2_inv")))
+            elif GATE.match(cell) and pin in GATE_INPUTS and enable is not None:
+                pins = level.module.instances[instance][1]
+                other = [name for name in GATE_INPUTS if name != pin]
+                port, flipped = source_port(level, level.net(pins[other[0]][0])) if other[0] in pins else (None, False)
+                if port == enable and not flipped and (instance, "X") in level.outputs:
+                    queue.append((level.outputs[(instance, "X")], inverted))
             elif pin == "SCD" and is_scan_flop(cell, modules, library_pins):
                 found.append(("flop", instance, cell, inverted))
             elif pin == "D" and LATCH.match(cell):
@@ -112,7 +142,7 @@ def element_outputs(level, instance, inverted):
     return starts
 
 
-def trace(modules, library_pins, module_name, in_bit, prefix, inverted, depth=0):
+def trace(modules, library_pins, module_name, in_bit, prefix, inverted, depth=0, enable=None):
     """Elements from a module's scan input bit to one of its scan output bits."""
     module = modules[module_name]
     level = LEVELS.setdefault(module_name, Level(module, modules))
@@ -121,7 +151,7 @@ def trace(modules, library_pins, module_name, in_bit, prefix, inverted, depth=0)
     seen = set()
     last = f"{prefix}{in_bit}"
     while True:
-        found = next_elements(level, starts, modules, library_pins, "scan_out")
+        found = next_elements(level, starts, modules, library_pins, "scan_out", enable)
         if not found:
             raise ChainError(f"chain broken after {last}: it reaches no scan flop, latch or scan output")
         if len(found) > 1:
@@ -136,7 +166,7 @@ def trace(modules, library_pins, module_name, in_bit, prefix, inverted, depth=0)
         if kind == "partition":
             cell, pins = module.instances[name]
             inner, out_bit, inverted = trace(modules, library_pins, cell, detail, f"{prefix}{name}/", inverted,
-                                             depth + 1)
+                                             depth + 1, enable)
             elements.extend(inner)
             starts = [(level.outputs[(name, out_bit)], inverted)]
             last = f"{prefix}{name}/{out_bit}"
@@ -360,6 +390,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock port, driven by the shift clock")
     parser.add_argument("--high", action="append", default=[], help="input held at 1 (scan enables, resets)")
     parser.add_argument("--watch-reset", default="rst_n")
+    parser.add_argument("--scan-enable", default="scan_en", help="the enable port that gates each scan output")
     parser.add_argument("--clock-order", default="", help="clocks in the order a chain may pass them, by spaces")
     parser.add_argument("--period", type=float, default=40.0)
     parser.add_argument("--cells", required=True, help="the kit's cell models")
@@ -388,7 +419,8 @@ def main():
         faults.append(f"{options.top} has no scan_in port")
     for in_bit in reversed(in_bits):
         try:
-            elements, out_bit, inverted = trace(modules, library_pins, options.top, in_bit, "", False)
+            elements, out_bit, inverted = trace(modules, library_pins, options.top, in_bit, "", False,
+                                                enable=options.scan_enable)
         except ChainError as error:
             faults.append(f"{in_bit}: {error}")
             continue

@@ -226,6 +226,53 @@ def abstract_blanket(options):
     print(options.layer)
 
 
+def scan_gate_bypassed(options):
+    """Every scan output's gate with scan_en becomes a buffer of the chain's last Q, as in releases up to 1.4."""
+    module = read_netlists([options.input])[options.top]
+    outputs = {net for bit in module.bits("scan_out") for net in [bit]}
+    drivers = {}
+    for name, (cell, pins) in module.instances.items():
+        for pin in ("X", "Y"):
+            if pin in pins:
+                drivers[pins[pin][0]] = (name, cell, pins)
+    gates = []
+    for net in outputs:
+        for _ in range(8):
+            if net not in drivers:
+                break
+            name, cell, pins = drivers[net]
+            if re.match(r"sg13g2_and2_\d+$", cell):
+                gates.append(name)
+                break
+            if not re.match(r"sg13g2_buf_\d+$", cell):
+                break
+            net = pins["A"][0]
+    if len(gates) != len(outputs):
+        raise SystemExit(f"bad inputs: {len(gates)} scan output gates for {len(outputs)} scan outputs")
+    text = open(options.input).read()
+    for name in sorted(gates):
+        start, end = instance_statement(text, name)
+        statement = re.sub(r"sg13g2_and2_\d+", "sg13g2_buf_2", text[start:end], count=1)
+        statement, count = re.subn(r",?\s*\.B\([^()]*\)", "", statement)
+        if count != 1:
+            raise SystemExit(f"bad inputs: {name} has no single B connection")
+        text = text[:start] + statement + text[end:]
+    open(options.output, "w").write(text)
+    print(" ".join(sorted(gates)))
+
+
+def scan_gate_misfed(options):
+    """The first scan output gate takes another port's net in place of scan_en."""
+    module = read_netlists([options.input])[options.top]
+    gates = sorted(name for name, (cell, pins) in module.instances.items()
+                   if re.match(r"sg13g2_and2_\d+$", cell) and name.startswith("scan_out"))
+    if not gates:
+        raise SystemExit("bad inputs: no scan output gate named scan_out*")
+    text = reconnect(open(options.input).read(), gates[0], "B", options.port)
+    open(options.output, "w").write(text)
+    print(gates[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -234,7 +281,8 @@ def main():
                            ("scan-data-tied", scan_data_tied), ("scan-enable-tied", scan_enable_tied),
                            ("unreset-output", unreset_output), ("cell-swapped", cell_swapped),
                            ("liberty-arc-removed", liberty_arc_removed), ("file-cut", file_cut),
-                           ("abstract-blanket", abstract_blanket)]:
+                           ("abstract-blanket", abstract_blanket), ("scan-gate-bypassed", scan_gate_bypassed),
+                           ("scan-gate-misfed", scan_gate_misfed)]:
         command = commands.add_parser(name, help=function.__doc__)
         command.set_defaults(function=function)
         command.add_argument("input")
@@ -248,9 +296,10 @@ def main():
         if name == "cell-swapped":
             command.add_argument("--cell", default="sg13g2_and2_1")
             command.add_argument("--to", default="sg13g2_or2_1")
-        if name in ("slow-clock-buffer", "scan-data-tied", "scan-enable-tied", "unreset-output", "cell-swapped"):
+        if name in ("slow-clock-buffer", "scan-data-tied", "scan-enable-tied", "unreset-output", "cell-swapped",
+                    "scan-gate-bypassed", "scan-gate-misfed"):
             command.add_argument("--top", required=True)
-        if name in ("unreset-output", "liberty-arc-removed"):
+        if name in ("unreset-output", "liberty-arc-removed", "scan-gate-misfed"):
             command.add_argument("--port", required=True)
         if name == "liberty-arc-removed":
             command.add_argument("--type", required=True)
