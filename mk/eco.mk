@@ -1,21 +1,27 @@
-# Release 1.4: a metal-only change of the top on release 1.3's routed layout
+# Metal-only change of the top on the released base layers
 #
-# The RTL and bench changes are patches in eco/. They are applied to a copy
-# of the sources in $(ECO)/src, so that rtl/ and tb/ keep release 1.3 and
-# `make` still rebuilds it. The gate patch (eco/gate_patch.tsv) rewires
-# spare gates on release 1.3's final database. Only the nets whose pins
-# changed are routed again, on Metal1 to Metal3, and every other wire, cell
-# and fill shape of release 1.3 stays.
+# A change lives in ECO_DIR: rtl.patch and tb.patch, applied to a copy of
+# the sources in $(ECO)/src so that rtl/ and tb/ keep the release and `make`
+# still rebuilds it, gate_patch.tsv, which rewires spare gates on the
+# release's final database, and settings.mk with what the checks below need
+# of the change (ECO_NEW_RUNS, ECO_BASE_MESSAGES, ECO_CONE_NETS,
+# ECO_PICTURE_AREA). Only the nets whose pins changed are routed again, on
+# ECO_LAYERS, and every other wire, cell and fill shape of the release
+# stays. Its sign-off configuration is signoff/thornback_dpd_eco.toml.
+# Release 1.4 is such a change, at commit deb9993. Release 1.5 has none.
 
+ECO_DIR ?= eco
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_TB_PATCH := eco/tb.patch
-ECO_GATE_PATCH := eco/gate_patch.tsv
+ECO_RTL_PATCH := $(ECO_DIR)/rtl.patch
+ECO_TB_PATCH := $(ECO_DIR)/tb.patch
+ECO_GATE_PATCH := $(ECO_DIR)/gate_patch.tsv
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_LAYERS := Metal1-Metal3
 ECO_MASKS := Metal1,Via1,Metal2,Via2,Metal3
 ECO_FILL_KEEP := 0.6
+ECO_NEW_RUNS :=
+-include $(ECO_DIR)/settings.mk
 ECO_BASE_DB := $(TOP_DIR)/final/$(TOP_NAME).odb
 ECO_BASE_DEF := $(TOP_DIR)/final/$(TOP_NAME).def
 ECO_BASE_GDS := $(TOP_DIR)/final/$(TOP_NAME).gds
@@ -31,12 +37,15 @@ $(ECO_SRC)/inputs.sum: top-stamp-always
 		$(ECO_RTL_PATCH) $(ECO_TB_PATCH) scripts/eco_design.py,)
 
 $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sum
+	@test -f $(ECO_RTL_PATCH) -a -f $(ECO_TB_PATCH) -a -f $(ECO_GATE_PATCH) \
+		|| { echo "no metal-only change in $(ECO_DIR): it needs rtl.patch, tb.patch and gate_patch.tsv"; exit 1; }
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_RTL_PATCH)
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_TB_PATCH)
-	python3 scripts/eco_design.py --design design.json --sources $(ECO_SRC) --output $@
+	python3 scripts/eco_design.py --design design.json --sources $(ECO_SRC) $(addprefix --test ,$(ECO_NEW_RUNS)) \
+		--output $@
 
 $(ECO_TOP_RTL): $(ECO_SRC)/design.json
 	@test -f $@
@@ -45,7 +54,7 @@ eco-sources: $(ECO_SRC)/design.json
 
 # The patched bench on the patched RTL, every run in the simulator
 ECO_BENCH_DIR := $(ECO)/bench
-ECO_BENCH_RUNS := $(BENCH_RUNS) absent_index
+ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
 ECO_BENCH_SRC = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_SRC)))
 
 $(ECO_BENCH_DIR)/files.f: $(ECO_SRC)/design.json $(BENCH_CELLS)
@@ -60,9 +69,9 @@ $(ECO_BENCH_DIR)/%.pass: $(ECO_BENCH_DIR)/files.f mk/eco.mk
 
 eco-bench: $(ECO_BENCH_RUNS:%=$(ECO_BENCH_DIR)/%.pass)
 
-# The new test must fail on release 1.3's RTL, on the ID and on the flag
+# The change's new checks must fail on the release's RTL, each with its
+# message in ECO_BASE_MESSAGES, in the runs of ECO_NEW_RUNS
 ECO_BASE_BENCH_DIR := $(ECO)/bench_base
-ECO_BASE_MESSAGES := 'ID reads 54445002' 'after a write to absent index'
 
 $(ECO_BASE_BENCH_DIR)/files.f: $(ECO_SRC)/design.json $(BENCH_CELLS) $(RTL)
 	mkdir -p $(@D)
@@ -70,15 +79,18 @@ $(ECO_BASE_BENCH_DIR)/files.f: $(ECO_SRC)/design.json $(BENCH_CELLS) $(RTL)
 		-v $(BENCH_CELLS) > $@
 
 eco-bench-base-test: $(ECO_BASE_BENCH_DIR)/files.f
-	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,absent_index) \
-		> $(ECO_BASE_BENCH_DIR)/absent_index.log 2>&1 || true
-	if $(call bench_passed,$(ECO_BASE_BENCH_DIR)/absent_index.log); then \
-	  echo "absent_index passed on release 1.3's RTL"; exit 1; fi
-	for message in $(ECO_BASE_MESSAGES); do \
-	  grep -q "BENCH FAIL.*$$message" $(ECO_BASE_BENCH_DIR)/absent_index.log \
-	    || { echo "absent_index on release 1.3's RTL did not report: $$message"; exit 1; }; \
+	@test -n "$(ECO_NEW_RUNS)" -a -n "$(ECO_BASE_MESSAGES)" || { echo "$(ECO_DIR)/settings.mk names no new run or message"; exit 1; }
+	for run in $(ECO_NEW_RUNS); do \
+	  $(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ECO_BASE_BENCH_DIR)/$$run.log 2>&1 || true; \
+	  if $(call bench_passed,$(ECO_BASE_BENCH_DIR)/$$run.log); then \
+	    echo "$$run passed on the release's RTL"; exit 1; fi; \
 	done
-	@echo "absent_index fails on release 1.3's RTL: $$(grep -c 'BENCH FAIL' $(ECO_BASE_BENCH_DIR)/absent_index.log) failures"
+	for message in $(ECO_BASE_MESSAGES); do \
+	  cat $(ECO_NEW_RUNS:%=$(ECO_BASE_BENCH_DIR)/%.log) | grep -q "BENCH FAIL.*$$message" \
+	    || { echo "the new runs on the release's RTL did not report: $$message"; exit 1; }; \
+	done
+	@echo "the new runs fail on the release's RTL: $$(cat $(ECO_NEW_RUNS:%=$(ECO_BASE_BENCH_DIR)/%.log) | grep -c 'BENCH FAIL') failures"
 
 # Synthesis of the patched RTL: the reference of the equivalence checks
 $(ECO)/synth/inputs.sum: top-stamp-always | $(ECO_SRC)/design.json
@@ -92,7 +104,7 @@ $(ECO)/synth/$(TOP_NAME).v: $(ECO)/synth/inputs.sum
 
 eco-synth: $(ECO)/synth/$(TOP_NAME).v
 
-# Gate patch on release 1.3's final database, then the scratch route of the
+# Gate patch on the release's final database, then the scratch route of the
 # changed nets and their wires spliced into the patched DEF
 ECO_SCRIPTS := $(TOP_FLOW) flow/common/read.tcl flow/common/save.tcl flow/$(TOP_NAME)/report.tcl
 
@@ -129,7 +141,7 @@ $(ECO_FINAL)/$(TOP_NAME).odb: $(ECO_FINAL)/inputs.sum
 $(ECO_FINAL)/$(TOP_NAME).def $(ECO_FINAL)/$(TOP_NAME).v: $(ECO_FINAL)/$(TOP_NAME).odb
 	@test -f $@
 
-# GDS: the change's own stream with release 1.3's fill, less the removed shapes
+# GDS: the change's own stream with the release's fill, less the removed shapes
 $(ECO_FINAL)/gds.sum: top-stamp-always | $(ECO_FINAL)/$(TOP_NAME).odb
 	@test -f $(TOP_BAND_GDS) || { echo "$(TOP_BAND_GDS) is missing: the partition has no GDS yet"; exit 1; }
 	@$(call top_stamp,$(ECO_FINAL)/$(TOP_NAME)_unfilled.def $(ECO_FINAL)/fill_removed.txt $(ECO_BASE_GDS) \
@@ -149,11 +161,9 @@ $(ECO_FINAL)/$(TOP_NAME).gds: $(ECO_FINAL)/gds.sum
 
 eco-layout: $(ECO_FINAL)/$(TOP_NAME).gds
 
-# The changed registers' fan-in cones, error flags and read data bit 4, in
-# the layout's netlist against the synthesized patched RTL. Release 1.3's
-# netlist must fail the same check.
-ECO_CONE_NETS := --net 'read_data_4=@u_loader.acknowledge_rdata[4]$$_DFFE_PP_:D' \
-	--net 'error_0=@u_loader.error[0]$$_DFFE_PP0P_:D' --net 'error_1=@u_loader.error[1]$$_DFFE_PP0P_:D'
+# The changed registers' fan-in cones (ECO_CONE_NETS, as --net
+# NAME=@REGISTER:PIN), in the layout's netlist against the synthesized
+# patched RTL. The release's netlist must fail the same check.
 
 # $(call eco_cone_job,DIR,NETLIST) writes both cones into DIR
 define eco_cone_job
@@ -175,12 +185,12 @@ eco-cones-test: $(ECO_BASE_DB) $(ECO)/synth/$(TOP_NAME).v
 	$(call eco_cone_job,$(ECO)/cones_base,$(TOP_DIR)/final/$(TOP_NAME).v)
 	status=0; ( $(call equivalence_cones,$(ECO)/cones_base,$(CELL_LIB_SLOW)) ) \
 		> $(ECO)/cones_base/run.log 2>&1 || status=$$?; \
-	[ $$status = 1 ] || { echo "release 1.3's cones were not told apart (exit $$status)"; exit 1; }
+	[ $$status = 1 ] || { echo "the release's cones were not told apart (exit $$status)"; exit 1; }
 	grep -m1 'NOT-EQUIVALENT' $(ECO)/cones_base/run.log
-	@echo "the cone check told release 1.3's netlist from the patched RTL"
+	@echo "the cone check told the release's netlist from the patched RTL"
 
-# Masks: only Metal1 to Metal3 and their vias differ from release 1.3, and
-# only on the changed nets
+# Masks: only ECO_MASKS differ from the release, and only on the changed
+# nets
 eco-masks: $(ECO_FINAL)/$(TOP_NAME).def
 	python3 scripts/eco_masks.py $(ECO_BASE_DEF) $< --layers $(ECO_MASKS) --nets $(ECO_PATCH_DIR)/changed_nets.txt \
 		| tee $(ECO_FINAL)/masks.txt
@@ -197,7 +207,7 @@ eco-masks-test: $(ECO_FINAL)/$(TOP_NAME).def
 eco-checks: eco-cones eco-cones-test eco-masks eco-masks-test
 
 # Sign-off of the change: its own configuration, with [frozen] against
-# release 1.3's final DEF. The partition's run comes first, as for the top.
+# the release's final DEF. The partition's run comes first, as for the top.
 signoff-eco: eco-layout $(ECO)/synth/$(TOP_NAME).v eco-sources
 	@if pgrep -af "[s]ignoff run" | grep -v -e ' --only ' -e ' --early '; then \
 		echo "a whole sign-off run is going, and only one runs at a time"; exit 1; fi
@@ -225,10 +235,10 @@ checks-eco: eco-layout eco-synth
 	$(MAKE) checks $(ECO_CHECK_VARS)
 	$(MAKE) eco-checks
 
-# The patch area with the changed nets alone, for the run record
-ECO_PICTURE_AREA := 15 70 165 360
-
-pictures: doc/images/thornback_dpd_eco_patch.png
+# The patch area (ECO_PICTURE_AREA) with the changed nets alone, for the
+# run record
+.PHONY: eco-picture
+eco-picture: doc/images/thornback_dpd_eco_patch.png
 
 doc/images/thornback_dpd_eco_patch.png: $(ECO_FINAL)/$(TOP_NAME).def scripts/layout_picture.tcl scripts/def_nets_only.py
 	mkdir -p $(@D)
@@ -237,16 +247,3 @@ doc/images/thornback_dpd_eco_patch.png: $(ECO_FINAL)/$(TOP_NAME).def scripts/lay
 		PICTURE_LEFS="$(PICTURE_PLATFORM)/lef/sg13g2_tech.lef $(PICTURE_PLATFORM)/lef/sg13g2_stdcell.lef $(PICTURE_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BUILD)/dpd_band/views/dpd_band.lef" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(ECO_FINAL)/picture.log; exit 1; }
-
-# Survivor 22 of the change's mutation run is mutant 21 of release 1.3's
-# (bit 1 of read_count inverted at its incrementer). make
-# equivalence-mutant proves it equal from reset on the patched loader too,
-# in a tree that holds the patched RTL and links the rest of the project.
-ECO_MUTANT_TREE := $(ECO)/mutant_tree
-
-.PHONY: equivalence-mutant-eco
-equivalence-mutant-eco: $(ECO_SRC)/design.json
-	rm -rf $(ECO_MUTANT_TREE) && mkdir -p $(ECO_MUTANT_TREE)/build
-	for entry in $$(ls -A | grep -v -x -e rtl -e build -e .git); do ln -s $(CURDIR)/$$entry $(ECO_MUTANT_TREE)/$$entry; done
-	cp -r $(ECO_SRC)/rtl $(ECO_MUTANT_TREE)/rtl
-	$(MAKE) -C $(ECO_MUTANT_TREE) equivalence-mutant BUILD=build

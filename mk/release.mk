@@ -15,27 +15,18 @@ SIGNOFF_BARS ?= --release
 signoff-band: final-band
 	signoff run signoff/dpd_band.toml $(SIGNOFF_BARS) --out $(BUILD)/signoff/dpd_band
 
-# Release 1.4 is the metal-only change on release 1.3's top: the partition,
-# release 1.3's layout, then the change and its own checks
+# The partition, then the top on its final views, then the own checks
 signoff: signoff-band
-	$(MAKE) final-top TOP_VIEW_SET=final
-	$(MAKE) signoff-eco TOP_VIEW_SET=final SIGNOFF_BARS="$(SIGNOFF_BARS)"
-	$(MAKE) checks-eco TOP_VIEW_SET=final
-
-# Release 1.3's own top, as it was signed off
-.PHONY: signoff-release-1.3
-signoff-release-1.3: signoff-band
 	$(MAKE) final-top TOP_VIEW_SET=final
 	$(MAKE) signoff-top TOP_VIEW_SET=final SIGNOFF_BARS="$(SIGNOFF_BARS)"
 	$(MAKE) checks
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with the
 # measured clock trunk report of each, whatever its verdict, then the
-# hand-off read back as integration reads it. The top is release 1.4's,
-# the metal-only change; HANDOFF_FINAL=$(TOP_DIR)/final HANDOFF_CHECK_VARS=
-# hands off release 1.3's.
-HANDOFF_FINAL ?= $(ECO_FINAL)
-HANDOFF_CHECK_VARS ?= $(ECO_CHECK_VARS)
+# hand-off read back as integration reads it. A metal-only change is handed
+# off with HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CHECK_VARS='$(ECO_CHECK_VARS)'.
+HANDOFF_FINAL ?= $(TOP_DIR)/final
+HANDOFF_CHECK_VARS ?=
 HANDOFF_CHECKS = $(or $(patsubst CHECKS=%,%,$(filter CHECKS=%,$(HANDOFF_CHECK_VARS))),$(CHECKS))
 
 handoff: final-band
@@ -53,7 +44,7 @@ handoff: final-band
 	cp $(HANDOFF_CHECKS)/clock_trunks_dpd_band.txt $(HANDOFF)/dpd_band/
 	cp $(HANDOFF_CHECKS)/clock_trunks_thornback_dpd.txt $(HANDOFF)/thornback_dpd/
 	$(MAKE) flat-timing-typ $(HANDOFF_CHECK_VARS)
-	$(MAKE) handoff-check
+	$(MAKE) handoff-check abstract-compare abstract-compare-test
 	$(MAKE) density
 	cp $(DENSITY)/dpd_band.txt $(HANDOFF)/dpd_band/density_dpd_band.txt
 	cp $(DENSITY)/thornback_dpd.txt $(HANDOFF)/thornback_dpd/density_thornback_dpd.txt
@@ -262,3 +253,41 @@ $(DENSITY)/$(1).txt: $(DENSITY_GDS_$(1)) scripts/density_summary.py
 endef
 $(foreach level,dpd_band thornback_dpd,$(eval $(call density_rule,$(level))))
 
+
+# Release 1.5 took release 1.4's change into rtl/: the difference between
+# rtl/ and release 1.4's patched sources, as make built them at its commit
+FOLD_BASE := deb9993
+FOLD := $(BUILD)/fold
+
+.PHONY: fold-diff
+fold-diff:
+	rm -rf $(FOLD) && mkdir -p $(FOLD)/base
+	git archive $(FOLD_BASE) rtl eco | tar -x -C $(FOLD)/base
+	patch -s -p1 -d $(FOLD)/base < $(FOLD)/base/eco/rtl.patch
+	mkdir -p $(FOLD)/fold && cp -r rtl $(FOLD)/fold/rtl
+	cd $(FOLD) && diff -ru base/rtl fold/rtl | sed -E 's/\t[0-9]{4}-.*$$//' > rtl.diff; [ $${PIPESTATUS[0]} -le 1 ]
+	cat $(FOLD)/rtl.diff
+	@echo "files changed: $$(grep -c '^+++ ' $(FOLD)/rtl.diff)"
+
+# The hand-off abstracts against release 1.3's: size, class, every pin's
+# shapes and the pin order must be equal. The tables were written from
+# release 1.3's hand-off by scripts/abstract_table.py.
+ABSTRACT_TABLES := tests/cases/abstract_dpd_band_1_3.txt tests/cases/abstract_thornback_dpd_1_3.txt
+ABSTRACT_TEST := $(HANDOFF)/check/abstract_test
+
+.PHONY: abstract-compare abstract-compare-test
+abstract-compare:
+	python3 scripts/abstract_table.py --lef $(HANDOFF)/dpd_band/dpd_band.lef --macro dpd_band \
+		--against tests/cases/abstract_dpd_band_1_3.txt
+	python3 scripts/abstract_table.py --lef $(HANDOFF)/thornback_dpd/thornback_dpd.lef --macro thornback_dpd \
+		--against tests/cases/abstract_thornback_dpd_1_3.txt
+
+# The same comparison with the clk pin moved by one track must fail
+abstract-compare-test:
+	mkdir -p $(ABSTRACT_TEST)
+	awk '/^  PIN clk$$/ { inside = 1 } inside && $$1 == "RECT" && !done { $$2 += 0.48; $$4 += 0.48; done = 1 } \
+		/^  END clk$$/ { inside = 0 } { print }' $(HANDOFF)/thornback_dpd/thornback_dpd.lef > $(ABSTRACT_TEST)/moved_clk.lef
+	! cmp -s $(HANDOFF)/thornback_dpd/thornback_dpd.lef $(ABSTRACT_TEST)/moved_clk.lef
+	! python3 scripts/abstract_table.py --lef $(ABSTRACT_TEST)/moved_clk.lef --macro thornback_dpd \
+		--against tests/cases/abstract_thornback_dpd_1_3.txt > $(ABSTRACT_TEST)/moved_clk.txt
+	grep -m 1 '^FAIL' $(ABSTRACT_TEST)/moved_clk.txt

@@ -7,7 +7,7 @@ import json
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--sources", required=True, help="folder of the patched rtl/, tb/ and model/")
-parser.add_argument("--test", action="append", default=["absent_index"], help="bench tests added by the change")
+parser.add_argument("--test", action="append", default=[], help="bench tests added by the change")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 

@@ -1,4 +1,4 @@
-# thornback_dpd sign-off settings shared by release 1.3's top and its metal-only change
+# thornback_dpd sign-off settings shared by the top and any metal-only change of it
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
