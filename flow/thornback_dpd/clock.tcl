@@ -69,21 +69,6 @@ foreach port $clock_ports {
     puts "$port: [llength $loads] loads now behind ${port}_pin_buffer"
   }
 }
-foreach port $clock_ports {
-  set bterm [$block findBTerm $port]
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1} continue
-  set iterm [lindex $loads 0]
-  set inst [$iterm getInst]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set input_box [$iterm getBBox]
-  set shift [expr {([$pin_box xMin] + [$pin_box xMax] - [$input_box xMin] - [$input_box xMax]) / 2}]
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $shift}] $y
-  puts "$port: [$inst getName] moved by [expr {$shift / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}] um to line up with the pin"
-}
-detailed_placement
-
 # Root strength
 # The builder's root buffer at the clk pin drives the trunk up the strip,
 # about 0.34 pF. At buf_8 it took 0.32 ns where buf_16 takes 0.19 ns, which
@@ -95,27 +80,41 @@ if {$root_cell ne $clock_root_strong} {
   $root swapMaster [[ord::get_db] findMaster $clock_root_strong]
   puts "clk: [$root getName] from $root_cell to $clock_root_strong"
 }
-detailed_placement
 
-# Legalizing moves the buffer by up to a few sites, and a pin a little to
-# the side was still left at the default width, so each pin then follows
-# its buffer's input.
+# The pins stay where the floorplan put them, so each pin's one buffer is
+# moved to the site that brings its input closest above the pin, and is
+# held there while the other cells are legalized around it.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set iterm [lindex $loads 0]
+  set inst [$iterm getInst]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set input_box [$iterm getBBox]
+  set shift [expr {([$pin_box xMin] + [$pin_box xMax] - [$input_box xMin] - [$input_box xMax]) / 2}]
+  set shift [expr {$site_width * round(double($shift) / $site_width)}]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus FIRM
+  puts "$port: [$inst getName] moved by [expr {$shift / double($dbu)}] um to line up with the pin"
+}
+detailed_placement
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   set loads [[$bterm getNet] getITerms]
   if {[llength $loads] != 1} continue
   set input_box [[lindex $loads 0] getBBox]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$input_box xMin] + [$input_box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  set width [expr {([$pin_box xMax] - [$pin_box xMin]) / double($dbu)}]
-  set height [expr {([$pin_box yMax] - [$pin_box yMin]) / double($dbu)}]
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $y] \
-    -pin_size [list $width $height] -force_to_die_boundary
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  puts [format "%s: pin at x %.2f um, its buffer's input at %.2f um" $port \
-    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $x]
+  set offset [expr {([$pin_box xMin] + [$pin_box xMax] - [$input_box xMin] - [$input_box xMax]) / 2.0 / $dbu}]
+  if {abs($offset) > 0.5 * $site_width / $dbu} {
+    error "$port: its buffer's input lies [format %.3f $offset] um beside the pin after legalizing"
+  }
+  [[lindex $loads 0] getInst] setPlacementStatus PLACED
+  puts [format "%s: pin at x %.2f um, its buffer's input %.2f um beside it" $port \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $offset]
 }
 
 # Partition pins

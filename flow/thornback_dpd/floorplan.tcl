@@ -122,55 +122,32 @@ foreach lower [lrange $partition_boxes 0 end-1] upper [lrange $partition_boxes 1
 }
 
 # Pins
-# Each stream enters on the west edge and leaves on the east edge beside
-# its partition, a chain's valid and frame enter by the channel between its
-# two partitions, and the rest enters on the south edge.
-set pin_gap 50.0
-foreach name $partition_order box $partition_boxes index [lsearch -all $partition_order *] {
-  lassign $box llx lly urx ury
-  set chain [expr {$index / 2}]
-  set band [expr {$index % 2}]
-  set stream chain${chain}_band${band}
-  set low [expr {$band == 1 ? $lly + $pin_gap : $lly}]
-  set high [expr {$band == 0 ? $ury - $pin_gap : $ury}]
-  set_io_pin_constraint -pin_names [port_names in_${stream}_*] -region left:$low-$high
-  set outputs [port_names out_${stream}_*]
-  if {$band == 0} {
-    lappend outputs {*}[port_names [list out_chain${chain}_valid out_chain${chain}_frame]]
+# The pins are release 1.3's, which integration has in its abstract. Each
+# stream enters on the west edge and leaves on the east edge beside its
+# partition, a chain's valid and frame enter by the channel between its two
+# partitions, and the rest enters on the south edge, with the clock pins
+# near the middle where the trunk starts north. The table was written from
+# release 1.3's final DEF, where the pin placer and the clock stage had put
+# them, and every port must be in it.
+set pin_table [open $pin_table_file]
+set placed_pins {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "$pin_table_file: no port $name"
   }
-  set_io_pin_constraint -pin_names $outputs -region right:$lly-$ury
-  if {$band == 0} {
-    set upper [lindex $partition_boxes [expr {$index + 1}]]
-    set_io_pin_constraint -pin_names [port_names [list in_chain${chain}_valid in_chain${chain}_frame]] \
-      -region left:[expr {$ury - $pin_gap}]-[expr {[lindex $upper 1] + $pin_gap}]
-  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_pins $name
 }
-# The clock pins sit near the middle of the south edge, where the trunk
-# starts north through the west strip, each with a free stretch on both
-# sides: between close neighbours the router leaves a clock pin sideways at
-# the default width before the trunk rule can apply. Resets and scan pins
-# take the stretch to the west, the register port the one to the east.
-set south_high [expr {$partition_llx + $partition_width / 4}]
-set south_low [expr {$core_llx + 5}]
-set clock_pin_gap 20.0
-set clock_pin_x [expr {($south_low + $partition_llx) / 2}]
-set other_south_pins [lsort -unique [port_names $south_pins]]
-foreach port $clock_ports index [lsearch -all $clock_ports *] {
-  set other_south_pins [lsearch -all -inline -not -exact $other_south_pins $port]
-  set x [expr {$clock_pin_x + 2 * $index * $clock_pin_gap}]
-  set_io_pin_constraint -pin_names $port -region bottom:$x-[expr {$x + 1.0}]
-}
-set west_south_pins [port_names {rst_n reg_rst_n scan_*}]
-set east_south_pins {}
-foreach port $other_south_pins {
-  if {$port ni $west_south_pins} {
-    lappend east_south_pins $port
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed_pins} {
+    error "port [$bterm getName] is not in $pin_table_file"
   }
 }
-set_io_pin_constraint -pin_names $west_south_pins -region bottom:$south_low-[expr {$clock_pin_x - $clock_pin_gap}]
-set_io_pin_constraint -pin_names $east_south_pins \
-  -region bottom:[expr {$clock_pin_x + (2 * [llength $clock_ports] - 1) * $clock_pin_gap}]-$south_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+puts "pins: [llength $placed_pins] placed from $pin_table_file"
 
 # Scan swap and clock gate test enables
 set swapped [swap_scan_flops $scan_pairs $scan_enable_port]

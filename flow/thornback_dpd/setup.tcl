@@ -86,7 +86,7 @@ set region_net_pins 16
 set signal_layers Metal1-Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set south_pins {reg_* clk rst_n reg_clk reg_rst_n scan_*}
+set pin_table_file flow/thornback_dpd/pins.tsv
 
 # Power grid
 # TopMetal1 straps run over the strips only; TopMetal2 straps cross the
@@ -119,6 +119,8 @@ set scan_tail_clock reg_clk
 set lockup_cell sg13g2_dllrq_1
 set lockup_name scan_lockup
 set scan_out_buffer sg13g2_buf_2
+# Chain 7 leaves through a gate with scan_en, as the partitions' chains do
+set scan_out_gate sg13g2_and2_2
 # First stages of synchronizers, which may not end a chain or a chain's part
 set scan_sync_first_stages {*_sync.stage1_q* u_core_reset.stage1_q* u_register_reset.stage1_q* u_core_reset_seen.stage1_q*}
 set clock_gate_cells {sg13g2_slgcp_1}
