@@ -152,12 +152,15 @@ set partition_clock_pin clk
 set partition_clock_stages 3
 # The builder balances the partition pins by the views' latest insertion
 # path, so the top's registers end up behind the partitions' middle. The
-# chains aim the partitions' registers 0.3 ns ahead of the top's own, which
-# puts the mean over all registers, 70% of them in the partitions, at the
-# interface's nominal once routed. The clock stage sizes them on placement
-# estimates and the closing stage sizes them again on extracted wires. A
-# chain of three at 0.1 ns ahead put the mean 0.2 ns late.
-set partition_clock_aim -0.30
+# chains aim the middle of the partitions' registers 0.2 ns ahead of the
+# top's own, which puts the mean over all registers, 70% of them in the
+# partitions, between the interface's two nominals once routed. The tree's
+# fast-to-slow ratio is about 0.45 against the nominals' 0.41, so the mean
+# sits best near 2.07 / 0.93 ns, about 0.04 ns inside at both corners. The
+# clock stage sizes the chains on placement estimates and the closing stage
+# sizes them again on extracted wires. With 0.3 ns ahead, release 1.5's
+# first layout on release 1.3's pins read 2.024 / 0.910 ns.
+set partition_clock_aim -0.20
 set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Limits, flat over every register and SRAM clock pin
 set clock_insertion_limit 5.1
