@@ -64,7 +64,7 @@ check_failure = grep -E -- '$(3)' $(1) > /dev/null || { echo "no failure like '$
 checks: clock-insertion clock-trunks flat-timing scan-shift reset-x bench-band-netlist chains-top
 
 checks-test: clock-insertion-test clock-trunks-test flat-timing-test flat-timing-fill-test scan-shift-test reset-x-test \
-	bench-band-netlist-test bench-top-scan-test chains-top-test
+	bench-band-netlist-test bench-top-scan-test chains-top-test pin-table-test
 
 # Clock insertion and spread (review R7)
 CLOCK_INSERTION_SETTINGS = CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_COUNT=12 CHECK_CLOCKS="clk reg_clk" \

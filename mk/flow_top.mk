@@ -137,6 +137,14 @@ $(TOP_DIR)/place/$(TOP_NAME).odb: $(TOP_DIR)/place/inputs.sum
 $(TOP_DIR)/place/$(TOP_NAME).def: $(TOP_DIR)/place/$(TOP_NAME).odb
 	@test -f $@
 
+# The floorplan's check that the pins stand where the pin table puts them,
+# seen to fail against a table of a die 1.44 um narrower
+.PHONY: pin-table-test
+pin-table-test: $(TOP_DIR)/floorplan/$(TOP_NAME).odb
+	$(call top_layout,scripts/pin_table_test.tcl,$(TOP_DIR)/floorplan/pin_table_test.log) > /dev/null \
+		|| { grep 'FAIL\|Error' $(TOP_DIR)/floorplan/pin_table_test.log; exit 1; }
+	grep '^outline as built\|^table of a die\|^pin table check' $(TOP_DIR)/floorplan/pin_table_test.log
+
 # The floorplan's lane check, seen to fail on lanes moved 1 um
 .PHONY: lanes-check-test
 lanes-check-test: $(TOP_DIR)/floorplan/$(TOP_NAME).odb

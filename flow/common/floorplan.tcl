@@ -184,3 +184,38 @@ proc lane_strap_findings {instance_names lanes layer_name tolerance} {
   }
   list $crossings $findings
 }
+
+# A pin table: name, layer, centre x and y, width and height in um, one pin
+# a line, with comment lines
+proc read_pin_table {file} {
+  set table {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend table $line
+  }
+  close $channel
+  return $table
+}
+
+# Names of the table's pins whose first shape in the block is not where the
+# table puts it, within 1 nm: the pin placer moves a pin onto the die's edge,
+# so a pin table written from another outline comes out moved
+proc pins_off_table {block table} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set found {}
+  foreach row $table {
+    lassign $row name layer x y width height
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set placed [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+      [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+    foreach want [list $x $y $width $height] got $placed {
+      if {abs($want - $got) > 0.001} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}

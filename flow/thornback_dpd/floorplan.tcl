@@ -51,7 +51,8 @@ proc port_names {patterns} {
 # Outline
 # The column is as tall as the four partitions and their channels. The west
 # strip is as wide as the top's own cells need at its utilization over that
-# height, and the east strip holds one pair of TopMetal1 straps.
+# height, or as wide as setup.tcl fixes it, and the east strip holds one pair
+# of TopMetal1 straps.
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_object [$lib findSite $site]
@@ -67,6 +68,16 @@ lassign [netlist_area $scan_pairs] cell_area macro_area
 set pitch [round_up [expr {$partition_height + $channel}] $row_height]
 set column_height [round_up [expr {($streams - 1) * $pitch + $partition_height}] $row_height]
 set west_width [round_up [expr {$cell_area / $strip_utilization / $column_height}] $site_width]
+if {[info exists west_strip_width]} {
+  set fixed_utilization [expr {$cell_area / ($west_strip_width * $column_height)}]
+  puts [format "outline: west strip fixed at %.2f um, %.2f um at %.0f%%; own cells fill it to %.2f%%" \
+    $west_strip_width $west_width [expr {100 * $strip_utilization}] [expr {100 * $fixed_utilization}]]
+  if {$fixed_utilization > $strip_utilization_max} {
+    error [format "the own cells fill the fixed west strip to %.2f%%, over %.0f%%" \
+      [expr {100 * $fixed_utilization}] [expr {100 * $strip_utilization_max}]]
+  }
+  set west_width $west_strip_width
+}
 set east_width [round_up [expr {$topmetal1_pitch + $topmetal1_width}] $site_width]
 set column_width [round_up [expr {$partition_width + 2 * $partition_halo}] $site_width]
 set core_width [expr {$west_width + $column_width + $east_width}]
@@ -129,25 +140,29 @@ foreach lower [lrange $partition_boxes 0 end-1] upper [lrange $partition_boxes 1
 # near the middle where the trunk starts north. The table was written from
 # release 1.3's final DEF, where the pin placer and the clock stage had put
 # them, and every port must be in it.
-set pin_table [open $pin_table_file]
+set pin_table [read_pin_table $pin_table_file]
 set placed_pins {}
-while {[gets $pin_table line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  lassign $line name layer x y width height
+foreach row $pin_table {
+  lassign $row name layer x y width height
   if {[$block findBTerm $name] eq "NULL"} {
     error "$pin_table_file: no port $name"
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   lappend placed_pins $name
 }
-close $pin_table
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   if {[$bterm getName] ni $placed_pins} {
     error "port [$bterm getName] is not in $pin_table_file"
   }
 }
-puts "pins: [llength $placed_pins] placed from $pin_table_file"
+# The pin placer moves a pin onto the die's edge, so on another outline
+# than release 1.3's the table's pins come out moved
+set moved [pins_off_table $block $pin_table]
+if {[llength $moved]} {
+  error "[llength $moved] pins not where $pin_table_file puts them: [lrange $moved 0 4]"
+}
+puts "pins: [llength $placed_pins] placed from $pin_table_file, each where it puts them"
 
 # Scan swap and clock gate test enables
 set swapped [swap_scan_flops $scan_pairs $scan_enable_port]

@@ -56,6 +56,14 @@ set dont_use {sg13g2_dlygate4sd* sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 s
 # The east strip holds the output buffers and one pair of TopMetal1 straps.
 set partition_order {u_chain0_band0 u_chain0_band1 u_chain1_band0 u_chain1_band1}
 set strip_utilization 0.54
+# The outline is release 1.3's, so that the LEF and the pins stay as they
+# are: the west strip keeps the 169.92 um that 54% gave then. Release 1.5's
+# own cells, with the absent-index logic that release 1.4 made of spares,
+# would round up to 171.36 um at 54%, so they fill the fixed strip to 54.3%.
+# The floorplan stops past 55%, where a wider strip and a new outline must be
+# weighed.
+set west_strip_width 169.92
+set strip_utilization_max 0.55
 set channel 20.0
 set partition_halo 4.8
 set core_margin {10.08 11.34}
