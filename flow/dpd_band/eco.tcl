@@ -44,6 +44,8 @@ if {$setup >= 0 && $hold >= 0 && $rules == 0} {
   global_connect
   check_placement -verbose
   route_in_detail $reports/route_drc.rpt $route_time_limit
+  reroute_trunks eco [list $tech_lef {*}$lefs] [list $clock_port] {} $trunk_rounds $diode_cell \
+    [list apply {{limit report} { route_in_detail $report $limit }} $route_time_limit]
   check_routed_design $reports/drc.rpt
   set markers [count_drc_markers $reports/drc.rpt]
   puts "router markers: $markers"

@@ -56,6 +56,12 @@ if {[sta::worst_slack -max] < $worst_slack_limit} {
 route_in_detail $reports/route_drc.rpt $route_time_limit
 puts "detailed route done at [stage_time] s"
 
+# Narrowed trunks (flow/common/trunks.tcl). Release 1.5's first route left
+# the clk port's net narrow for 4.62 um on Metal4 beside in_region[0]'s pin
+# wires, where a Metal5 via pad of the grid sits on the pin's row.
+reroute_trunks route [list $tech_lef {*}$lefs] [list $clock_port] {} $trunk_rounds $diode_cell \
+  [list apply {{limit report} { route_in_detail $report $limit }} $route_time_limit]
+
 # Antennas
 set violations [check_antennas -report_file $reports/antenna.rpt]
 if {$violations} {

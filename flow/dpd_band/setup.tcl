@@ -127,3 +127,5 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_hold_margin 0.03
 # Detailed routing stops after an hour, to end a run that does not converge.
 set route_time_limit 3600
+# Rounds of rerouting for trunks that the router narrowed
+set trunk_rounds 3

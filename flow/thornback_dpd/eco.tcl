@@ -31,50 +31,14 @@ if {[info commands hold_net_layers] ne ""} {
   puts "clock trunks: [llength $trunks] nets, held by the clock layer range alone"
 }
 
-# Narrowed trunks
-# Where other wires crowd it, the router narrows a trunk to the default width.
-# Each such trunk is routed anew together with the nets beside the narrowed
-# piece, which then find their way around it. Returns whether any was.
+# Narrowed trunks (flow/common/trunks.tcl), routed in detail with the
+# stage's iteration limit. Returns whether any was rerouted.
 proc reroute_narrowed_trunks {label} {
-  global reports tech_lef lefs clock_ports partition_cell trunk_rounds route_iterations diode_cell
-  set block [ord::get_db_block]
-  set trunk_lefs [concat {*}[lmap lef [list $tech_lef {*}$lefs] { list --lef $lef }]]
-  set trunk_clocks [concat {*}[lmap port $clock_ports { list --clock $port }]]
-  set rerouted 0
-  for {set round 1} {$round <= $trunk_rounds} {incr round} {
-    write_def $reports/trunks_${label}_$round.def
-    set found [exec python3 scripts/trunk_neighbours.py --def $reports/trunks_${label}_$round.def {*}$trunk_lefs \
-      {*}$trunk_clocks --partition $partition_cell]
-    file delete $reports/trunks_${label}_$round.def
-    if {[string trim $found] eq ""} {
-      puts "trunks, $label: none narrowed after round [expr {$round - 1}]"
-      break
-    }
-    set nets {}
-    foreach line [split [string trim $found] \n] {
-      set names [lassign $line trunk layer run]
-      puts "trunks, $label, round $round: $trunk narrowed for $run um on $layer, beside [llength $names] nets"
-      lappend nets $trunk {*}$names
-    }
-    global_route -start_incremental
-    foreach name [lsort -unique $nets] {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/route_drc_trunks_${label}_$round.rpt -droute_end_iter $route_iterations -verbose 1
-    set rerouted 1
-  }
-  if {$rerouted} {
-    if {[check_antennas -report_file $reports/antenna_trunks_$label.rpt]} {
-      repair_antennas $diode_cell
-      detailed_route -output_drc $reports/route_drc_trunks_${label}_antenna.rpt -droute_end_iter $route_iterations -verbose 1
-    }
-    global_connect
-  }
-  return $rerouted
+  global tech_lef lefs clock_ports partition_cell trunk_rounds route_iterations diode_cell
+  reroute_trunks $label [list $tech_lef {*}$lefs] $clock_ports [list $partition_cell] $trunk_rounds $diode_cell \
+    [list apply {{iterations report} {
+      detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+    }} $route_iterations]
 }
 
 # Trunks first, since rerouting one moves the clock under every repair
