@@ -107,10 +107,28 @@ estimate_parasitics -global_routing
 
 # Rerouting the repaired nets can send a few of them round crowded gcells,
 # and such a net then misses its slew by far (4.4 ns, 2.3 ns of wire, in
-# one layout of the 54% strip). They get another round of repair.
-for {set round 1} {$round <= 2 && ([sta::worst_slack -max] < 0 || [sta::max_slew_violation_count] > 0)} {incr round} {
-  puts [format "global route, extra repair %d: setup %.3f ns, %d slew violations" $round \
-    [sta::worst_slack -max] [sta::max_slew_violation_count]]
+# one layout of the 54% strip). They get another round of repair, up to two,
+# while setup fails or a data net misses its slew. The clock nets' slews at
+# global route are no reason for a round: the repairs leave the tree alone,
+# and its estimates read high here. In release 1.5's second layout a round
+# run for them alone rerouted a data net 2.7 ns long after the first two had
+# met setup.
+proc data_slew_violations {} {
+  set block [ord::get_db_block]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set count 0
+  foreach line [split $text \n] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set iterm [$block findITerm [lindex $line 0]]
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      incr count
+    }
+  }
+  return $count
+}
+for {set round 1} {$round <= 2 && ([sta::worst_slack -max] < 0 || [data_slew_violations] > 0)} {incr round} {
+  puts [format "global route, extra repair %d: setup %.3f ns, %d slew violations, %d on data nets" $round \
+    [sta::worst_slack -max] [sta::max_slew_violation_count] [data_slew_violations]]
   global_route -start_incremental
   repair_design
   repair_timing -setup
@@ -118,6 +136,8 @@ for {set round 1} {$round <= 2 && ([sta::worst_slack -max] < 0 || [sta::max_slew
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+puts [format "global route, after repair: setup %.3f ns, %d slew violations, %d on data nets" \
+  [sta::worst_slack -max] [sta::max_slew_violation_count] [data_slew_violations]]
 report_stage_timing $reports/global_repaired
 report_top_clocks $reports/global_tree.txt
 puts [format "global route repaired at %d s: setup %.3f ns, hold %.3f ns" [stage_time] \
