@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--gate", action="append", default=["sg13g2_slgcp_1", "sg13g2_lgcp_1"])
+    parser.add_argument("--boxes", help="also write each narrowed piece as: net layer x1 y1 x2 y2 (um)")
     options = parser.parse_args()
 
     library = Library()
@@ -60,6 +61,11 @@ def main():
                     beside.add(other.name)
                     break
         print(f"{name} {segment[0]} {length(segment):.2f} {' '.join(sorted(beside))}")
+
+    if options.boxes:
+        with open(options.boxes, "w") as out:
+            for name, segment in narrowed:
+                out.write(f"{name} {segment[0]} {' '.join(f'{value:.3f}' for value in segment[2:6])}\n")
 
 
 if __name__ == "__main__":

@@ -86,7 +86,7 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d design rule violations, re
 # the middle of its partition's registers closest to the aim.
 set signatures {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set signatures [$net getName] [net_signature $net]
   }
 }
@@ -136,6 +136,63 @@ foreach name $partition_order {
     [join [lmap buffer $chain { string map {sg13g2_ {}} [[$buffer getMaster] getName] }] " "] \
     [expr {[partition_centre $pin slow] - $partition_aim}] $before]
 }
+
+# Clock nets over the slew limit
+# The builder sizes and places the tree's buffers on placement estimates and
+# default-width wires, and the repairs leave the tree alone. A tree net that
+# runs a long way up the strip can then miss the clock slew limit at its far
+# loads on extracted wires: in release 1.5's second layout clknet_1_0__f_clk
+# ran 2.3 mm from a buf_8 at y 1,690 um to two leaf buffers near y 730 um,
+# which saw 0.44 ns against 0.40 ns (a stronger driver only moved the miss to
+# its own input). Each such net gets a buffer halfway between its driver and
+# the far loads, which it then drives alone, with the trunk rule and layers.
+# The rounds below place the buffers and route the nets anew.
+set clock_splits {}
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set far {}
+foreach line [split $slews \n] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set iterm [$block findITerm [lindex $line 0]]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  dict lappend far [$net getName] $iterm
+}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+dict for {name loads} $far {
+  set net [$block findNet $name]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq {} || [llength $loads] == [llength [$net getITerms]] - 1} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+  set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+  set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $clock_root_strong -load_pins $pins \
+    -location [list $x $y] -buffer_name ${name}_split -net_name ${name}_split_net]]]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set split_net [$iterm getNet] }
+  }
+  $split_net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$split_net getName]
+  if {[info commands hold_net_layers] ne ""} {
+    hold_net_layers [list [$split_net getName]] $clock_trunk_layers
+  }
+  lappend clock_splits $name
+  puts [format "clock slew: %s, %d of its loads behind %s at %.1f, %.1f um" $name [llength $loads] \
+    [$buffer getName] $x $y]
+}
+incr chain_swaps [llength $clock_splits]
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set rules [design_rule_violations]
@@ -163,7 +220,7 @@ while {1} {
     if {$eco_round > 1} {
       set signatures {}
       foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL"} {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
           dict set signatures [$net getName] [net_signature $net]
         }
       }
@@ -214,7 +271,7 @@ while {1} {
 
     set touched 0
     foreach net [$block getNets] {
-      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
       set name [$net getName]
       if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
         odb::dbWire_destroy [$net getWire]

@@ -191,7 +191,10 @@ set extraction_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # by the spread of the kit's maximum and minimum rule sets, as sign-off does.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_hold_margin 0.03
-set eco_rounds 2
+# Rounds of repair on extracted wires. A round's reroute can leave a data
+# net over its slew: in release 1.5's second layout the second round left an
+# inv_1 driving 682 um round crowded gcells to a load 295 um away (1.01 ns).
+set eco_rounds 3
 # Cells are sized on estimated wires until routing is done, and these read
 # the paths that end up worst as much as 0.55 ns too well. A path that met
 # there is not sized for speed again, so the closing repair on extracted
