@@ -7,8 +7,9 @@
 # of the change (ECO_NEW_RUNS, ECO_BASE_MESSAGES, ECO_CONE_NETS,
 # ECO_PICTURE_AREA). Only the nets whose pins changed are routed again, on
 # ECO_LAYERS, and every other wire, cell and fill shape of the release
-# stays. Its sign-off configuration is signoff/thornback_dpd_eco.toml.
-# Release 1.4 is such a change, at commit deb9993. Release 1.5 has none.
+# stays. A change brings its sign-off configuration,
+# signoff/thornback_dpd_eco.toml, with [frozen] against the release's final
+# DEF, as release 1.4's did at commit deb9993. Release 1.5 has no change.
 
 ECO_DIR ?= eco
 ECO := $(BUILD)/eco

@@ -82,8 +82,11 @@ if {$root_cell ne $clock_root_strong} {
 }
 
 # The pins stay where the floorplan put them, so each pin's one buffer is
-# moved to the site that brings its input closest above the pin, and is
-# held there while the other cells are legalized around it.
+# moved to the site that brings its input closest above the pin, in the
+# core's first row for a pin on the south edge, and is held there while the
+# other cells are legalized around it. Left where the builder put it, the
+# clk root stood 242 um north of its pin in release 1.5's first layout on
+# release 1.3's outline, and that port wire took 0.129 ns of the latency.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach port $clock_ports {
@@ -97,6 +100,16 @@ foreach port $clock_ports {
   set shift [expr {([$pin_box xMin] + [$pin_box xMax] - [$input_box xMin] - [$input_box xMax]) / 2}]
   set shift [expr {$site_width * round(double($shift) / $site_width)}]
   lassign [$inst getLocation] x y
+  set die [$block getDieArea]
+  if {[$pin_box yMin] == [$die yMin]} {
+    set core_bottom [[$block getCoreArea] yMin]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $core_bottom} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    set y $core_bottom
+  }
   $inst setLocation [expr {$x + $shift}] $y
   $inst setPlacementStatus FIRM
   puts "$port: [$inst getName] moved by [expr {$shift / double($dbu)}] um to line up with the pin"

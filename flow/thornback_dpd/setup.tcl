@@ -152,23 +152,30 @@ set clock_max_fanout 8
 set clock_root_buffer sg13g2_buf_8
 set clock_root_strong sg13g2_buf_16
 # Left to choose from every size, the builder put buf_1 and buf_2 at inner
-# levels of the top's own tree, 0.3 to 0.47 ns each at the slow corner.
-set clock_tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+# levels of the top's own tree, 0.3 to 0.47 ns each at the slow corner. On
+# release 1.3's outline with release 1.5's cells, buf_8 at the first level
+# drove 1.6 mm of trunk in 0.415 ns and the clk mean came out at 2.555 /
+# 1.167 ns; with buf_16 alone the builder's tree reads 0.29 ns faster at the
+# top's registers on placement estimates.
+set clock_tree_buffers {sg13g2_buf_16}
 set clock_max_skew 0.25
 set clock_max_slew 0.2
 set partition_clock_pin clk
 set partition_clock_stages 3
 # The builder balances the partition pins by the views' latest insertion
 # path, so the top's registers end up behind the partitions' middle. The
-# chains aim the middle of the partitions' registers 0.2 ns ahead of the
+# chains aim the middle of the partitions' registers 0.16 ns ahead of the
 # top's own, which puts the mean over all registers, 70% of them in the
 # partitions, between the interface's two nominals once routed. The tree's
 # fast-to-slow ratio is about 0.45 against the nominals' 0.41, so the mean
-# sits best near 2.07 / 0.93 ns, about 0.04 ns inside at both corners. The
-# clock stage sizes the chains on placement estimates and the closing stage
-# sizes them again on extracted wires. With 0.3 ns ahead, release 1.5's
-# first layout on release 1.3's pins read 2.024 / 0.910 ns.
-set partition_clock_aim -0.20
+# sits best near 2.07 / 0.93 ns, a few hundredths inside at both corners.
+# A chain adds a whole buffer at a time, about 0.28 ns at the slow corner on
+# extracted wires, 0.05 ns of the mean, so the aim picks how many each
+# partition gets: on release 1.5's tree 0.20 ns ahead gave one buffer fewer
+# at one partition and a mean of 2.009 / 0.908 ns, and 0.03 ns ahead four
+# more and 2.234 / 1.042 ns. The closing stage sizes them again on
+# extracted wires.
+set partition_clock_aim -0.16
 set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Limits, flat over every register and SRAM clock pin
 set clock_insertion_limit 5.1
