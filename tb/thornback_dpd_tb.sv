@@ -2962,6 +2962,76 @@ module thornback_dpd_tb;
     endcase
   endtask
 
+  // A COEF_DATA write to a chain whose swap is armed, cut by reg_rst_n a
+  // given number of reg_clk and then clk edges after reg_req rises. The core
+  // either never takes it or refuses it, so COEF_ADDR stays put either way
+  // and only the error bit tells the two apart. Outcome: 0 dropped, 1
+  // refused, 2 refused and acknowledged before the reset.
+  task automatic cut_armed_write(input int p, input int region_index, input bit present, input int reg_edges,
+                                 input int clk_edges, output int outcome);
+    int c = p / 2;
+    int index = present ? coef_count - 1 : test_range(coef_count, 7);
+    bit bank = bank_pointer[c];
+    logic [13:0] first_address = coef_addr_of(p, region_index, index);
+    logic [31:0] status;
+    logic [31:0] address;
+    int unsigned id;
+    bit cut;
+    bit failed;
+    bit stepped;
+    string what;
+
+    write_register(ADDR_STATUS, 32'h0001_3000);
+    set_coef_addr(p, region_index, index);
+
+    // Wait for the last acknowledge to cross back low, so that the port
+    // takes the write at the first reg_clk edge. The core then takes a write
+    // that the reset has already withdrawn only for a cut in one clk cycle,
+    // which the step of 1 reg_clk and 1 clk edge hits.
+    wait_reg(3);
+    id = post_unchecked_write(ADDR_COEF_DATA, test_rand());
+    wait (raised >= id);
+    wait_reg(reg_edges);
+    wait_clk(clk_edges);
+    #0.8;
+    reg_rst_n = 0;
+    wait_request(id);
+    cut = completed_aborted;
+    failed = completed_failed;
+    wait_reg(2);
+    #0.8;
+    reg_rst_n = 1;
+
+    // Error bit and COEF_ADDR, read with the reset-seen bit still set
+    read_unchecked(ADDR_STATUS, status);
+    read_unchecked(ADDR_COEF_ADDR, address);
+    what = $sformatf("a write to %s index %0d of armed partition %0d cut by reg_rst_n %0d reg_clk and %0d clk edges after reg_req rose",
+                     present ? "present" : "absent", index, p, reg_edges, clk_edges);
+    stepped = one_step(first_address, address[13:0]);
+    if (address[13:0] === first_address && status[13:12] === 2'(1 << c))
+      outcome = cut ? 1 : 2;
+    else if (address[13:0] === first_address && status[13:12] === 2'b00)
+      outcome = 0;
+    else
+      outcome = 3;
+    if (outcome == 3)
+      fail($sformatf("STATUS %h and COEF_ADDR %h from %h after %s: error bits %b, COEF_ADDR %s", status,
+                     address, first_address, what, status[13:12],
+                     stepped ? "one step on" : address[13:0] === first_address ? "left" : "moved elsewhere"));
+    else if (!cut && outcome == 0)
+      fail($sformatf("STATUS %h after %s: no error bit, though acknowledged before the reset", status, what));
+    require(cut || !failed, $sformatf("%s: acknowledged as failed before the reset", what));
+    require(status[c] === 1'b1 && status[4 + c] === bank,
+            $sformatf("STATUS %h after %s: chain %0d %s", status, what, c,
+                      status[c] !== 1'b1 ? "no longer armed" : "swapped with no marker"));
+
+    // The model takes what was read, so that a fault is reported once
+    sticky[0] = status[12];
+    sticky[1] = status[13];
+    coef_addr = address[13:0];
+    require(status === status_value(), $sformatf("STATUS %h after %s, expected %h", status, what, status_value()));
+  endtask
+
   // An absent-index write posted just after a reg_clk edge, and the marker
   // that takes the chain's armed swap a given number of clk edges later, or
   // earlier for a negative offset. The chain's gap falls a given number of
@@ -3063,6 +3133,9 @@ module thornback_dpd_tb;
     realtime earliest_performed [2];
     int outcomes [2][2] = '{'{0, 0}, '{0, 0}};
     string pattern [2] = '{"", ""};
+    bit present;
+    int armed_outcomes [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+    string armed_pattern [2] = '{"", ""};
 
     set_traffic(TRAFFIC_PERIODIC);
     frames_random = 0;
@@ -3155,6 +3228,37 @@ module thornback_dpd_tb;
     end
     require(outcomes[0][0] > 0 && outcomes[0][1] > 0 && outcomes[1][0] > 0 && outcomes[1][1] > 0,
             "bench: the writes against the swap did not end both ways on both chains");
+
+    // Writes to an armed chain cut by reg_rst_n, swept as the unarmed ones
+    // above, at absent and present indices in turn. The chain stays armed
+    // through the resets, its shadow bank keeps what was loaded, and the
+    // next marker takes the swap.
+    for (int c = 0; c < 2; c++) begin
+      control_write(32'(1) << c);
+      for (int step = 0; step < 24; step++) begin
+        p = 2 * c + test_range(0, 1);
+        present = (step + c) % 2;
+        cut_armed_write(p, spare[c], present, step / 3, step % 3, outcome);
+        armed_outcomes[present][outcome]++;
+        armed_pattern[c] = {armed_pattern[c], outcome == 0 ? "D" : outcome == 1 ? "R" : outcome == 2 ? "A" : "X"};
+      end
+      clear_reset_seen();
+      for (p = 2 * c; p < 2 * c + 2; p++)
+        check_neighbours(p, spare[c], $sformatf("writes to armed chain %0d cut by reg_rst_n", c));
+      request_frame(c);
+      wait_clk(12);
+      read_unchecked(ADDR_STATUS, data);
+      require(data === status_value(),
+              $sformatf("STATUS %h after the marker that followed writes to armed chain %0d cut by reg_rst_n, expected %h",
+                        data, c, status_value()));
+    end
+    for (int c = 0; c < 2; c++)
+      $display("NOTE writes to armed chain %0d cut by reg_rst_n 0 to 7 reg_clk and 0 to 2 clk edges after reg_req rose: %s (D dropped, R refused, A refused and acknowledged before the reset)",
+               c, armed_pattern[c]);
+    for (int kind = 0; kind < 2; kind++)
+      require(armed_outcomes[kind][0] > 0 && armed_outcomes[kind][1] > 0,
+              $sformatf("bench: writes to %s indices of armed chains cut by reg_rst_n did not end both dropped and refused",
+                        kind ? "present" : "absent"));
 
     // Both absent indices of every partition, in a region that its chain's
     // samples reach. The two regions from there on are loaded in every
