@@ -133,3 +133,24 @@ checks-1.4,2026-12-21,thornback_dpd,own checks,0.175,0.000,0.045,,,,,deb9993 fre
 release-1.4,2026-12-21,both,release,,,,,,,,deb9993 fresh clone with an empty build; make -k signoff in 52 min 59 s; dpd_band and the change SIGNOFF PASS under --release with density; every own check passes; release 1.3's final top DEF and the change's final DEF equal to the project build's
 handoff-1.4,2026-12-21,both,hand-off views,1.433,0.000,0.101,,,,,deb9993 release build; make handoff of release 1.4's top in 12 min 22 s; every read-back and handoff-check pass; models' clk latency 2.099 / 0.950 ns; model port timing within 0.021 ns of flat; typical flat setup +1.433 ns and hold +0.101 ns (shift); abstract equal to release 1.3's but for Metal1 obstructions (9 blocks became 6)
 ci-98a79c0,2026-12-21,both,CI (make test),,,,,,,,98a79c0 fresh clone with an empty HOME; .ci/run passed in 637 s (10 min 37 s); the patched bench's 12 runs; absent_index fails on release 1.3's RTL; the change's sign-off bench and mutants; mutant 22 proved on the patched loader
+fold-1.5,2026-12-21,both,RTL fold,,,,,,,,79d920e make fold-diff: rtl/ against deb9993's rtl/ with eco/rtl.patch applied; 1 file differs (coefficient_loader.sv) in the identifier's four lines
+ci-79d920e,2026-12-21,both,CI (make test),,,,,,,,79d920e fresh clone with an empty HOME; .ci/run passed in 601 s; absent_index caught all 10 faults; partition bench on the placed netlist passes
+band-record-1.5,2026-12-21,dpd_band,sign-off,0.628,0.000,0.061,0,0,266426,,179b9cb partition (final database equal to release-1.5's); --record with the extra DRC rules; SIGNOFF PASS; 36.4 mW; IR 0.049%; clk arrival 0.937 / 0.404 ns
+top-layout-1.5-a,2026-12-21,thornback_dpd,final,,,,,,,,79d920e top at 54% rounded the west strip up to 171.36 um: die 1.44 um wider and the east pins with it; clk mean 2.120 / 0.935 ns; discarded for the outline
+top-layout-1.5-b,2026-12-21,thornback_dpd,global route,-1.564,-2.073,0.097,0,,,,179b9cb strip fixed at 169.92 um; the second extra repair round rerouted a data net round crowded gcells (5.1 ns slew); stopped at the setup limit; rounds 3 and 4 (tried) -1.396 ns
+top-layout-1.5-c,2026-12-21,thornback_dpd,final,,,,,,,,fd1d2bc data-net rule for the repair rounds; a narrowed trunk blocked from its track; clknet_1_0__f_clk split; eco setup +0.358 hold +0.059 (router); clk mean 2.555 / 1.167 ns: clock-insertion fails at both corners
+clock-1.5-2,2026-12-21,thornback_dpd,final,,,,,,,,fd1d2bc with buf_16 alone in the tree and the clk root in the first row over its pin; chains 0.20 ns ahead; clk mean 2.009 / 0.908 ns (slow 0.021 ns under its band)
+clock-1.5-2b,2026-12-21,thornback_dpd,global route,-0.887,,0.099,0,,,,as clock-1.5-2 with the chains 0.35 ns ahead; a repair round rerouted a read-back net round crowded gcells; stopped at the setup limit
+clock-1.5-3,2026-12-21,thornback_dpd,final,,,,,,,,as clock-1.5-2 with the chains 0.03 ns and 0.07 ns ahead (same chains: one more buffer at every partition); clk mean 2.234 / 1.042 ns; both corners miss
+final-top-1.5,2026-12-21,thornback_dpd,final,,,,,,,,c0e4091 chains 0.16 ns ahead (one more buffer at one partition than clock-1.5-2); clk mean 2.089 / 0.962 ns; closing ECO setup +0.115 hold +0.062 (router); with fill +0.092 / grounded +0.059; 208 spares; strip 54.34%
+antenna-1.5,2026-12-21,thornback_dpd,extra DRC deck,,,,,0,,,9737c19 release build; filled top GDS; stricter antenna deck; no violation; 17 min 51 s (an earlier run on the equal layout of c0e4091 also found none in 21 min 4 s)
+antenna-band-1.5,2026-12-21,dpd_band,extra DRC deck,,,,,0,,,c9dbecb release build; filled partition GDS; stricter antenna deck; no violation; 6 min 34 s (an earlier run on the equal layout of c0e4091 also found none)
+band-signoff-1.5,2026-12-21,dpd_band,sign-off,0.628,0.000,0.061,0,0,266426,,c9dbecb fresh clone (release-1.5); --release; SIGNOFF PASS with 29 checks and density; 36.4 mW; IR 0.049%; clk latency 0.937 ns and skew 0.050 ns
+top-signoff-1.5,2026-12-21,thornback_dpd,sign-off,0.391,0.000,0.074,0,0,373462,,9737c19 fresh clone (release-1.5); --release; SIGNOFF PASS with 30 checks and density; 171.3 mW; IR 0.280% end-fed; 82514 cells in all levels; port registers within 0.052 ns of the clk mean
+checks-1.5,2026-12-21,thornback_dpd,own checks,0.285,0.000,0.076,,,,,9737c19 release build; make checks: clk mean 2.089 / 0.962 ns; insertion 2.172 ns; spread 0.228 ns; trunks 72 and 91 nets; flat hold func +0.093 and shift +0.076 ns; SRAM hold into +0.115 ns; ports in_* +1.718 / +0.093 and out_* +1.558 / +0.219 ns; scan shift 8 chains; reset X; partition bench on the final netlist; chain order
+checks-test-1.5,2026-12-21,both,own checks bad inputs,,,,,,,,9737c19 release build; make checks-test in 78 s; every check fails on its bad input; flat-timing-fill-test: FAIL parasitics extracted with 0 fill shapes (DEF 115460)
+release-1.5,2026-12-21,both,release,,,,,,,,c9dbecb fresh clone with an empty build fast-forwarded to 9737c19 (bench only) 12 min in; make -k signoff in 53 min 43 s; both levels SIGNOFF PASS under --release with density; every own check passes
+handoff-1.5,2026-12-21,both,hand-off views,2.185,0.000,0.152,,,,,9737c19 release build; make handoff in 15 min 50 s; handoff-check and abstract-compare pass (size class pins and order equal to release 1.3 at both levels); models port timing within 0.029 ns of flat; models clk latency 2.088 / 0.963 ns; typical flat setup +2.185 and hold +0.152 ns (shift)
+breakdown-1.5,2026-12-21,thornback_dpd,clock breakdown,,,,,,,,9737c19 release build; make clock-breakdown: top own registers 2.096 / 0.973 ns and partition registers 2.086 / 0.957 ns (slow / fast); partitions 2.032 to 2.134 ns at the slow corner
+ci-9737c19,2026-12-21,both,CI (make test),,,,,,,,9737c19 fresh clone with an empty HOME and a bare environment; .ci/run passed in 588 s; absent_index caught all 11 faults
+top-drc-extra-1.5,2026-12-21,thornback_dpd,extra DRC rules,,,,,0,,,9737c19 release build; filled top; signoff --only drc with extra_rules = true in a copy of the configuration outside sign-off; partitions as black boxes; 862 rules; PASS; 1312 s
