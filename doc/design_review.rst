@@ -742,3 +742,147 @@ missing.
      - None. The port refuses it without the core, so no flag is set.
      - ``reg_reset`` and ``core_reset`` for refused writes. The absent
        index in particular was simulated in the review only.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 takes release 1.4's change into the RTL, gives ID a base-layer
+revision, and gates each scan output with ``scan_en``. It was reviewed from
+the requirements, the plan, the interface document and the diffs (``make
+fold-diff``, the scan stitch and the chain checks) by working cases through
+the ID field, the fold and the scan change, in simulation of the RTL and of
+the partition and top netlists of the first 1.5 layouts wherever that was
+possible. The RTL and the gates behaved as intended in every simulated
+case. The findings were in the documents and in the checks around the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R58
+     - major
+     - Release 1.4's register map left [31:8] as the identifier
+       (``0x544450``). Software that checks those bits rejects release
+       1.5, whose [11:8] hold the base revision.
+     - The interface says that the identifier is [31:12] from release 1.5,
+       that 1.4's text gave [31:8], and that software must compare [31:12]
+       only. The integration notes repeat it.
+     - Documents. The bench's ``startup`` and ``absent_index`` runs compare
+       the whole ID; a loader with base revision 0 fails ``startup`` with
+       "ID reads 54445002" (simulated in the review).
+   * - R59
+     - minor
+     - The text said that no two releases read the same ID and called
+       releases 1.0 to 1.3 one set of base layers, but those four read
+       ``0x5444_5002`` on different base layers.
+     - The base revision counts base-layer releases from 1.5 on and is 0
+       before. Releases 1.0 to 1.3 read the same ID and behave the same at
+       the registers.
+     - Documents only. The loader of each release was simulated in the
+       review: 1.0 to 1.3 ``0x5444_5002``, 1.4 ``0x5444_5012``, 1.5
+       ``0x5444_5102`` (``0x5444_5103`` at depth 3).
+   * - R60
+     - minor
+     - The rule did not say what a 16th revision does, whether a layout
+       rebuilt but not released takes one, or what [31:12] means.
+     - One sentence on each: 0 to 15 per field, a 16th release of either
+       kind needs a new identifier, an unreleased layout takes none, and
+       [31:12] is the identifier.
+     - Documents only.
+   * - R61
+     - none
+     - The fold might change more than ID.
+     - None. ``rtl/`` differs from release 1.4's patched sources only in
+       the identifier's four lines.
+     - ``make fold-diff`` (run ``fold-1.5``), repeated in the review.
+   * - R62
+     - minor
+     - A write to an armed chain cut by ``reg_rst_n`` after the core served
+       it sets the error bit without advancing COEF_ADDR, which the row
+       "``reg_rst_n`` while a request is in flight" did not allow for.
+     - The row adds that a write which reaches the core while its chain is
+       armed is refused and sets the bit, as without the reset.
+     - ``absent_index``, which cuts 24 writes to each armed chain at swept
+       ``reg_clk`` and ``clk`` edges and requires each to end dropped or
+       refused, and ``make bench-absent-test``
+       (``coefficient_loader_refused_cut_advance``).
+   * - R63
+     - none
+     - An absent-index write against the marker that takes its chain's
+       swap, against the row that calls the order free.
+     - None. Refusals come strictly before performed writes on both chains,
+       and every outcome is complete.
+     - ``absent_index``, and ``make bench-absent-test``
+       (``coefficient_loader_refusal_in_gap``, ``_swap_unflagged``,
+       ``_refused_advance``, ``_refused_disarm``).
+   * - R64
+     - none
+     - ``scan_out`` in functional mode, through both resets, with
+       ``scan_mode`` high and ``scan_en`` low, in the capture cycle and in
+       shift, on the rebuilt partition and top netlists.
+     - None. Low whenever ``scan_en`` is low, the chain's data in shift.
+       The same review bench failed 8,987 times with the gates turned back
+       into buffers.
+     - Sign-off's gate-level runs of the top bench, whose new check fails
+       on ``scan_out`` while ``scan_en`` is low. ``make bench-top-scan-test``
+       and ``bench-band-netlist-test`` show both benches failing on copies
+       with the gates bypassed. ``make scan-shift`` for shift.
+   * - R65
+     - minor
+     - The partition's equivalence checks still removed ``scan_out`` from
+       both sides, so the gate was never proved.
+     - The jobs keep ``scan_out``. With ``scan_en`` held low the placed
+       netlist is proved equal on all outputs.
+     - ``make equivalence-band-placed`` and
+       ``equivalence-band-placed-gate-test``, which must fail on a copy with
+       the gates bypassed (both in CI).
+   * - R66
+     - minor
+     - The scan shift trace accepted a gate whose other input came from any
+       port held high in shift, or from ``scan_en`` through one inverter.
+       A gate fed by ``rst_n`` passed the trace and the shift.
+     - The trace follows a gate only where its other input is the scan
+       enable port through buffers and an even number of inverters.
+     - ``make scan-shift-test``: a partition netlist with a gate fed by
+       ``rst_n`` must break its chain.
+   * - R67
+     - minor
+     - The partition layout check's self-test never broke a gate, so its
+       new gate branch was never seen to fail.
+     - Two faults added: a gate fed by ``rst_n`` and a gate turned into an
+       OR.
+     - ``check-chains-band`` (CI) and ``check-layout-band`` self-tests.
+   * - R68
+     - minor
+     - The top's chain check rejected a correct inverter pair between
+       ``scan_en`` and a gate, said only "0 next elements", and had no
+       bad-input test.
+     - It follows buffers and inverters with their parity, names the rule
+       in its failure, and ``make chains-top-test`` swaps two flops of the
+       written order.
+     - ``make chains-top`` and ``chains-top-test`` in the own checks.
+   * - R69
+     - minor
+     - Nothing checked ``scan_out`` at the top: the top bench never read
+       it.
+     - A bench process fails whenever ``scan_out`` is not low while
+       ``scan_en`` is.
+     - As R64.
+   * - R70
+     - minor
+     - The new arc from ``scan_en`` to ``scan_out`` is timed in neither mode
+       and was not documented, nor that the first unload bit needs
+       ``scan_en`` high.
+     - The integration notes say both.
+     - Documents only.
+   * - R71
+     - minor
+     - The README, the integration notes and the plan still described
+       release 1.4.
+     - Updated for release 1.5 with its figures.
+     - Documents; figures from the runs named in them.

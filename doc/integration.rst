@@ -9,24 +9,31 @@ reference for ports, registers and the handshake, and the Thornback-DPD
 specification for the function, the floorplan and the clock tree. Figures
 name the run that measured them (``runs/runs.csv``).
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a metal-only change of release 1.3's top. It flags a
-COEF_DATA write to an absent index in the chain's STATUS error bit, and ID
-reads ``0x5444_5012``, with the metal revision 1 in bits 7:4 (interface
-document, "Register map"). The base layers are release 1.3's: every cell,
-its place and orientation, and the fill cells. Only the masks of Metal1,
-Via1, Metal2, Via2 and Metal3 change, on 24 nets in the west strip, and 73
-fill shapes on Metal2 and Metal3 are gone from beside the new wires. Via3
-and every layer above it are release 1.3's, so are the outline, the pins
-and their order, and the partitions with their GDS and views. The abstract
-(LEF) that the hand-off writes has release 1.3's outline, signal pins,
-supply pins and obstructions on every layer but Metal1, where 9 of the
-obstruction's blocks became 6 around the changed wires. A chip route cannot
-use the block's Metal1 either way. The timing models, netlist, parasitics,
-constraints and GDS are written again from the change's layout (run
-``handoff-1.4``).
+Release 1.5 is a new set of base layers. For integration:
+
+* Function is release 1.4's: a COEF_DATA write to an absent index sets the
+  chain's STATUS error bit, now built from the RTL rather than from spare
+  gates (interface document, "Register map").
+* ID reads ``0x5444_5102``: base revision 1 in bits 11:8, metal revision 0
+  in bits 7:4. Software that identifies the block must compare bits 31:12
+  only (``0x54445``), since release 1.4's text gave bits 31:8.
+* ``scan_out`` is low outside shift in the layout, as in the RTL: each bit
+  is its chain's last flop ANDed with ``scan_en`` (see "Scan" below).
+* The outline, the pins, their layers, places and order, and the abstract
+  (LEF) are release 1.3's, so a floorplan or a chip route made for release
+  1.3 or 1.4 fits. ``make abstract-compare`` holds the hand-off's abstracts
+  to release 1.3's: size, class, every pin and the pin order are equal at
+  both levels (run ``handoff-1.5``).
+* Every mask is new: cells, places, clock tree, wires, fill and the
+  partitions' layouts all come from a fresh layout, so the GDS, netlists,
+  timing models, parasitics and constraints of the hand-off replace release
+  1.4's (run ``handoff-1.5``).
+
+Release 1.4, a metal-only change of release 1.3's top, is rebuilt from
+commit deb9993.
 
 Outline and pins
 ----------------
@@ -62,8 +69,9 @@ the top's strips and over the partitions, and TopMetal2 carries the
 block's supply pins. Every layer is filled, so the block leaves almost no
 track free over it: 1 of the 786 TopMetal2 tracks, 13 of the 599 TopMetal1
 tracks and a few on each lower layer, which the abstract keeps open
-(``build/handoff/check/abstract_tracks.txt``, runs ``handoff-1.3`` and
-``handoff-1.4``; release 1.0 had 608 TopMetal2 tracks free before fill).
+(``build/handoff/check/abstract_tracks.txt``, runs ``handoff-1.3``,
+``handoff-1.4`` and ``handoff-1.5``; release 1.0 had 608 TopMetal2 tracks
+free before fill).
 Chip routes must go around the block.
 
 Power
@@ -86,10 +94,10 @@ covered.
 =======================================  ================  ======================
 Figure                                   Value             Run
 =======================================  ================  ======================
-power on the workload, typical corner    166.4 mW          ``top-signoff-1.4``
-current per rail on the workload         about 138 mA      from the power
-static drop inside the top, both ends    0.276%            ``top-signoff-1.4``
-static drop inside a partition           0.046%            ``band-signoff-1.4``
+power on the workload, typical corner    171.3 mW          ``top-signoff-1.5``
+current per rail on the workload         about 143 mA      from the power
+static drop inside the top, both ends    0.280%            ``top-signoff-1.5``
+static drop inside a partition           0.049%            ``band-signoff-1.5``
 static drop limit per rail               3%                requirements
 share the block uses, both levels        0.32%
 share left to the chip                   2.68%
@@ -115,25 +123,23 @@ latency at the ports" gives the nominal latency (2.13 ns slow, 0.87 ns
 fast) and its tolerance. A neighbour that exchanges samples with the block
 must clock its own registers within 0.1 ns of that nominal, since the
 block's constraints leave 0.2 ns for the two trees together. The layout of
-release 1.4 measures 2.100 ns and 0.949 ns (``checks-1.4``), and release
-1.3's 2.102 ns and 0.950 ns (``checks-1.3``). The tree is the same in both,
-and release 1.3's own layout read as release 1.4's is gives 2.100 and
-0.949 ns (``flat-1.3-def``). In release 1.3 the top's own registers, those
-on the sample inputs among them, arrive at 2.256 and 1.007 ns, and the
-partitions' at 2.038 and 0.926 ns, and the port slacks below are timed with
-those real arrivals. The table is release 1.3's (``checks-1.3``). The change
-of release 1.4 touches no path from or to a sample port. The insertion from
-the ``clk`` pin to the latest register is 2.431 ns at the slow corner
-against the limit of 5.1 ns, with a spread of 0.544 ns (``checks-1.4``).
+release 1.5 measures 2.089 ns and 0.962 ns (``checks-1.5``), 0.059 ns inside
+the tolerance at the slow corner and 0.008 ns at the fast one; releases 1.4
+and 1.3 measured 2.100 / 0.949 ns and 2.102 / 0.950 ns. In release 1.5 the
+top's own registers, those on the sample inputs among them, arrive at 2.096
+and 0.973 ns, and the partitions' at 2.086 and 0.957 ns, and the port slacks
+below are timed with those real arrivals (``checks-1.5``). The insertion
+from the ``clk`` pin to the latest register is 2.172 ns at the slow corner
+against the limit of 5.1 ns, with a spread of 0.228 ns (``checks-1.5``).
 
 =========  ===================  ===================  ====================
 Ports      Budget outside       Setup slack, slow    Hold slack, fast
 =========  ===================  ===================  ====================
-``in_*``   3.0 ns input delay   +1.363 ns            +0.082 ns
-``out_*``  3.4 ns output delay  +1.391 ns            +0.244 ns
+``in_*``   3.0 ns input delay   +1.718 ns            +0.093 ns
+``out_*``  3.4 ns output delay  +1.558 ns            +0.219 ns
 =========  ===================  ===================  ====================
 
-The slacks are from flat timing of the release layout (``checks-1.3``)
+The slacks are from flat timing of the release layout (``checks-1.5``)
 with the 0.2 ns window for the neighbours' trees already taken, so they
 are what remains beyond the interface's budgets. They count from the
 block's own mean arrival. The register port has 10 ns of input and output
@@ -230,25 +236,24 @@ in which the block's TopMetal2 straps run. The partition's abstract
 ==========  ===============  ===============  ===============
 Layer       dpd_band         thornback_dpd    Limits
 ==========  ===============  ===============  ===============
-Activ       36.20%           37.10%           35% to 55%
-GatPoly     22.91%           21.93%           15% or more
-Metal1      43.46%           43.72%           35% to 60%
-Metal2      37.07%           36.90%           35% to 60%
-Metal3      38.32%           37.82%           35% to 60%
-Metal4      43.36%           42.64%           35% to 60%
-Metal5      54.07%           51.32%           35% to 60%
+Activ       36.39%           37.38%           35% to 55%
+GatPoly     22.94%           21.90%           15% or more
+Metal1      44.04%           44.22%           35% to 60%
+Metal2      37.39%           37.20%           35% to 60%
+Metal3      39.20%           38.48%           35% to 60%
+Metal4      43.97%           43.15%           35% to 60%
+Metal5      54.75%           51.90%           35% to 60%
 TopMetal1   31.07%           28.66%           25% to 70%
 TopMetal2   42.55%           46.41%           25% to 70%
 ==========  ===============  ===============  ===============
 
-The figures are whole-die densities from each level's sign-off run
-(``band-signoff-1.3``, ``top-signoff-1.3``), and every 800 um window
-passes as well. Release 1.4 reads the same to two decimals on every layer
-(``top-signoff-1.4``), since the change removed only 73 small fill shapes
-from Metal2 and Metal3. Unfilled, release 1.0 had 14% on Metal2 and 5% on Metal5
-at both levels. The density rules took 159 s of the partition's sign-off
-and 928 s of the top's in release 1.3, and the fill stages 284 s and 433 s
-in release 1.2.
+The figures are whole-die densities from each level's sign-off run of
+release 1.5 (``band-signoff-1.5``, ``top-signoff-1.5``), and every 800 um
+window passes as well. Activ, the lowest against its limit, has 1.4 points
+to spare in the partition. Unfilled, release 1.0 had 14% on Metal2 and 5%
+on Metal5 at both levels. The density rules took 159 s of the partition's
+sign-off and 928 s of the top's in release 1.3, and the fill stages 284 s
+and 433 s in release 1.2.
 
 The fill is in each level's final database and DEF as fill shapes on the
 metal layers, and in the GDS on the kit's fill datatype. Activ fill has no
@@ -258,7 +263,8 @@ router's extraction in the fill stage, and the release record gives it.
 A chip that extracts the block with fill as grounded metal should expect
 setup to read up to 0.089 ns less than the signed figures in a partition
 and 0.056 ns less in the top's own logic, and hold a little more
-(``fill-1.1``, ``fill-1.3``).
+(``fill-1.1``, ``fill-1.3``). Release 1.5 reads 0.075 ns less in the
+partition and 0.056 ns less at the top (``release-1.5``).
 
 Antennas
 --------
@@ -266,10 +272,10 @@ Antennas
 The sign-off command's antenna check passes at both levels. The kit's
 antenna deck passes most nets into a partition's pins because it counts a
 driver that only a higher metal joins. A stricter copy of the deck, which
-does not, found no violation on the filled GDS of the top of release 1.4
-in 18 minutes (``antenna-1.4``), nor on release 1.3's (``antenna-1.3``), nor
-on the partition's, which is the same layout as in release 1.1, in 6
-minutes (``antenna-1.1``).
+does not, found no violation on the filled GDS of release 1.5's top in 18
+minutes, nor on its partition's in 7 (``antenna-1.5``,
+``antenna-band-1.5``). The runs on releases 1.1, 1.3 and 1.4 found none
+either (``antenna-1.1``, ``antenna-1.3``, ``antenna-1.4``).
 
 Corners
 -------
@@ -329,11 +335,12 @@ The timing models' setup and hold checks carry the grade's derates, and
 their delays take the reader's design-wide derates, as the top's own
 constraints apply them to the partitions' views. Their clock tree paths
 give the mean late and early arrival at the registers. At each corner the
-models' port timing lies within 0.021 ns of flat timing of the routed top
-(``build/handoff/check/port_timing.txt``, run ``handoff-1.4``, as in
-``handoff-1.3``). The same check holds the models' clock latency to the
-interface's nominal, and release 1.4's models give 2.099 ns at the slow
-corner and 0.950 ns at the fast one (release 1.3's 2.101 and 0.951 ns).
+models' port timing lies within 0.029 ns of flat timing of the routed top
+(``build/handoff/check/port_timing.txt``, run ``handoff-1.5``), against
+the check's limit of 0.050 ns. The same check holds the models' clock
+latency to the interface's nominal, and release 1.5's models give 2.088 ns
+at the slow corner and 0.963 ns at the fast one (release 1.4's 2.099 and
+0.950 ns).
 Every read-back passes.
 
 The project's constraints count the port delays from the register nearest
@@ -354,8 +361,8 @@ What is open
   layouts (768 in each) (``top-drc-extra``). The same run on release 1.1
   takes the partitions as black boxes, since their own runs passed, and
   found no marker (``top-drc-extra-1.1``), and so did the runs on the tops
-  of releases 1.2, 1.3 and 1.4 (``top-drc-extra-1.2``,
-  ``top-drc-extra-1.3``, ``top-drc-extra-1.4``).
+  of releases 1.2 to 1.5 (``top-drc-extra-1.2``, ``top-drc-extra-1.3``,
+  ``top-drc-extra-1.4``, ``top-drc-extra-1.5``).
   The SRAMs' own layout was not looked at again.
 * The typical corner is timed flat for the hand-off only. Sign-off judges
   timing at the slow and fast corners.

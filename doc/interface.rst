@@ -88,24 +88,27 @@ The figures are the mean late arrival, with derates, over the 8,383
 registers of ``clk`` in the flat layout, as ``make clock-insertion``
 measures it. They were set from an earlier layout and are held fixed, so
 every later tree must land within the tolerance, and the check fails when
-one does not. Release 1.4 measures 2.100 ns and 0.949 ns (run
-``checks-1.4``), 0.030 and 0.079 ns from the nominal, and release 1.3
-measured 2.102 ns and 0.950 ns (run ``checks-1.3``). The two releases share
-the clock tree and every wire of it above Via2. Their figures differ by how
-the layout was read for extraction, since release 1.3's own layout read as
-release 1.4's is gives 2.100 and 0.949 ns (``runs/release_1_4.rst``).
-In release 1.3, inside that mean the
-top's own registers, the sample input registers among them, arrive at
-2.256 and 1.007 ns, and the partitions' registers at 2.038 and 0.926 ns.
+one does not. Release 1.5 measures 2.089 ns and 0.962 ns (run
+``checks-1.5``), 0.041 ns under and 0.092 ns over the nominal, so 0.059 ns
+inside the tolerance at the slow corner and 0.008 ns at the fast one. The
+tree's fast corner runs relatively slower than the nominals assume (a ratio
+of 0.46 against 0.41), which leaves a window of about 2.03 to 2.11 ns at the
+slow corner where both corners are inside (``runs/release_1_5.rst``, "The
+clock latency"). In release 1.5 the top's own registers arrive at
+2.096 and 0.973 ns, and the partitions' registers at 2.086 and 0.957 ns,
+each partition within 0.06 ns of that (``make clock-breakdown``, run
+``breakdown-1.5``). Release 1.4
+measured 2.100 ns and 0.949 ns (run ``checks-1.4``) and release 1.3 2.102
+ns and 0.950 ns (run ``checks-1.3``).
 Sign-off's clock check, on its own extraction, finds every register on a
-functional port path within 0.114 ns of the mean at the slow corner,
-against its limit of 0.5 ns, and sign-off times the port paths with the
-real arrivals. Release
-1.2 measured 2.135 and 0.941 ns. Releases 1.0 and 1.1 missed the nominal on wires extracted with
-the technology LEF's via resistance (2.268 / 1.018 ns and 2.389 / 1.021 ns,
-run ``breakdown-1.1``). The register port's budgets count from the mean
-arrival of ``reg_clk`` in the same way, and are wide enough that its
-0.49 ns of latency does not matter.
+functional port path within 0.052 ns of the mean at the slow corner in
+release 1.5 (0.114 ns in release 1.3), against its limit of 0.5 ns, and
+sign-off times the port paths with the real arrivals. Release 1.2 measured
+2.135 and 0.941 ns. Releases 1.0 and 1.1 missed the nominal on wires
+extracted with the technology LEF's via resistance (2.268 / 1.018 ns and
+2.389 / 1.021 ns, run ``breakdown-1.1``). The register port's budgets count
+from the mean arrival of ``reg_clk`` in the same way, and are wide enough
+that its 0.46 ns of latency does not matter.
 
 Samples
 ~~~~~~~
@@ -313,9 +316,11 @@ their reset values and leaves the SRAM contents undefined. A loading
 sequence that a core reset interrupts therefore cannot arm a half-written
 set: its next write fails.
 
-The requester is reset with the register side. ``reg_req`` must be low while
-``reg_rst_n`` is asserted, and a request that ``reg_rst_n`` cut off is not
-raised again by itself. Such an access was performed once or not at all, and
+``reg_rst_n`` alone leaves the core's state as it is: the thresholds, the
+coefficients, COEF_ADDR, the error bits, the armed swaps and the bank
+pointers keep their values. The requester is reset with the register side.
+``reg_req`` must be low while ``reg_rst_n`` is asserted, and a request that
+``reg_rst_n`` cut off is not raised again by itself. Such an access was performed once or not at all, and
 software finds out which by reading back the register, or COEF_ADDR for a
 coefficient access.
 

@@ -232,7 +232,10 @@ acknowledged without effect and sets that chain's sticky error bit. The port
 therefore never waits for a frame marker. Software can disarm a pending swap.
 From release 1.4 a coefficient write to an absent index of an unarmed chain
 sets the same bit, while it is still acknowledged and advances COEF_ADDR.
-The change was made in metal only (``runs/release_1_4.rst``).
+Release 1.4 made the change in metal only (``runs/release_1_4.rst``), and
+release 1.5 has it in the RTL. ID holds a base-layer revision and a metal
+revision beside the memory depth, so every release since 1.3 reads a value
+of its own (Thornback-DPD interface, "Register map").
 
 Clocks, modes and resets
 ------------------------
@@ -588,10 +591,13 @@ Each partition has two chains of about half its flops. Top chain k threads its
 share of the top's ``clk`` flops and then chain k mod 2 of partition k div 2.
 The ``reg_clk`` flops sit at the tail of chain 7 behind a lockup latch, so the
 only hop between clocks runs from ``clk`` to ``reg_clk``. No chain ends on a
-synchronizer's first stage. About 1% of the cells are spare gates, placed
-after global placement for later metal-only changes. Release 1.4 used ten
-of the top's spares near the loader for the absent-index flag and the metal
-revision in ID (``runs/release_1_4.rst``).
+synchronizer's first stage. Each chain's last flop reaches its ``scan_out``
+port through an AND with ``scan_en``, so the port is low outside shift, as
+the RTL ties it. About 1% of the cells are spare gates, placed after global
+placement for later metal-only changes. Release 1.4 used ten of the top's
+spares near the loader for the absent-index flag and the metal revision in
+ID (``runs/release_1_4.rst``). Release 1.5, on new base layers, has all 208
+free again.
 
 Physical checks
 ---------------
