@@ -1,7 +1,12 @@
 # dpd_band, functional mode
 
 # Clock
-create_clock -name clk -period 7.5 [get_ports clk]
+# The grade's clk period is 6.666 ns (150 MHz); a run that sets clk_period
+# before reading this file times the 133 MHz grade (7.5 ns).
+if {![info exists ::clk_period]} {
+  set ::clk_period 6.666
+}
+create_clock -name clk -period $::clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

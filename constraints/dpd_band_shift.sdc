@@ -24,8 +24,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */RM_IHPSG13_1P_256x48_c
 set_max_transition 0.8 [current_design]
 set_max_transition -clock_path 0.4 [get_clocks clk]
 
-# Shift mode holds every scan flop and clock gate in shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed in this mode, not held: it is an input on the shift clock
+# (below), so its network to every scan-enable pin, clock-gate test enable
+# and scan_out gate is checked for setup and hold.
 
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -37,5 +38,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 20.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
+# scan_en reaches the partition's pin at most 12 ns after a clk edge: the
+# tester's 10 ns at the top's pin and 2 ns for the top's buffers to the four
+# partitions (plan, scan enable). This later figure overrides the one above.
+set scan_enable_budget 12.0
+set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
 set_output_delay {*}$outside -max 20.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -1,7 +1,14 @@
 # thornback_dpd, functional mode
 
 # Clocks
-create_clock -name clk -period 7.5 [get_ports clk]
+# The grade's clk period is 6.666 ns (150 MHz). Every bound below that
+# follows from it is written in clk_period, so a run that sets clk_period
+# before reading this file times the 133 MHz grade (7.5 ns) with release
+# 1.5's figures.
+if {![info exists ::clk_period]} {
+  set ::clk_period 6.666
+}
+create_clock -name clk -period $::clk_period [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -43,12 +50,12 @@ set_output_delay {*}$core_side -min [expr {-$neighbour_window}] $sample_outputs
 
 # The scan ports carry no data in this mode. Gates with scan_en hold the
 # outputs low, but a partition's timing view still has the arc from its
-# chain's last flop, so they keep half of the clk period. scan_out[7] leaves
+# chain's last flop, so they keep half of the clk period (3.333 ns). scan_out[7] leaves
 # the reg_clk tail of its chain and is timed on that side, below.
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_side -max 3.75 [get_ports scan_in*]
+set_input_delay {*}$core_side -max [expr {$::clk_period / 2}] [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max 3.75 $scan_core_outputs
+set_output_delay {*}$core_side -max [expr {$::clk_period / 2}] $scan_core_outputs
 set_output_delay {*}$core_side -min 0.0 $scan_core_outputs
 
 # Port budgets on reg_clk
@@ -59,7 +66,7 @@ set_input_delay {*}$register_side -max 10.0 $register_inputs
 set_input_delay {*}$register_side -min 0.0 $register_inputs
 set_output_delay {*}$register_side -max 10.0 $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
-set_output_delay {*}$register_side -max 3.75 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_side -max [expr {$::clk_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[7]}]
 
 # Register port crossings
@@ -67,26 +74,26 @@ set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[7]}]
 # from launch to capture, without clock latency, and has no hold check.
 
 # The request level enters the core's two-flop synchronizer.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_register_port.request$*/CLK}] -to [get_pins {u_loader.u_request_sync.stage1_q*/D}]
+set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_register_port.request$*/CLK}] -to [get_pins {u_loader.u_request_sync.stage1_q*/D}]
 # Hold is not defined between unrelated clocks; the synchronizer absorbs it.
 set_false_path -hold -from [get_pins {u_register_port.request$*/CLK}] -to [get_pins {u_loader.u_request_sync.stage1_q*/D}]
 
 # The held fields stay still from before the request rises until the core's
 # acknowledge has crossed back, and the core copies them only once the
 # synchronized request is high, two clk edges after the request at least.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
+set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
 # Hold is not defined between unrelated clocks; the fields are still when copied.
 set_false_path -hold -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
 
 # The core's acknowledge level enters the register side's synchronizer.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_loader.acknowledge$*/CLK}] -to [get_pins {u_register_port.u_acknowledge_sync.stage1_q*/D}]
+set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_loader.acknowledge$*/CLK}] -to [get_pins {u_register_port.u_acknowledge_sync.stage1_q*/D}]
 # Hold is not defined between unrelated clocks; the synchronizer absorbs it.
 set_false_path -hold -from [get_pins {u_loader.acknowledge$*/CLK}] -to [get_pins {u_register_port.u_acknowledge_sync.stage1_q*/D}]
 
 # The read data is set on the same edge as the acknowledge and held while it
 # is high, and the register side copies it only after the acknowledge has
 # passed its two-flop synchronizer, so it is still when copied.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_loader.acknowledge_rdata*/CLK}] -to [get_pins {u_register_port.reg_rdata*/D}]
+set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_loader.acknowledge_rdata*/CLK}] -to [get_pins {u_register_port.reg_rdata*/D}]
 # Hold is not defined between unrelated clocks; the data is still when copied.
 set_false_path -hold -from [get_pins {u_loader.acknowledge_rdata*/CLK}] -to [get_pins {u_register_port.reg_rdata*/D}]
 
@@ -96,7 +103,7 @@ set_false_path -hold -from [get_pins {u_loader.acknowledge_rdata*/CLK}] -to [get
 # no data in this mode, and is bounded like the crossings above.
 if {[llength [get_cells -quiet scan_lockup]]} {
   # The latch's output enters the first reg_clk flop of the chain's tail.
-  set_max_delay -ignore_clock_latency 7.5 -from [get_pins scan_lockup/GATE_N] -to [get_clocks reg_clk]
+  set_max_delay -ignore_clock_latency $::clk_period -from [get_pins scan_lockup/GATE_N] -to [get_clocks reg_clk]
   # Hold is not defined between unrelated clocks; scan_en holds the flop's data input.
   set_false_path -hold -from [get_pins scan_lockup/GATE_N] -to [get_clocks reg_clk]
 }
@@ -106,7 +113,7 @@ if {[llength [get_cells -quiet scan_lockup]]} {
 # Release is synchronized there, so there is no removal check at the pin.
 
 # rst_n clears the core's reset synchronizer.
-set_max_delay -ignore_clock_latency 7.5 -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/RESET_B}]
+set_max_delay -ignore_clock_latency $::clk_period -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/RESET_B}]
 # rst_n is asynchronous to clk; its release is synchronized.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/RESET_B}]
 
@@ -114,7 +121,7 @@ set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/
 # through that copy's clear arc it withdraws the request and reaches the
 # synchronizer that the handshake reads. Assertion must arrive within a clk
 # period, well before the core leaves reset two clk edges after its pin rises.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_core_reset.stage2_q*/CLK}] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_core_reset.stage2_q*/CLK}] -to [get_clocks reg_clk]
 # The core reset is asynchronous to reg_clk; its release is synchronized there.
 set_false_path -hold -from [get_pins {u_core_reset.stage2_q*/CLK}] -to [get_clocks reg_clk]
 

@@ -19,8 +19,9 @@ set_timing_derate -early -net_delay 0.95
 set_max_transition 0.8 [current_design]
 set_max_transition -clock_path 0.4 [all_clocks]
 
-# Shift mode holds every scan flop and clock gate in shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed in this mode, not held: it is an input on the shift clock
+# (below), so its network to every scan-enable pin, clock-gate test enable
+# and scan_out gate is checked for setup and hold.
 # Shift mode bypasses the reset synchronizers, so the reset pins drive the flops.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -37,6 +38,12 @@ set core_inputs [get_ports {in_* scan_in* rst_n}]
 set core_outputs [get_ports {out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_side -max 20.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
+# The tester changes scan_en at most 10 ns after a clk edge (plan, scan
+# enable), which leaves the network 30 ns to every scan-enable pin and
+# 10 ns through the scan_out gates to the tester's strobe.
+set scan_enable_budget 10.0
+set_input_delay {*}$core_side -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_side -min 0.0 [get_ports scan_en]
 set_output_delay {*}$core_side -max 20.0 $core_outputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 
@@ -50,30 +57,34 @@ set_output_delay {*}$register_side -max 20.0 $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
 
 # Register port crossings
-# These paths carry no shift data. They keep their functional bound of
-# 7.5 ns, without clock latency and without a hold check, so that shift
+if {![info exists ::clk_period]} {
+  set ::clk_period 6.666
+}
+set functional_period $::clk_period
+# These paths carry no shift data. They keep their functional bound of one
+# clk period of the grade, 6.666 ns, without clock latency and without a hold check, so that shift
 # timing adds no hold buffers to them.
 
 # The request level enters the core's two-flop synchronizer.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_register_port.request$*/CLK}] -to [get_pins {u_loader.u_request_sync.stage1_q*/D}]
+set_max_delay -ignore_clock_latency $functional_period -from [get_pins {u_register_port.request$*/CLK}] -to [get_pins {u_loader.u_request_sync.stage1_q*/D}]
 # No hold check, as in functional mode
 set_false_path -hold -from [get_pins {u_register_port.request$*/CLK}] -to [get_pins {u_loader.u_request_sync.stage1_q*/D}]
 
 # The held fields stay still from before the request rises until the core's
 # acknowledge has crossed back, and the core copies them only once the
 # synchronized request is high, two clk edges after the request at least.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
+set_max_delay -ignore_clock_latency $functional_period -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
 # No hold check, as in functional mode
 set_false_path -hold -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
 
 # The core's acknowledge level enters the register side's synchronizer.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_loader.acknowledge$*/CLK}] -to [get_pins {u_register_port.u_acknowledge_sync.stage1_q*/D}]
+set_max_delay -ignore_clock_latency $functional_period -from [get_pins {u_loader.acknowledge$*/CLK}] -to [get_pins {u_register_port.u_acknowledge_sync.stage1_q*/D}]
 # No hold check, as in functional mode
 set_false_path -hold -from [get_pins {u_loader.acknowledge$*/CLK}] -to [get_pins {u_register_port.u_acknowledge_sync.stage1_q*/D}]
 
 # The read data is set on the same edge as the acknowledge and held while it
 # is high, and the register side copies it only after the acknowledge has
 # passed its two-flop synchronizer, so it is still when copied.
-set_max_delay -ignore_clock_latency 7.5 -from [get_pins {u_loader.acknowledge_rdata*/CLK}] -to [get_pins {u_register_port.reg_rdata*/D}]
+set_max_delay -ignore_clock_latency $functional_period -from [get_pins {u_loader.acknowledge_rdata*/CLK}] -to [get_pins {u_register_port.reg_rdata*/D}]
 # No hold check, as in functional mode
 set_false_path -hold -from [get_pins {u_loader.acknowledge_rdata*/CLK}] -to [get_pins {u_register_port.reg_rdata*/D}]

@@ -2,6 +2,11 @@
 include = ["signoff/dpd_band.limits.toml", "signoff/dpd_band.sources.toml"]
 design = "designs/dpd_band.json"
 
+# The 150 MHz grade (release 2.0): a run at a longer clk period fails
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
 [files]
 synth = "build/dpd_band/synth/dpd_band.v"
 def = "build/dpd_band/final/dpd_band.def"
@@ -42,13 +47,26 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# In shift every other port gets half of the 40 ns period. scan_en is timed
+# on the shift clock: 10 ns at the top's pin and 2 ns for the top's buffers
 [[timing.port]]
-name = "*"
+name = ["rst_n", "in_*", "coef_*", "scan_in", "scan_out", "out_*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "clk"
+modes = ["shift"]
+driver = "sg13g2_buf_2"
 
 # The partition on its own: the read-back register's hold between reads and
 # the outputs at the moment reset asserts, which the top's bench cannot see

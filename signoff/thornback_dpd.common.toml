@@ -41,22 +41,35 @@ modes = ["func"]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# The scan ports have no budget in functional mode: half the period
+# The scan ports have no budget in functional mode: half the period of the
+# grade, 3.333 ns
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
 
 # In shift mode no port has a budget from the requirements: half the 40 ns
-# period
+# period, but for scan_en, which the tester changes within 10 ns of a clk
+# edge (plan, scan enable)
 [[timing.port]]
-name = "*"
+name = ["rst_n", "reg_rst_n", "in_*", "out_*", "reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "scan_in", "scan_out"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["clk", "reg_clk"]
+modes = ["shift"]
+driver = "sg13g2_buf_2"
 
 # Register port crossings
 [[crossing]]
