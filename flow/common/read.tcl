@@ -143,3 +143,14 @@ proc read_corner_parasitics {rules folder} {
     read_spef -corner $corner $file
   }
 }
+
+# scan_en left free in a session of the functional constraints, so that the
+# shift paths between flops get their hold repair. Its arc through the
+# scan_out gates would then take the functional port budgets (3.0 ns in,
+# 4.0 ns out of a 6.666 ns period), but it carries data only in shift, where
+# sign-off times it against the shift budgets (plan, scan enable). Setup on
+# that arc is left out of this session only; its hold stays.
+proc free_scan_enable {port outputs} {
+  unset_case_analysis [get_ports $port]
+  set_false_path -setup -from [get_ports $port] -to [get_ports $outputs]
+}

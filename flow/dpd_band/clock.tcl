@@ -52,7 +52,7 @@ puts "clock_trunk rule on [llength $trunks] nets"
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable $scan_enable_port scan_out*
 estimate_parasitics -placement
 report_clock_tree $reports/tree_before_repair.txt $srams $captures
 

@@ -12,7 +12,7 @@ file mkdir $reports
 set ::clock_tree_built 1
 read_stage_corners route
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable $scan_enable_port scan_out*
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 hold_nets_to_layers [get_nets [clock_trunk_names $clock_port $clock_gate_cells]] $clock_trunk_layers
 
