@@ -42,7 +42,7 @@ module coefficient_loader
   localparam logic [7:0]  ADDRESS_COEF_ADDR = 8'h03;
   localparam logic [7:0]  ADDRESS_COEF_DATA = 8'h04;
   // Base-layer revision in ID [11:8], metal revision in ID [7:4]
-  localparam logic [3:0]  BASE_REVISION     = 4'd1;
+  localparam logic [3:0]  BASE_REVISION     = 4'd2;
   localparam logic [3:0]  METAL_REVISION    = 4'd0;
   localparam logic [31:0] IDENTIFIER        = 32'h5444_5000 | {20'd0, BASE_REVISION, METAL_REVISION, 4'd0}
                                             | 32'(MEMORY_DEPTH);

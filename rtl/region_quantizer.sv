@@ -36,8 +36,12 @@ module region_quantizer (
   logic [6:0][13:0]  bank1_band1_threshold;
 
   logic              sample_bank;
-  logic [14:0][13:0] band0_threshold;
-  logic [6:0][13:0]  band1_threshold;
+  logic [14:0]       band0_reached_bank0;
+  logic [14:0]       band0_reached_bank1;
+  logic [6:0]        band1_reached_bank0;
+  logic [6:0]        band1_reached_bank1;
+  logic [14:0]       band0_reached;
+  logic [6:0]        band1_reached;
   logic [3:0]        level0;
   logic [2:0]        level1;
 
@@ -61,21 +65,35 @@ module region_quantizer (
     end
   end
 
-  // Levels against the sample's bank
-  assign band0_threshold = sample_bank ? bank1_band0_threshold : bank0_band0_threshold;
-  assign band1_threshold = sample_bank ? bank1_band1_threshold : bank0_band1_threshold;
+  // Levels against the sample's bank. The envelopes are compared with the
+  // thresholds of both banks at once, and the sample's bank picks one set of
+  // results, so the swap decision (from armed, in the loader) reaches only
+  // that choice and the counts, not the compares.
+  always_comb begin
+    for (int j = 0; j < 15; j++) begin
+      band0_reached_bank0[j] = band0_envelope >= bank0_band0_threshold[j];
+      band0_reached_bank1[j] = band0_envelope >= bank1_band0_threshold[j];
+    end
+    for (int j = 0; j < 7; j++) begin
+      band1_reached_bank0[j] = band1_envelope >= bank0_band1_threshold[j];
+      band1_reached_bank1[j] = band1_envelope >= bank1_band1_threshold[j];
+    end
+  end
+
+  assign band0_reached = sample_bank ? band0_reached_bank1 : band0_reached_bank0;
+  assign band1_reached = sample_bank ? band1_reached_bank1 : band1_reached_bank0;
 
   always_comb begin
     level0 = '0;
     for (int j = 0; j < 15; j++) begin
-      level0 = level0 + 4'(band0_envelope >= band0_threshold[j]);
+      level0 = level0 + 4'(band0_reached[j]);
     end
   end
 
   always_comb begin
     level1 = '0;
     for (int j = 0; j < 7; j++) begin
-      level1 = level1 + 3'(band1_envelope >= band1_threshold[j]);
+      level1 = level1 + 3'(band1_reached[j]);
     end
   end
 

@@ -11,7 +11,7 @@ module thornback_dpd_tb;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_COEF_ADDR = 8'h03;
   localparam logic [7:0] ADDR_COEF_DATA = 8'h04;
-  localparam logic [31:0] ID_VALUE = 32'h5444_5102;
+  localparam logic [31:0] ID_VALUE = 32'h5444_5202;
 
   localparam int LATENCY = 15;
   localparam int RING = 32;
