@@ -3,6 +3,8 @@
 BENCH_TOP := thornback_dpd_tb
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS ?= 7.5
+# The 150 MHz grade's period: every run is made at it too, in Verilator
+BENCH_FAST_PERIOD_NS := 6.666
 BENCH_RUNS ?= workload loading swap startup core_reset reg_reset armed_write saturation scan_mode \
 	offset_gaps disarm_race absent_index
 
@@ -24,14 +26,15 @@ BENCH_CHECK_DEFINES := -DRTL_CHECKS
 
 # A run is named TEST or TEST.SEED
 bench_plusargs = +test=$(word 1,$(subst ., ,$(1))) $(addprefix +seed=,$(word 2,$(subst ., ,$(1)))) \
-	+period_ns=$(BENCH_PERIOD_NS)
+	+period_ns=$(or $(2),$(BENCH_PERIOD_NS))
 
 # Passed: BENCH PASS is the last line, Verilator's own closing lines aside
 bench_passed = ! grep -q 'BENCH FAIL' $(1) && grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: bench bench-verilator bench-sim
-bench: bench-verilator bench-sim
+.PHONY: bench bench-verilator bench-verilator-fast bench-sim
+bench: bench-verilator bench-verilator-fast bench-sim
 bench-verilator: $(BENCH_RUNS:%=$(BENCH_DIR)/verilator/%.pass)
+bench-verilator-fast: $(BENCH_RUNS:%=$(BENCH_DIR)/verilator_fast/%.pass)
 bench-sim: $(BENCH_RUNS:%=$(BENCH_DIR)/sim/%.pass)
 
 $(BENCH_DIR)/files.f: $(BENCH_SRC) $(BENCH_CELLS)
@@ -52,6 +55,15 @@ $(BENCH_DIR)/verilator/%.pass: $(BENCH_DIR)/verilator/$(BENCH_TOP) mk/bench.mk
 	$< $(call bench_plusargs,$*) +verilator+rand+reset+2 +verilator+seed+$(BENCH_START_SEED) +verilator+quiet \
 		> $(@:.pass=.log) 2>&1 || true
 	$(call bench_passed,$(@:.pass=.log)) || { echo "bench run $* failed in Verilator, see $(@:.pass=.log)"; exit 1; }
+	touch $@
+
+$(BENCH_DIR)/verilator_fast/%.pass: $(BENCH_DIR)/verilator/$(BENCH_TOP) mk/bench.mk
+	mkdir -p $(@D)
+	rm -f $@
+	$< $(call bench_plusargs,$*,$(BENCH_FAST_PERIOD_NS)) +verilator+rand+reset+2 +verilator+seed+$(BENCH_START_SEED) \
+		+verilator+quiet > $(@:.pass=.log) 2>&1 || true
+	$(call bench_passed,$(@:.pass=.log)) || { echo "bench run $* at $(BENCH_FAST_PERIOD_NS) ns failed in Verilator, see $(@:.pass=.log)"; exit 1; }
+	grep -q 'clk period $(BENCH_FAST_PERIOD_NS) ns' $(@:.pass=.log) || { echo "bench run $* did not run at $(BENCH_FAST_PERIOD_NS) ns"; exit 1; }
 	touch $@
 
 $(BENCH_DIR)/sim/%.pass: $(BENCH_DIR)/files.f mk/bench.mk
