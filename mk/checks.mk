@@ -186,6 +186,33 @@ flat_timing_run = $(call check_run,scripts/flat_timing.tcl,$(CHECKS)/flat_timing
 	CHECK_MODE=$(word 1,$(1)) CHECK_CORNER=$(word 2,$(1)) CHECK_PATHS="$(subst +, ,$(word 3,$(1)))" \
 	CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$(word 2,$(1))))
 
+# The slower grade: the final layout timed flat at 7.5 ns (133 MHz), with
+# every bound that follows from the clk period at its 7.5 ns value
+.PHONY: flat-timing-133
+flat-timing-133:
+	@status=0; \
+	$(call check_run,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_133_func_slow.txt,\
+		$(call check_flat,slow) CHECK_SDC=constraints/thornback_dpd_func.sdc CHECK_CLK_PERIOD=7.5 \
+		CHECK_MODE=func CHECK_CORNER=slow CHECK_PATHS="setup hold" \
+		CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_slow)) \
+		| grep '^FAIL\|^flat timing\|^setup\|^hold\|^port' ; exit $$status
+
+# Setup endpoints that miss, grouped by cause: flat at the top and the
+# partition alone, at the slow corner. CHECK_CLK_PERIOD= times another grade.
+TIMING_CLASSES := $(CHECKS)/timing_classes
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(TIMING_CLASSES); status=0; \
+	$(call check_run,scripts/timing_classes.tcl,$(TIMING_CLASSES)/flat.txt,\
+		$(call check_flat,slow) CHECK_SDC=constraints/thornback_dpd_func.sdc CHECK_CORNER=slow \
+		CHECK_CLK_PERIOD=$(CHECK_CLK_PERIOD)) > /dev/null; \
+	$(call check_run,scripts/timing_classes.tcl,$(TIMING_CLASSES)/band.txt,\
+		$(call check_band,slow,$(CHECK_BAND_NETLIST)) CHECK_SDC=constraints/dpd_band_func.sdc CHECK_CORNER=slow \
+		CHECK_CLK_PERIOD=$(CHECK_CLK_PERIOD)) > /dev/null; \
+	[ $$status = 0 ] || exit 1; \
+	$(CHECK_PYTHON) scripts/timing_classes.py --title "flat, top with four partitions" $(TIMING_CLASSES)/flat.txt; \
+	$(CHECK_PYTHON) scripts/timing_classes.py --title "partition alone" $(TIMING_CLASSES)/band.txt
+
 # Margin on hold into the SRAMs beyond the constraints, which already carry
 # the shortfall of their -55 C view as clock uncertainty on A_CLK
 SRAM_HOLD_MARGIN_slow := 0.0

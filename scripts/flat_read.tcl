@@ -130,9 +130,15 @@ proc extraction_fill_failure {} {
 }
 
 # Constraints with propagated clocks, then the wires
+# CHECK_CLK_PERIOD times another grade: the constraints take their clk
+# period and every bound that follows from it from ::clk_period.
 proc read_check_constraints {sdc wires} {
   require_files [list $sdc]
   set ::clock_tree_built 1
+  set period [optional_env CHECK_CLK_PERIOD]
+  if {$period ne ""} {
+    set ::clk_period $period
+  }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   if {$wires eq "estimated"} {
