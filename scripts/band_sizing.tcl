@@ -27,6 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set plain_area [expr {$plain_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 lassign [netlist_area $scan_pairs] scan_area macro_area
+# The sizing rule of the outline: 54% full, 1.5 times as wide as high
+set utilization 0.54
+set aspect_ratio 1.5
 set core_area [expr {($scan_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 puts "netlist $netlist"

@@ -21,9 +21,12 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 lassign [netlist_area $scan_pairs] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [round_up [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [round_up [expr {$core_height * $aspect_ratio}] $site_width]
+lassign $core_size core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $utilization_max} {
+  error [format "cells and SRAMs fill the fixed core to %.1f%%, over %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+}
 lassign $core_margin margin_x margin_y
 set core_llx $margin_x
 set core_lly $margin_y
@@ -32,8 +35,8 @@ set core_ury [expr {$margin_y + $core_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
-puts [format "outline: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um, %.1f%% full" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 # Tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

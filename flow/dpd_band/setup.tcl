@@ -35,10 +35,11 @@ set sdc_func constraints/dpd_band_func.sdc
 set dont_use {sg13g2_dlygate4sd* sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Floorplan
-# The outline holds the standard cells, their scan twins and the SRAMs at
-# 54% of the core, with the core 1.5 times as wide as high.
-set utilization 0.54
-set aspect_ratio 1.5
+# The core is fixed at release 1.5's, so that the outline, pins and abstract
+# stay as the top knows them. Release 1.5 sized it to hold the cells, their
+# scan twins and the SRAMs at 54%, 1.5 times as wide as high.
+set core_size {1122.72 748.44}
+set utilization_max 0.56
 set core_margin {7.68 7.56}
 set sram_pattern {^u_store\.u_sram(\d+)\.u_macro$}
 set sram_orientation {0 R0 1 MX 2 R270}
