@@ -132,7 +132,7 @@ BENCH_ABSENT_FAULTS := coefficient_loader_flag_at_take coefficient_loader_gap_af
 	coefficient_loader_absent_shortcut coefficient_loader_absent_clamped \
 	coefficient_loader_absent_index_kept register_port_partial_reset coefficient_loader_swap_unflagged \
 	coefficient_loader_refused_advance coefficient_loader_refused_disarm coefficient_loader_refusal_in_gap \
-	coefficient_loader_refused_cut_advance
+	coefficient_loader_refused_cut_advance coefficient_loader_refused_cut_write
 
 # A write cut by reg_rst_n
 BENCH_ABSENT_MESSAGES_coefficient_loader_flag_at_take := 'cut by reg_rst_n .*: error bit set, COEF_ADDR left'
@@ -157,6 +157,8 @@ BENCH_ABSENT_MESSAGES_coefficient_loader_refusal_in_gap := 'absent-index writes 
 # A write to an armed chain cut by reg_rst_n
 BENCH_ABSENT_MESSAGES_coefficient_loader_refused_cut_advance := \
 	'of armed partition [0-3] cut by reg_rst_n .*: error bits [01]*, COEF_ADDR one step on'
+BENCH_ABSENT_MESSAGES_coefficient_loader_refused_cut_write := \
+	'reads [0-9a-f]* after refused writes to idle armed chain [01] cut by reg_rst_n'
 
 .PHONY: bench-absent-test
 bench-absent-test: $(BENCH_ABSENT_FAULTS:%=$(BENCH_ABSENT_DIR)/%.caught)

@@ -3032,6 +3032,51 @@ module thornback_dpd_tb;
     require(status === status_value(), $sformatf("STATUS %h after %s, expected %h", status, what, status_value()));
   endtask
 
+  // Writes to a present index of an armed chain that carries no samples, cut
+  // by reg_rst_n swept over the cycles in which the core takes the request.
+  // One cut withdraws the request in the clk cycle before the core serves
+  // it, so the core refuses a write whose request has fallen. With every
+  // cycle a gap, a write strobe for it would reach the SRAM, so the word in
+  // the shadow bank is read back. Under samples the store takes no write,
+  // and a strobe there could go unseen.
+  task automatic cut_refused_write_idle(input int c, input int region_index);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit known;
+    int outcome;
+    int outcomes [4] = '{0, 0, 0, 0};
+    string pattern = "";
+
+    traffic[c] = TRAFFIC_OFF;
+    wait_clk(LATENCY + 8);
+    control_write(32'(1) << c);
+    for (int p = 2 * c; p < 2 * c + 2; p++)
+      for (int reg_edges = 1; reg_edges <= 2; reg_edges++)
+        for (int clk_edges = 0; clk_edges <= 2; clk_edges++) begin
+          cut_armed_write(p, region_index, 1, reg_edges, clk_edges, outcome);
+          outcomes[outcome]++;
+          pattern = {pattern, outcome == 0 ? "D" : outcome == 1 ? "R" : outcome == 2 ? "A" : "X"};
+        end
+    $display("NOTE writes to idle armed chain %0d cut by reg_rst_n 1 to 2 reg_clk and 0 to 2 clk edges after reg_req rose: %s (D dropped, R refused, A refused and acknowledged before the reset)",
+             c, pattern);
+    require(outcomes[0] > 0 && outcomes[1] > 0,
+            $sformatf("bench: writes to idle armed chain %0d cut by reg_rst_n did not end both dropped and refused", c));
+    clear_reset_seen();
+    for (int p = 2 * c; p < 2 * c + 2; p++) begin
+      set_coef_addr(p, region_index, coef_count - 1);
+      read_unchecked(ADDR_COEF_DATA, data);
+      model_access(0, ADDR_COEF_DATA, '0, expected, known);
+      require(known, $sformatf("bench: coefficient %0d of region %0d in partition %0d was never loaded",
+                               coef_count - 1, region_index, p));
+      if (known && data !== expected)
+        fail($sformatf("coefficient %0d of region %0d in partition %0d reads %h after refused writes to idle armed chain %0d cut by reg_rst_n, expected %h",
+                       coef_count - 1, region_index, p, data, c, expected));
+    end
+    control_write(32'h10 << c);
+    check_register(ADDR_STATUS);
+    traffic[c] = TRAFFIC_PERIODIC;
+  endtask
+
   // An absent-index write posted just after a reg_clk edge, and the marker
   // that takes the chain's armed swap a given number of clk edges later, or
   // earlier for a negative offset. The chain's gap falls a given number of
@@ -3259,6 +3304,11 @@ module thornback_dpd_tb;
       require(armed_outcomes[kind][0] > 0 && armed_outcomes[kind][1] > 0,
               $sformatf("bench: writes to %s indices of armed chains cut by reg_rst_n did not end both dropped and refused",
                         kind ? "present" : "absent"));
+
+    // The same cuts at a present index of each chain in turn, with the chain
+    // idle so that a write strobe would land in its shadow bank
+    for (int c = 0; c < 2; c++)
+      cut_refused_write_idle(c, spare[c]);
 
     // Both absent indices of every partition, in a region that its chain's
     // samples reach. The two regions from there on are loaded in every
