@@ -81,9 +81,10 @@ set_false_path -hold -from [get_pins {u_register_port.request$*/CLK}] -to [get_p
 # The held fields stay still from before the request rises until the core's
 # acknowledge has crossed back, and the core copies them only once the
 # synchronized request is high, two clk edges after the request at least.
-set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
+# Each quantizer copies the thresholds at the held address on the same edge.
+set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D g_quantizer*.u_quantizer.threshold_read_bank*/D}]
 # Hold is not defined between unrelated clocks; the fields are still when copied.
-set_false_path -hold -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D}]
+set_false_path -hold -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_address*/CLK u_register_port.request_wdata*/CLK}] -to [get_pins {u_loader.write_q*/D u_loader.address_q*/D u_loader.wdata_q*/D g_quantizer*.u_quantizer.threshold_read_bank*/D}]
 
 # The core's acknowledge level enters the register side's synchronizer.
 set_max_delay -ignore_clock_latency $::clk_period -from [get_pins {u_loader.acknowledge$*/CLK}] -to [get_pins {u_register_port.u_acknowledge_sync.stage1_q*/D}]

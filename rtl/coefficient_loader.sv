@@ -22,6 +22,7 @@ module coefficient_loader
   input  logic [1:0]        loaded,
   output logic [1:0]        armed,
 
+  output logic              request_take,
   output logic [1:0]        threshold_write,
   output logic              threshold_band,
   output logic [3:0]        threshold_index,
@@ -87,6 +88,9 @@ module coefficient_loader
     .d     (request),
     .q     (request_sync)
   );
+
+  // The edge that copies the request's fields into address_q and the others
+  assign request_take = state == IDLE && request_sync;
 
   // Address decode
   assign is_threshold    = (address_q[7:4] == 4'h2 && address_q[3:0] != 4'hf)

@@ -27,6 +27,9 @@ module region_quantizer (
   input  logic        threshold_band,
   input  logic [3:0]  threshold_index,
   input  logic [13:0] threshold_wdata,
+  input  logic        read_take,
+  input  logic        read_band,
+  input  logic [3:0]  read_index,
   output logic [13:0] threshold_rdata
 );
 
@@ -48,8 +51,10 @@ module region_quantizer (
   logic              bank0_clk;
   logic              bank1_clk;
   logic              shadow_bank;
-  logic [14:0][13:0] shadow_band0_threshold;
-  logic [6:0][13:0]  shadow_band1_threshold;
+  logic [13:0]       bank0_read;
+  logic [13:0]       bank1_read;
+  logic [13:0]       threshold_read_bank0;
+  logic [13:0]       threshold_read_bank1;
 
   // Swap decision
   assign swap_taken  = in_valid & in_frame & armed;
@@ -179,21 +184,40 @@ module region_quantizer (
   end
 
   // Shadow read-back
-  assign shadow_band0_threshold = shadow_bank ? bank1_band0_threshold : bank0_band0_threshold;
-  assign shadow_band1_threshold = shadow_bank ? bank1_band1_threshold : bank0_band1_threshold;
-
+  // The loader answers a read in the cycle after it takes the request, and
+  // the thresholds of chain 1 lie some 2 mm from it. Each bank's threshold
+  // at the request's index is therefore copied on the edge that takes the
+  // request, from the register side's held address, as address_q is. No
+  // threshold can change on that edge, since writes come only after it, and
+  // the shadow bank is chosen in the serving cycle, so a swap on the edge
+  // still reads the bank that is shadow when the read is served.
   always_comb begin
-    threshold_rdata = '0;
+    bank0_read = '0;
+    bank1_read = '0;
     for (int j = 0; j < 15; j++) begin
-      if (!threshold_band && threshold_index == 4'(j)) begin
-        threshold_rdata = shadow_band0_threshold[j];
+      if (!read_band && read_index == 4'(j)) begin
+        bank0_read = bank0_band0_threshold[j];
+        bank1_read = bank1_band0_threshold[j];
       end
     end
     for (int j = 0; j < 7; j++) begin
-      if (threshold_band && threshold_index == 4'(j)) begin
-        threshold_rdata = shadow_band1_threshold[j];
+      if (read_band && read_index == 4'(j)) begin
+        bank0_read = bank0_band1_threshold[j];
+        bank1_read = bank1_band1_threshold[j];
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_read_bank0 <= '0;
+      threshold_read_bank1 <= '0;
+    end else if (read_take) begin
+      threshold_read_bank0 <= bank0_read;
+      threshold_read_bank1 <= bank1_read;
+    end
+  end
+
+  assign threshold_rdata = shadow_bank ? threshold_read_bank1 : threshold_read_bank0;
 
 endmodule

@@ -81,6 +81,7 @@ module thornback_dpd (
   logic [1:0]       bank_pointer;
   logic [1:0]       loaded;
   logic [1:0]       armed;
+  logic             request_take;
   logic [1:0]       threshold_write;
   logic             threshold_band;
   logic [3:0]       threshold_index;
@@ -224,6 +225,9 @@ module thornback_dpd (
       .threshold_band  (threshold_band),
       .threshold_index (threshold_index),
       .threshold_wdata (threshold_wdata),
+      .read_take       (request_take),
+      .read_band       (request_address[4]),
+      .read_index      (request_address[3:0]),
       .threshold_rdata (threshold_rdata[c])
     );
   end
@@ -261,6 +265,7 @@ module thornback_dpd (
     .bank_pointer      (bank_pointer),
     .loaded            (loaded),
     .armed             (armed),
+    .request_take      (request_take),
     .threshold_write   (threshold_write),
     .threshold_band    (threshold_band),
     .threshold_index   (threshold_index),
