@@ -61,9 +61,10 @@ check_failure = grep -E -- '$(3)' $(1) > /dev/null || { echo "no failure like '$
 
 .PHONY: checks checks-test
 
-checks: clock-insertion clock-trunks flat-timing scan-shift reset-x bench-band-netlist chains-top
+checks: clock-insertion clock-trunks flat-timing scan-enable-timing scan-shift reset-x bench-band-netlist chains-top
 
-checks-test: clock-insertion-test clock-trunks-test flat-timing-test flat-timing-fill-test scan-shift-test reset-x-test \
+checks-test: clock-insertion-test clock-trunks-test flat-timing-test flat-timing-fill-test scan-enable-timing-test \
+	scan-shift-test reset-x-test \
 	bench-band-netlist-test bench-top-scan-test chains-top-test pin-table-test
 
 # Clock insertion and spread (review R7)
@@ -212,6 +213,35 @@ timing-classes:
 	[ $$status = 0 ] || exit 1; \
 	$(CHECK_PYTHON) scripts/timing_classes.py --title "flat, top with four partitions" $(TIMING_CLASSES)/flat.txt; \
 	$(CHECK_PYTHON) scripts/timing_classes.py --title "partition alone" $(TIMING_CLASSES)/band.txt
+
+# The scan_en network in shift, flat at the top and in the partition alone
+.PHONY: scan-enable-timing scan-enable-timing-test
+scan-enable-timing:
+	@status=0; \
+	$(foreach corner,$(CHECK_FLAT_CORNERS),$(call check_run,scripts/scan_enable_timing.tcl,\
+		$(CHECKS)/scan_enable_thornback_dpd_$(corner).txt,$(call check_flat,$(corner)) \
+		CHECK_SDC=constraints/thornback_dpd_shift.sdc CHECK_CORNER=$(corner)) | grep '^FAIL\|worst\|scan_en network';) \
+	$(foreach corner,$(CHECK_FLAT_CORNERS),$(call check_run,scripts/scan_enable_timing.tcl,\
+		$(CHECKS)/scan_enable_dpd_band_$(corner).txt,$(call check_band,$(corner),$(CHECK_BAND_NETLIST)) \
+		CHECK_SDC=constraints/dpd_band_shift.sdc CHECK_CORNER=$(corner)) | grep '^FAIL\|worst\|scan_en network';) \
+	exit $$status
+
+# A tester that changes scan_en 39.9 ns after the edge leaves its network no
+# time, so the partition must fail setup on it
+scan-enable-timing-test:
+	@mkdir -p $(CHECK_TESTS)/scan_enable
+	$(CHECK_PYTHON) tests/cases/bad_inputs.py scan-enable-late constraints/dpd_band_shift.sdc \
+		$(CHECK_TESTS)/scan_enable/late.sdc
+	@status=0; \
+	$(call check_run,scripts/scan_enable_timing.tcl,$(CHECK_TESTS)/scan_enable/good.txt,\
+		$(call check_band,slow,$(CHECK_BAND_NETLIST)) CHECK_SDC=constraints/dpd_band_shift.sdc CHECK_CORNER=slow) \
+		| tail -n 1; \
+	[ $$status = 0 ] || { echo "the partition's scan_en fails with its own budget: see $(CHECK_TESTS)/scan_enable/good.txt"; exit 1; }; \
+	$(call check_run,scripts/scan_enable_timing.tcl,$(CHECK_TESTS)/scan_enable/late.txt,\
+		$(call check_band,slow,$(CHECK_BAND_NETLIST)) CHECK_SDC=$(CHECK_TESTS)/scan_enable/late.sdc CHECK_CORNER=slow) \
+		| tail -n 1; \
+	[ $$status = 1 ] || { echo "a scan_en budget of 39.9 ns passed"; exit 1; }; \
+	$(call check_failure,$(CHECK_TESTS)/scan_enable/late.txt,$(CHECK_TESTS)/scan_enable/good.txt,^FAIL setup slack -)
 
 # Margin on hold into the SRAMs beyond the constraints, which already carry
 # the shortfall of their -55 C view as clock uncertainty on A_CLK

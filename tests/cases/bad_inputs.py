@@ -100,6 +100,16 @@ def tight_clock(options):
     print(options.clock)
 
 
+def scan_enable_late(options):
+    """scan_en's shift budget leaves it no time: it changes just before the next edge."""
+    text = open(options.input).read()
+    text, count = re.subn(r"^(set scan_enable_budget )\S+", rf"\g<1>{options.budget}", text, flags=re.M)
+    if count != 1:
+        raise SystemExit("bad inputs: no single scan_enable_budget")
+    open(options.output, "w").write(text)
+    print(options.budget)
+
+
 def scan_flops(options):
     modules = read_netlists([options.input])
     module = modules[options.top]
@@ -278,6 +288,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("slow-clock-buffer", slow_clock_buffer), ("trunk-on-metal3", trunk_on_metal3),
                            ("trunk-narrowed", trunk_narrowed), ("tight-clock", tight_clock),
+                           ("scan-enable-late", scan_enable_late),
                            ("scan-data-tied", scan_data_tied), ("scan-enable-tied", scan_enable_tied),
                            ("unreset-output", unreset_output), ("cell-swapped", cell_swapped),
                            ("liberty-arc-removed", liberty_arc_removed), ("file-cut", file_cut),
@@ -293,6 +304,8 @@ def main():
         if name == "tight-clock":
             command.add_argument("--clock", default="clk")
             command.add_argument("--period", default="1.0")
+        if name == "scan-enable-late":
+            command.add_argument("--budget", default="39.9")
         if name == "cell-swapped":
             command.add_argument("--cell", default="sg13g2_and2_1")
             command.add_argument("--to", default="sg13g2_or2_1")
