@@ -125,6 +125,11 @@ order. The region is ``level0 * 8 + level1``, 0 to 127. Thresholds are 14-bit
 unsigned in the envelope's scale and reset to 0, which puts every sample in
 region 127 until software writes them.
 
+Both banks' thresholds are compared with the envelopes, and the sample's
+bank chooses one set of results ahead of the counts. The bank comes from
+the swap decision, which reads the armed flag, so at 150 MHz the flag must
+not wait for 22 threshold multiplexers and the compares behind them.
+
 Pipeline and latency
 --------------------
 
@@ -237,18 +242,67 @@ release 1.5 has it in the RTL. ID holds a base-layer revision and a metal
 revision beside the memory depth, so every release since 1.3 reads a value
 of its own (Thornback-DPD interface, "Register map").
 
+A threshold read is answered in the cycle after the loader takes the
+request, and chain 1's thresholds lie about 2 mm north of the loader. So
+each quantizer copies both banks' thresholds at the requested index on the
+edge that takes the request, from the register side's held address, in the
+same way as the loader copies the address itself. The serving cycle then
+only chooses the shadow bank and the chain. No threshold can change on that
+edge, since writes come later, and the bank is still chosen when the read
+is served, so a swap on that edge reads as before.
+
 Clocks, modes and resets
 ------------------------
 
 =========  ==========================  ==============
 Clock      ``func``                    ``shift``
 =========  ==========================  ==============
-clk        7.5 ns (133.3 MHz)          40 ns
+clk        6.666 ns (150 MHz)          40 ns
 reg_clk    20 ns, asynchronous to clk  40 ns
 =========  ==========================  ==============
 
 In ``func`` mode ``scan_en`` and ``scan_mode`` are 0, and in ``shift`` mode
 both are 1. Capture is timed in ``func``.
+
+Release 2.0 is the 150 MHz grade of the block. Releases up to 1.5 ran
+``clk`` at 7.5 ns (133 MHz), and release 1.5 stays that product. The
+figures below follow from the ``clk`` period, and the constraints compute
+each of them from it, so the same files time either grade.
+
+=======================================================  ==========  ==========
+Figure                                                   7.5 ns      6.666 ns
+=======================================================  ==========  ==========
+request, fields, acknowledge and read data crossings     7.5 ns      6.666 ns
+``rst_n`` to the core's reset synchronizer               7.5 ns      6.666 ns
+core reset into the register side's synchronizer         7.5 ns      6.666 ns
+scan hop from ``clk`` to ``reg_clk`` in ``func``         7.5 ns      6.666 ns
+``scan_in`` and ``scan_out`` budgets in ``func``         3.75 ns     3.333 ns
+partition inputs, time outside / inside                  3.0 / 4.5   3.0 / 3.666
+partition outputs, time outside / inside                 4.0 / 3.5   4.0 / 2.666
+``in_*`` / ``out_*`` budgets at the top                  3.0 / 3.4   3.0 / 3.4
+=======================================================  ==========  ==========
+
+Each crossing is bounded by one ``clk`` period without clock latency, and
+the reset's assertion must reach the synchronizer within that period. The
+partitions' port budgets keep their times outside, since those are wires
+across the strip and the top's own 3.4 ns output delay, so the time left
+inside a partition shrinks by the whole 0.834 ns. The sample ports keep
+their absolute budgets, which are the neighbours' own times. The register
+port keeps its 10 ns, and ``shift`` its 40 ns. Release 2.0 also meets the
+133 MHz grade: its final layout is timed flat at 7.5 ns with every figure in
+the first column (``make flat-timing-133``).
+
+In ``shift`` mode ``scan_en`` is timed, not held. The tester changes it at
+most 10 ns after a rising ``clk`` edge, so its network has 30 ns to every
+scan-enable pin and clock-gate test enable, less their setup. The top's own
+buffers to the four partitions are given 2 ns of that, so a partition's
+constraints take ``scan_en`` 12 ns after the edge. Each ``scan_out`` port
+leaves through an AND with ``scan_en``, and the tester strobes it 20 ns
+before the next edge, as it does every ``shift`` output, which leaves 10 ns
+for the path from the ``scan_en`` pin through that gate. Hold on the network
+is checked at both corners with ``scan_en`` allowed to change right at the
+edge. ``make scan-enable-timing`` reports both at both levels. In ``func``
+mode ``scan_en`` stays held at 0 by case analysis.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is
 asserted asynchronously and released by a ``reset_sync`` of two flops in its
@@ -414,9 +468,10 @@ Setup is checked at the slow corner (1.08 V, 125 C) with a late derate of 1.10
 on cells and macros (5% OCV and 5% aging), 1.05 on nets, an early derate of
 0.95 with no aging credit, and 0.22 ns of setup uncertainty. Hold is checked
 at both the slow and the fast corner with 50 ps of uncertainty (80 ps at the
-SRAM clock pins, below). That leaves about 6.3 ns of logic and wire between
-scan flops, or one 14 by 16 bit multiplier with its final adder per stage,
-which is what the pipeline above puts in each stage.
+SRAM clock pins, below). At 6.666 ns that leaves about 5.5 ns of logic and
+wire between scan flops (6.3 ns at 7.5 ns), or one 14 by 16 bit multiplier
+with its final adder per stage, which is what the pipeline above puts in
+each stage.
 
 Every SRAM data and mask input needs about 1.1 ns of hold at the slow corner
 and 0.42 ns at the fast one, so one delay cell per input, about 107 per SRAM,
