@@ -27,8 +27,8 @@ proc check_routed_design {report} {
 
 # Setup, hold and design rule repair on extracted wires, routing and
 # extracting again after each round
-proc repair_routed_design {hold_margin rules time_limit} {
-  repair_routed_timing -hold_margin $hold_margin \
+proc repair_routed_design {hold_margin setup_margin rules time_limit} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_time_limit $time_limit]
 }
