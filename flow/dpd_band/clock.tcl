@@ -58,7 +58,7 @@ report_clock_tree $reports/tree_before_repair.txt $srams $captures
 
 # Setup and hold at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin $hold_margin

@@ -29,7 +29,7 @@ set rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violati
   + [sta::max_fanout_violation_count]}]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d design rule violations" $setup $hold $rules]
 
-if {$setup >= 0 && $hold >= 0 && $rules == 0} {
+if {$setup >= $eco_setup_aim && $hold >= 0 && $rules == 0} {
   puts "eco: nothing to fix"
   file copy -force $reports/before/timing.txt $reports/timing.txt
 } else {
@@ -37,7 +37,7 @@ if {$setup >= 0 && $hold >= 0 && $rules == 0} {
   remove_fillers
   set cells_before [llength [get_cells *]]
   unset_dont_use $hold_cells
-  repair_routed_design $eco_hold_margin $extraction_rules $route_time_limit
+  repair_routed_design $eco_hold_margin $eco_setup_margin $extraction_rules $route_time_limit
   set_dont_use $dont_use
   puts "eco: repair changed the cell count by [expr {[llength [get_cells *]] - $cells_before}]"
   filler_placement $fill_cells

@@ -112,6 +112,10 @@ set clock_insertion_limit 2.0
 # until this step.
 set hold_margin 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Setup is repaired to 0.15 ns. The timing view gives the top a minimum
+# period from the worst path inside, timed on the flow's own extraction,
+# and repaired to 0 ns that came to 6.752 ns against the 6.666 ns clock.
+set setup_margin 0.15
 
 # Routing
 # Global-route capacity is cut hardest on the crowded lower layers, which
@@ -126,6 +130,12 @@ set extraction_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # Repair on extracted wires keeps a smaller hold margin than the tree's.
 set eco_hold_margin 0.03
+# Setup on the corners' extraction is repaired when under 0.05 ns. The
+# repair extracts with the nominal rules alone, without the slow corner's
+# capacitance scale, and read 0.130 ns where the corners' extraction read
+# -0.024 ns, so it aims 0.2 ns above 0.
+set eco_setup_aim 0.05
+set eco_setup_margin 0.2
 # Detailed routing stops after an hour, to end a run that does not converge.
 set route_time_limit 3600
 # Rounds of rerouting for trunks that the router narrowed
