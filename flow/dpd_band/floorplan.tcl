@@ -85,22 +85,31 @@ dict for {index inst} $srams {
 }
 
 # Pins
-# Outputs leave the east edge south of SRAM 2, everything else enters on the
-# west edge.
-set east_names {}
-foreach port [get_ports $east_pins] {
-  lappend east_names [get_full_name $port]
+# Every pin stands where release 1.5 put it, outputs on the east edge south
+# of SRAM 2 and everything else on the west edge, so that the abstract the
+# top and its integrators know does not move. The table was written from
+# release 1.5's final DEF, where the pin placer had put them.
+set pin_table [read_pin_table $pin_table_file]
+set placed_pins {}
+foreach row $pin_table {
+  lassign $row name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "$pin_table_file: no port $name"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_pins $name
 }
-set west_names {}
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $east_names} {
-    lappend west_names [get_full_name $port]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed_pins} {
+    error "port [$bterm getName] is not in $pin_table_file"
   }
 }
-lassign [inst_box [dict get $srams 2]] sram2_llx sram2_lly
-set_io_pin_constraint -pin_names $west_names -region left:*
-set_io_pin_constraint -pin_names $east_names -region right:[expr {$core_lly + 5}]-[expr {$sram2_lly - 10}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+set moved [pins_off_table $block $pin_table]
+if {[llength $moved]} {
+  error "[llength $moved] pins not where $pin_table_file puts them: [lrange $moved 0 4]"
+}
+puts "pins: [llength $placed_pins] placed from $pin_table_file, each where it puts them"
 
 # Scan swap and clock gate test enables
 set swapped [swap_scan_flops $scan_pairs $scan_enable_port]

@@ -40,6 +40,7 @@ set dont_use {sg13g2_dlygate4sd* sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 s
 # scan twins and the SRAMs at 54%, 1.5 times as wide as high.
 set core_size {1122.72 748.44}
 set utilization_max 0.56
+set pin_table_file flow/dpd_band/pins.tsv
 set core_margin {7.68 7.56}
 set sram_pattern {^u_store\.u_sram(\d+)\.u_macro$}
 set sram_orientation {0 R0 1 MX 2 R270}
