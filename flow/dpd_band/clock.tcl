@@ -38,6 +38,49 @@ dict for {index inst} $srams {
 }
 detailed_placement
 
+# Port piece
+# The router narrows a rule's wire to the default width near a pin. With
+# the root buffer a row above its pin, the clk port's wire ran 4.62 um up
+# the pin on Metal4 at that width, which the trunk rule does not allow. The
+# root buffer is therefore moved to the row that brings its input level with
+# the pin, and held there while the other cells are legalized.
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set clock_bterm [$block findBTerm $clock_port]
+set root_iterms [[$clock_bterm getNet] getITerms]
+if {[llength $root_iterms] != 1} {
+  error "$clock_port drives [llength $root_iterms] pins, where the tree leaves one"
+}
+set root_iterm [lindex $root_iterms 0]
+set root [$root_iterm getInst]
+set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+lassign [$root getLocation] root_x root_y
+set best {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {$root_x < [$row_box xMin] || $root_x > [$row_box xMax]} continue
+  $root setOrient [$row getOrient]
+  $root setLocation $root_x [$row_box yMin]
+  set input_box [$root_iterm getBBox]
+  set offset [expr {abs(([$input_box yMin] + [$input_box yMax]) / 2.0 - $pin_y)}]
+  if {$best eq {} || $offset < [lindex $best 0]} {
+    set best [list $offset [$row_box yMin] [$row getOrient]]
+  }
+}
+lassign $best offset row_y row_orient
+$root setOrient $row_orient
+$root setLocation $root_x $row_y
+$root setPlacementStatus FIRM
+detailed_placement
+$root setPlacementStatus PLACED
+set input_box [$root_iterm getBBox]
+set offset [expr {(([$input_box yMin] + [$input_box yMax]) / 2.0 - $pin_y) / $dbu}]
+if {abs($offset) > [lindex $best 0] / $dbu + 0.01} {
+  error [format "%s: its root buffer's input lies %.3f um from the pin's level after legalizing" $clock_port $offset]
+}
+puts [format "%s: root buffer %s moved to its pin's level, input %.3f um off it" $clock_port [$root getName] $offset]
+
 # Trunk rule
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set trunks [clock_trunk_names $clock_port $clock_gate_cells]
