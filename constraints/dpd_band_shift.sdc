@@ -38,10 +38,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 20.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
-# scan_en reaches the partition's pin at most 12 ns after a clk edge: the
-# tester's 10 ns at the top's pin and 2 ns for the top's buffers to the four
-# partitions (plan, scan enable). This later figure overrides the one above.
-set scan_enable_budget 12.0
+# scan_en comes from the tester at most 10 ns after the top's clk pin edge
+# and through up to 5 ns of the top's buffers. The partition's registers
+# see that edge about 2 ns after the top's pin, so from their mean arrival
+# scan_en is 13 ns late at most (plan, scan enable). Each scan_out leaves 2 ns
+# for the top's wires and gates on to its scan_out port. These later figures
+# override the ones above.
+set scan_enable_budget 13.0
 set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
+set_output_delay {*}$outside -max 22.0 [get_ports scan_out*]
 set_output_delay {*}$outside -max 20.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -38,12 +38,13 @@ set core_inputs [get_ports {in_* scan_in* rst_n}]
 set core_outputs [get_ports {out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_side -max 20.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
-# The tester changes scan_en at most 10 ns after a clk edge (plan, scan
-# enable), which leaves the network 30 ns to every scan-enable pin and
-# 10 ns through the scan_out gates to the tester's strobe.
+# The tester changes scan_en between 2.5 and 10 ns after the clk pin's edge
+# (plan, scan enable). Both count from the pin, which is all a tester sees,
+# not from the registers' mean arrival: from there a change at the edge
+# would be timed 0.8 to 1.8 ns late, and hold would pass on paper only.
 set scan_enable_budget 10.0
-set_input_delay {*}$core_side -max $scan_enable_budget [get_ports scan_en]
-set_input_delay {*}$core_side -min 0.0 [get_ports scan_en]
+set_input_delay -clock clk -max $scan_enable_budget [get_ports scan_en]
+set_input_delay -clock clk -min 2.5 [get_ports scan_en]
 set_output_delay {*}$core_side -max 20.0 $core_outputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 

@@ -292,17 +292,23 @@ port keeps its 10 ns, and ``shift`` its 40 ns. Release 2.0 also meets the
 133 MHz grade: its final layout is timed flat at 7.5 ns with every figure in
 the first column (``make flat-timing-133``).
 
-In ``shift`` mode ``scan_en`` is timed, not held. The tester changes it at
-most 10 ns after a rising ``clk`` edge, so its network has 30 ns to every
-scan-enable pin and clock-gate test enable, less their setup. The top's own
-buffers to the four partitions are given 2 ns of that, so a partition's
-constraints take ``scan_en`` 12 ns after the edge. Each ``scan_out`` port
-leaves through an AND with ``scan_en``, and the tester strobes it 20 ns
-before the next edge, as it does every ``shift`` output, which leaves 10 ns
-for the path from the ``scan_en`` pin through that gate. Hold on the network
-is checked at both corners with ``scan_en`` allowed to change right at the
-edge. ``make scan-enable-timing`` reports both at both levels. In ``func``
-mode ``scan_en`` stays held at 0 by case analysis.
+In ``shift`` mode ``scan_en`` is timed, not held. The tester changes it
+between 2.5 and 10 ns after the rising edge at the ``clk`` pin. These two
+figures count from the pin, since that is what a tester sees, where every
+other port's budget counts from the registers' mean arrival. Counted from
+the mean arrival, a change at the pin's edge would be timed 0.8 to 1.8 ns
+late, and hold would pass on paper only. The network then has about 30 ns
+to every scan-enable pin and clock-gate test enable, less their setup, and
+hold needs it to arrive after each flop's clock. The top's buffers to the
+four partitions are given 5 ns. A partition's registers see the edge
+about 2 ns after the top's pin, so its own constraints take ``scan_en``
+13 ns after their mean arrival. Each ``scan_out`` port leaves through an
+AND with ``scan_en``, and the tester strobes it 20 ns before the next edge,
+as it does every ``shift`` output. A partition's ``scan_out`` keeps 2 ns of
+that for the top's path on to its port, so it is timed with 22 ns of output
+delay. ``make scan-enable-timing`` reports setup and hold on the network at
+both levels and both corners. In ``func`` mode ``scan_en`` stays held at 0
+by case analysis.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is
 asserted asynchronously and released by a ``reset_sync`` of two flops in its

@@ -47,10 +47,12 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# In shift every other port gets half of the 40 ns period. scan_en is timed
-# on the shift clock: 10 ns at the top's pin and 2 ns for the top's buffers
+# In shift every other port gets half of the 40 ns period. scan_en comes
+# 10 ns after the top's pin edge through up to 5 ns of the top's buffers,
+# which is 13 ns after the partition's registers see the edge, and scan_out
+# leaves 2 ns for the top's path on to its port
 [[timing.port]]
-name = ["rst_n", "in_*", "coef_*", "scan_in", "scan_out", "out_*"]
+name = ["rst_n", "in_*", "coef_*", "scan_in", "out_*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
@@ -58,9 +60,15 @@ driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 22.0]
+load_ff = 10
+
+[[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 12.0]
+input_ns = [0.0, 13.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]

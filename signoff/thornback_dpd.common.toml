@@ -50,8 +50,8 @@ input_ns = [0.0, 3.333]
 output_ns = [0.0, 3.333]
 
 # In shift mode no port has a budget from the requirements: half the 40 ns
-# period, but for scan_en, which the tester changes within 10 ns of a clk
-# edge (plan, scan enable)
+# period, but for scan_en, which the tester changes 2.5 to 10 ns after the
+# clk pin's edge (plan, scan enable)
 [[timing.port]]
 name = ["rst_n", "reg_rst_n", "in_*", "out_*", "reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "scan_in", "scan_out"]
 modes = ["shift"]
@@ -63,7 +63,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [2.5, 10.0]
+against = "pin"
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
