@@ -228,6 +228,7 @@ module thornback_dpd_tb;
   bit frames_random;
   bit frame_request [2];
   realtime frame_time [2];
+  longint frame_edge [2];
   bit control_busy [2];
   bit storm [2];
   bit storm_new [2];
@@ -394,6 +395,7 @@ module thornback_dpd_tb;
       hold_count[c] = 0;
       frame_request[c] = 0;
       frame_time[c] = 0;
+      frame_edge[c] = 0;
       control_busy[c] = 0;
       storm[c] = 0;
       storm_new[c] = 0;
@@ -657,6 +659,7 @@ module thornback_dpd_tb;
     if (frame_request[c]) begin
       frame_request[c] = 0;
       frame_time[c] = $realtime;
+      frame_edge[c] = edge_count;
       return 1;
     end
     // A random marker only while no swap is armed or being armed
@@ -1838,6 +1841,148 @@ module thornback_dpd_tb;
     drain();
   endtask
 
+  // Threshold reads against the swap
+
+  // A threshold read of an armed chain whose banks differ at the address,
+  // with the marker that takes the swap placed so that the swap lands a
+  // given number of clk edges from the edge where the loader takes the
+  // read: 0 is the take edge and 1 the serving edge. The read must return
+  // the bank that is shadow in the serving cycle.
+  //
+  // The port takes reg_req at the first reg_clk edge after it rises, and
+  // the loader takes the request at the third clk edge after that, behind
+  // the two synchronizer stages. The marked sample swaps at its fifth edge.
+  // Where that take falls against clk depends on the phase of the two
+  // clocks, so the marker is placed from the clk edges that are left before
+  // the port's take, with the chain held valid over it. The read is raised
+  // late enough for the marker to lead the take by eight clk edges.
+  task automatic read_against_swap(input int c, input int target, output int distance, output int offset,
+                                   output real phase);
+    bit armed_bank = bank_pointer[c];
+    bit served_bank;
+    int slots [$];
+    int slot;
+    int band;
+    int j;
+    int swaps;
+    int lead;
+    logic [7:0] addr;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] other;
+    int unsigned id;
+    realtime port_take_time;
+    realtime last_edge;
+    realtime clk_period;
+    longint take_edge;
+    string when;
+
+    distance = 1 << 20;
+    offset = 0;
+    phase = 0.0;
+    for (band = 0; band < 2; band++)
+      for (j = 0; j < (band == 0 ? 15 : 7); j++)
+        if (thresholds[c][0][band][j] != thresholds[c][1][band][j])
+          slots.push_back(band * 16 + j);
+    if (slots.size() == 0) begin
+      fail($sformatf("bench: no threshold of chain %0d differs between the banks", c));
+      return;
+    end
+    slot = slots[test_range(0, slots.size() - 1)];
+    band = slot / 16;
+    j = slot % 16;
+    addr = 8'(8'h20 + c * 8'h20 + band * 8'h10 + j);
+
+    control_write(32'(1) << c);
+    swaps = swap_count[c];
+
+    // The last acknowledge must have crossed back low, so that the port
+    // takes the read at the first reg_clk edge after reg_req rises
+    wait_reg(3);
+
+    @(posedge reg_clk);
+    port_take_time = $realtime + 4 * REG_PERIOD_NS;
+    #2;
+    fork
+      begin
+        @(posedge clk);
+        last_edge = $realtime;
+        offset = 1;
+        do begin
+          @(posedge clk);
+          offset++;
+          clk_period = $realtime - last_edge;
+          last_edge = $realtime;
+          if (offset == 2)
+            phase = port_take_time - $realtime - $floor((port_take_time - $realtime) / clk_period) * clk_period;
+          // Edges from here to the marked sample's
+          lead = int'($floor((port_take_time - $realtime) / clk_period)) + target - 2;
+          if (lead == 2)
+            hold_state[c] = 1;
+        end while (lead > 0);
+        request_frame(c);
+      end
+      begin
+        wait_reg(2);
+        #2;
+        id = post_unchecked_read(addr);
+        wait (raised >= id);
+        @(posedge reg_clk);
+        require($realtime - port_take_time < 0.001 && port_take_time - $realtime < 0.001,
+                $sformatf("bench: read raised for a port take at %0.3f ns is taken at %0.3f ns", port_take_time,
+                          $realtime));
+        repeat (3) @(posedge clk);
+        take_edge = edge_count + 1;
+        wait_request(id);
+        data = completed_rdata;
+      end
+    join
+    release_hold(c);
+    distance = int'(frame_edge[c] + 5 - take_edge);
+
+    wait_clk(12);
+    require(swap_count[c] == swaps + 1, $sformatf("bench: chain %0d did not swap on its marker", c));
+    check_register(ADDR_STATUS);
+
+    // Shadow bank of the serving cycle
+    served_bank = distance <= 0 ? armed_bank : !armed_bank;
+    expected = {18'b0, thresholds[c][served_bank][band][j]};
+    other = {18'b0, thresholds[c][!served_bank][band][j]};
+    if (distance == 0)
+      when = "on the take edge";
+    else if (distance == 1)
+      when = "on the serving edge";
+    else if (distance < 0)
+      when = $sformatf("%0d clk edges before the take edge", -distance);
+    else
+      when = $sformatf("%0d clk edges after the take edge", distance);
+    require(!completed_failed && data === expected,
+            $sformatf("threshold read at %h of armed chain %0d, swap %s: reads %h (%s), expected %h from bank %0d, shadow in the serving cycle",
+                      addr, c, when, data, data === other ? $sformatf("bank %0d", !served_bank) : "neither bank",
+                      expected, served_bank));
+  endtask
+
+  // The swap swept from three clk edges before the take to three after it
+  task automatic sweep_reads_against_swap(input int c);
+    int distance;
+    int offset;
+    real phase;
+    string pattern = "";
+
+    for (int target = -3; target <= 3; target++) begin
+      read_against_swap(c, target, distance, offset, phase);
+      pattern = {pattern, $sformatf(" %0d:%0d", offset, distance)};
+      require(distance == target,
+              $sformatf("bench: threshold read of chain %0d placed for a swap %0d clk edges from the take, met it at %0d",
+                        c, target, distance));
+      if (distance == 0)
+        $display("NOTE threshold read of chain %0d: swap on the take edge with the marker %0d clk edges after the reg_clk edge, port take %0.3f ns after a clk edge",
+                 c, offset, phase);
+      wait_clk(test_range(5, 40));
+    end
+    $display("NOTE threshold reads of chain %0d against the swap, marker edge:swap less take edge:%s", c, pattern);
+  endtask
+
   task automatic test_swap();
     set_traffic(TRAFFIC_RANDOM);
     valid_percent = 90;
@@ -1877,6 +2022,11 @@ module thornback_dpd_tb;
       wait_clk(40);
     end
     require(storm_switches[0] == 2 && storm_switches[1] == 2, "bench: not every swap window saw a switch");
+    wait_clk(40);
+
+    // Threshold reads with the swap swept over the take and serving edges
+    for (int c = 0; c < 2; c++)
+      sweep_reads_against_swap(c);
     wait_clk(40);
     drain();
   endtask
