@@ -187,6 +187,39 @@ $(BENCH_ABSENT_DIR)/%.caught: $(BENCH_ABSENT_DIR)/%/files.f mk/bench.mk
 
 test: bench-absent-test
 
+# The swap run must catch a quantizer that chooses the shadow bank of a
+# threshold read on the edge that takes the request: it passes on the RTL,
+# and on a patched copy it must report the read whose swap lands on that
+# edge, at both clock periods. Built without the checks inside the design,
+# as sign-off builds it.
+BENCH_SWAP_READ_DIR := $(BUILD)/bench_swap_read
+BENCH_SWAP_READ_PATCH := tests/cases/region_quantizer_read_bank_at_take.patch
+BENCH_SWAP_READ_MESSAGE := BENCH FAIL.*threshold read at [0-9a-f]* of armed chain [01], swap on the take edge: reads
+BENCH_SWAP_READ_PERIODS := $(BENCH_PERIOD_NS) $(BENCH_FAST_PERIOD_NS)
+BENCH_SWAP_READ_CAUGHT := $(BENCH_SWAP_READ_PERIODS:%=$(BENCH_SWAP_READ_DIR)/swap_%.caught)
+
+.PHONY: bench-swap-read-test
+bench-swap-read-test: $(BENCH_DIR)/sim/swap.pass $(BENCH_SWAP_READ_CAUGHT)
+	@echo "bench run swap passes on the RTL and catches the shadow bank chosen at the take at $(BENCH_SWAP_READ_PERIODS) ns"
+
+$(BENCH_SWAP_READ_DIR)/files.f: $(BENCH_SRC) $(BENCH_CELLS) $(BENCH_SWAP_READ_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $(BENCH_SWAP_READ_PATCH)
+	! diff -rq rtl $(@D)/rtl > /dev/null
+	printf '%s\n' $(BENCH_DEFINES) $(patsubst rtl/%,$(@D)/rtl/%,$(BENCH_SRC)) -v $(BENCH_CELLS) > $@
+
+$(BENCH_SWAP_READ_CAUGHT): $(BENCH_SWAP_READ_DIR)/swap_%.caught: $(BENCH_SWAP_READ_DIR)/files.f mk/bench.mk
+	rm -f $@
+	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,swap,$*) > $(@:.caught=.log) 2>&1 || true
+	if $(call bench_passed,$(@:.caught=.log)); then echo "swap at $* ns passed with the shadow bank chosen at the take, see $(@:.caught=.log)"; exit 1; fi
+	grep -q '$(BENCH_SWAP_READ_MESSAGE)' $(@:.caught=.log) \
+		|| { echo "swap at $* ns missed the shadow bank chosen at the take, see $(@:.caught=.log)"; exit 1; }
+	touch $@
+
+test: bench-swap-read-test
+
 # Mutant 21 of the top's mutation run, which no bench can catch, proved equal
 # to the original loader from reset. The mutant's synthesized netlist is
 # proved against the mutated RTL and then against the original.
