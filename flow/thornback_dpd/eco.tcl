@@ -95,6 +95,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set partition_aim [expr {[own_clock_mean clk slow] + $partition_clock_aim}]
+set partition_chain_slack 0.1
 set chain_swaps 0
 foreach name $partition_order {
   set pin [get_pins $name/$partition_clock_pin]
@@ -126,9 +127,48 @@ foreach name $partition_order {
       $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     }
   }
+
+  # A chain that its sizes leave more than half its smallest step early
+  # takes one more buffer at the pin, sized with the rest. In release 2.0's
+  # second layout the clock stage gave chain 1 band 1 a single buffer on its
+  # estimates, and on extracted wires its registers' middle stood 0.179 ns
+  # ahead of the aim, which kept the mean 0.011 ns inside the tolerance.
+  set error [expr {[partition_centre $pin slow] - $partition_aim}]
+  if {$error < -$partition_chain_slack && [llength $chain] < $partition_clock_stages} {
+    set box [[[$block findInst $name] findITerm $partition_clock_pin] getBBox]
+    set unit [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set location [list [expr {[$box xMin] / double($unit) - 2 * $partition_halo}] [expr {[$box yMin] / double($unit)}]]
+    set added [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $partition_clock_buffers 0] \
+      -load_pins $pin -location $location -buffer_name ${name}_clock[llength $chain] \
+      -net_name ${name}_clock[llength $chain]_net]]]
+    foreach iterm [$added getITerms] {
+      if {[$iterm isOutputSignal]} { set added_net [$iterm getNet] }
+    }
+    $added_net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net [$added_net getName]
+    if {[info commands hold_net_layers] ne ""} {
+      hold_net_layers [list [$added_net getName]] $clock_trunk_layers
+    }
+    lappend chain $added
+    incr chain_swaps
+    foreach buffer $chain {
+      set best {}
+      foreach cell $partition_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set error [expr {[partition_centre $pin slow] - $partition_aim}]
+        if {$best eq {} || abs($error) < abs([lindex $best 1])} {
+          set best [list $cell $error]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    puts [format "%s: one more buffer at its pin, %s" $name [$added getName]]
+  }
+
   foreach buffer $chain {
     $buffer setDoNotTouch 1
-    if {[[$buffer getMaster] getName] ne [dict get $masters [$buffer getName]]} {
+    if {![dict exists $masters [$buffer getName]]
+        || [[$buffer getMaster] getName] ne [dict get $masters [$buffer getName]]} {
       incr chain_swaps
     }
   }

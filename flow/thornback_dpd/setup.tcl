@@ -164,18 +164,17 @@ set partition_clock_pin clk
 set partition_clock_stages 3
 # The builder balances the partition pins by the views' latest insertion
 # path, so the top's registers end up behind the partitions' middle. The
-# chains aim the middle of the partitions' registers 0.16 ns ahead of the
+# chains aim the middle of the partitions' registers a little ahead of the
 # top's own, which puts the mean over all registers, 70% of them in the
 # partitions, between the interface's two nominals once routed. The tree's
-# fast-to-slow ratio is about 0.45 against the nominals' 0.41, so the mean
-# sits best near 2.07 / 0.93 ns, a few hundredths inside at both corners.
-# A chain adds a whole buffer at a time, about 0.28 ns at the slow corner on
-# extracted wires, 0.05 ns of the mean, so the aim picks how many each
-# partition gets: on release 1.5's tree 0.20 ns ahead gave one buffer fewer
-# at one partition and a mean of 2.009 / 0.908 ns, and 0.03 ns ahead four
-# more and 2.234 / 1.042 ns. The closing stage sizes them again on
-# extracted wires.
-set partition_clock_aim -0.16
+# fast-to-slow ratio is about 0.45 against the nominals' 0.41, and no cell
+# of the kit is below 0.43 (buffers 0.47 to 0.49, delay cells 0.43 to 0.46),
+# so the mean sits best near 2.075 / 0.935 ns, 0.045 and 0.035 ns inside.
+# The aim moves the mean by 0.7 of itself: release 2.0's first layout had
+# 0.16 ns ahead and a mean of 2.026 / 0.912 ns, so the aim is 0.09 ns. A
+# chain adds a whole buffer at a time, about 0.28 ns at the slow corner,
+# and the closing stage sizes each buffer again on extracted wires.
+set partition_clock_aim -0.09
 set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Limits, flat over every register and SRAM clock pin
 set clock_insertion_limit 5.1
