@@ -46,6 +46,6 @@ set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
 # override the ones above.
 set scan_enable_budget 13.0
 set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
-set_output_delay {*}$outside -max 22.0 [get_ports scan_out*]
 set_output_delay {*}$outside -max 20.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -max 22.0 [get_ports scan_out*]
