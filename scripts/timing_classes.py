@@ -18,7 +18,7 @@ CLASSES = [
     ("gain times sample (products and sums)", r"u_multiplier\.(g_|x_|product_)", r"u_multiplier\.(product_|y_q)"),
     ("basis times coefficient (p2, p3) and gain sum", r"u_multiplier", r"u_multiplier\.(p2|p3|g_)"),
     ("tap sum, round and saturate", r"", r"u_accumulator"),
-    ("loader read-back (address to read data)", r"u_loader\.address_q|u_loader\.", r"u_loader\.acknowledge_rdata"),
+    ("loader read-back (address to read data)", r"", r"u_loader\.acknowledge_rdata"),
     ("armed and swap into the quantizer (region, bank, gates)", r"u_loader\.armed", r"u_quantizer"),
     ("envelope estimator", r"u_estimator", r"u_estimator"),
     ("loader's held write data into the threshold banks", r"u_loader\.", r"u_quantizer\..*threshold"),
