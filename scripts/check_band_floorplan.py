@@ -9,7 +9,6 @@ import sys
 
 SETUP = "flow/dpd_band/setup.tcl"
 SDC_FILES = ["constraints/dpd_band_func.sdc", "constraints/dpd_band_shift.sdc"]
-UTILIZATION_TOLERANCE = 0.02
 PIN_BAND = (10.0, 20.0)
 DERATES = [
     ("-late", "-cell_delay", "1.10"),
@@ -129,12 +128,15 @@ def run(build, placed_path, checker):
     core = floorplan.core(sizes)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.components.values())
-    target = float(setup["utilization"])
+    # The core is fixed at release 1.5's, and the cells may fill it up to a
+    # limit
+    width, height = (float(value) for value in setup["core_size"].split())
+    limit = float(setup["utilization_max"])
     utilization = used / core_area
-    checker.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.3f} of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, target {target}")
-    ratio = (core[2] - core[0]) / (core[3] - core[1])
-    checker.check("aspect", abs(ratio - float(setup["aspect_ratio"])) < 0.02, f"core {ratio:.3f} as wide as high")
+    checker.check("core", abs(core[2] - core[0] - width) < 0.01 and abs(core[3] - core[1] - height) < 0.01,
+                  f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, target {width:.2f} x {height:.2f} um")
+    checker.check("utilization", utilization <= limit,
+                  f"{utilization:.3f} of the core, at most {limit}")
 
     placed = Def(placed_path)
     core = placed.core(sizes)
