@@ -39,12 +39,13 @@ set core_outputs [get_ports {out_* scan_out[0] scan_out[1] scan_out[2] scan_out[
 set_input_delay {*}$core_side -max 20.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
 # The tester changes scan_en between 2.5 and 10 ns after the clk pin's edge
-# (plan, scan enable). Both count from the pin, which is all a tester sees,
-# not from the registers' mean arrival: from there a change at the edge
-# would be timed 0.8 to 1.8 ns late, and hold would pass on paper only.
+# (plan, scan enable). The budget counts from the registers' mean arrival,
+# as every port's does, which the interface holds between 0.77 and 2.23 ns
+# after the pin, so 0 to 10 ns from there holds the tester's window at
+# every corner.
 set scan_enable_budget 10.0
-set_input_delay -clock clk -max $scan_enable_budget [get_ports scan_en]
-set_input_delay -clock clk -min 2.5 [get_ports scan_en]
+set_input_delay {*}$core_side -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_side -min 0.0 [get_ports scan_en]
 set_output_delay {*}$core_side -max 20.0 $core_outputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 

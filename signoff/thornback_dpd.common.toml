@@ -63,8 +63,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [2.5, 10.0]
-against = "pin"
+input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
