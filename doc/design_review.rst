@@ -886,3 +886,176 @@ case. The findings were in the documents and in the checks around the gate.
        release 1.4.
      - Updated for release 1.5 with its figures.
      - Documents; figures from the runs named in them.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is the 150 MHz grade of release 1.5. It changes the ``clk``
+period to 6.666 ns, times ``scan_en`` in shift, compares the envelopes
+against both threshold banks and copies the threshold read-back on the edge
+that takes a request. It was reviewed from the requirements, the plan, the
+interface document and the diff from release 1.5 by working cases through
+the constraints of both grades, the two RTL changes and the ``scan_en``
+network. The RTL of both releases was simulated side by side, and the
+reports of the latest layout build (constraints and netlist of this branch)
+were read. Neither layout flows nor sign-off were run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R72
+     - moderate
+     - Hold on the ``scan_en`` network is timed from the mean register
+       clock arrival (``at_mean_arrival``), not from the ``clk`` pin. In the
+       latest layout's ``make scan-enable-timing`` report the 0 ns input
+       delay lands 0.798 ns (fast) and 1.764 ns (slow) after the pin edge,
+       and the worst hold is 0.189 ns and 0.699 ns. A tester that changes
+       ``scan_en`` right at the ``clk`` edge, as the plan allows, reaches
+       the ``SCE`` pins that much earlier: -0.609 ns at the fast corner and
+       -1.065 ns at the slow one. The partition's sign-off run passes its shift
+       hold check (worst 0.043 ns, fast) on the same reference, so it does
+       not see this either.
+     - The plan now gives the tester a window of 2.5 to 10 ns after the
+       ``clk`` pin's edge. The constraints keep the mean-arrival reference
+       with 0 to 10 ns, since the interface holds the mean arrival between
+       0.77 and 2.23 ns after the pin, so that window lies inside theirs at
+       every corner. Counting from the pin (``against = "pin"``) was tried,
+       and sign-off's lock check refuses it in a configuration that is not
+       locked. The partition keeps its mean-arrival reference too.
+     - ``make scan-enable-timing`` at both levels and corners, and the shift
+       mode of sign-off at both levels (run ``release-2.0``).
+   * - R73
+     - moderate
+     - The partition's ``scan_en`` budgets do not add up with the top. In
+       the flat slow path from ``scan_en`` to ``scan_lockup`` the top's
+       buffers take about 4 ns from the port (12.136 ns) to the first cell
+       in ``u_chain1_band1`` (16.374 ns), not the 2 ns that the plan gives
+       them. Also, the partition's ``scan_out`` output delay in shift equals
+       the top's own (20 ns), so the 1.4 ns from
+       ``u_chain1_band1/scan_out_1_gate`` (17.711 ns) to ``scan_lockup/D``
+       (19.125 ns), or to a top ``scan_out`` port, has no share at all.
+       A partition that used its 8 ns would pass its own check and fail
+       the top. Today the flat path still meets with 2.442 ns.
+     - The top's buffers to the partitions get 5 ns. A partition takes
+       ``scan_en`` 13 ns after its registers' mean arrival, which trails the
+       top's pin by about 2 ns, and its ``scan_out`` leaves 2 ns for the
+       top's path on to the ports and the lockup latch (22 ns of output
+       delay). The plan gives the split.
+     - The partition's sign-off and ``make scan-enable-timing`` check the
+       partition's share, and flat ``make scan-enable-timing`` and the
+       top's sign-off the whole path. Nothing checks the top's own 5 ns at
+       the partition pins on its own.
+   * - R74
+     - none found
+     - The functional files, with ``clk_period`` set to 7.5 and every
+       expression in it substituted, were compared with release 1.5's.
+       At both levels they differ only in the threshold copies that the
+       held-field crossing gains. At 6.666 ns the partition keeps 3.0 ns
+       outside on inputs and 4.0 ns on outputs (3.666 and 2.666 ns inside,
+       as in the plan's table). With the top's 3.6 ns output delay and
+       0.22 ns uncertainty this leaves the east strip the same 0.4 ns at
+       both grades.
+     - None. The shift files differ from release 1.5's only where
+       ``scan_en`` is now timed, which is intended.
+     - ``make flat-timing-133`` (not run in the review).
+   * - R75
+     - none found
+     - The new ``threshold_read_bank*/D`` endpoints on the held-field
+       crossing at 6.666 ns. The holding registers and the request are
+       loaded on the same ``reg_clk`` edge. The copies load on the edge
+       after ``request_sync`` rises, which is at least two ``clk`` periods
+       after the first synchronizer flop can capture the request, so the
+       one-period bound leaves a period spare. The fields change only when
+       the register side takes a new request. That needs
+       ``acknowledge_sync`` low, or two ``reg_clk`` edges after a
+       ``reg_rst_n`` release (40 ns), and by then any copy of the old
+       request is long done. The pattern matches all 56 copies in the
+       latest netlist. There the worst path,
+       ``request_address[0]`` to
+       ``g_quantizer[1].u_quantizer.threshold_read_bank0[13]/D``, arrives at
+       5.353 ns against the 6.666 ns bound, with 0.932 ns of slack.
+     - None.
+     - Flat timing and the sign-off crossing check, on every layout.
+   * - R76
+     - none found
+     - Behaviour at the ports against release 1.5. Both tops were
+       simulated side by side on one random stimulus, and every output was
+       compared at every falling edge of ``clk`` and ``reg_clk``. Five
+       seeds of 300,000 ``clk`` cycles were run (four at 6.666 ns, one at
+       7.5 ns), with ``reg_clk`` drifting against ``clk`` (19.987 to
+       20.013 ns). The stimulus mixed threshold writes and reads with arms,
+       sparse frame markers and random ``rst_n`` and ``reg_rst_n`` pulses
+       at any point of an access. Over all seeds this gave about 24,000
+       threshold reads, 92 takes and 43 threshold reads served on the edge
+       of a swap, and about 300 resets, with no mismatch. The only
+       difference seen in a run with ID reads was the ID itself. A copy
+       whose bank was chosen on the take edge instead of the serving cycle
+       failed with 8 mismatches. The bench's ``swap`` and ``reg_reset``
+       runs pass at 6.666 ns in Verilator.
+     - None.
+     - The side-by-side simulation exists in the review's build only.
+       The bench has no case that reads a threshold on the edge of a swap
+       (see R77).
+   * - R77
+     - moderate
+     - No bench case makes a threshold read race a swap, with the two banks
+       holding different values. A quantizer that chooses the read-back
+       bank on the take edge, not in the serving cycle, returns the other
+       bank's threshold whenever the marker falls between the two edges.
+       In the side-by-side simulation the serving edge met a swap 3 to 14
+       times a seed, and that copy failed there (R76). All twelve bench
+       runs pass against it at 6.666 ns in Verilator.
+     - The ``swap`` run now arms each chain seven more times and reads a
+       threshold whose banks differ, with the marker placed so that the
+       swap lands from 3 ``clk`` edges before the take edge to 3 after it.
+       Each read is checked against the bank that is shadow in the serving
+       cycle, and the run fails if any offset is not reached. The copy
+       that chooses the bank on the take edge is
+       ``tests/cases/region_quantizer_read_bank_at_take.patch``.
+     - ``make bench-swap-read-test`` (in ``make test``): the RTL passes and
+       the patched copy fails at the take edge on both chains, at 7.5 and
+       6.666 ns. The case predicts the take edge from the port's structure,
+       so a change there would fail the run rather than pass it.
+   * - R78
+     - none found
+     - Reach of the ``scan_en`` network in shift. The latest report times
+       8,602 endpoints at the top and 1,496 in the partition. The partition
+       holds 1,476 scan flops and 18 clock gates, and its two ``scan_out``
+       ports make 1,496. The top holds 2,613 scan flops (56 more than
+       release 1.5, all of them threshold copies) and 4 clock gates. These,
+       with four partitions, seven ``scan_out`` ports, ``scan_out[7]`` and
+       the lockup latch, make 8,602. So every ``SCE`` pin, clock-gate test
+       enable and ``scan_out`` gate is reached. The latest scan shift run
+       passes through all eight chains, and its trace includes the 56
+       copies.
+     - None.
+     - ``make scan-enable-timing`` (endpoint count in its report) and
+       ``make scan-shift``.
+   * - R79
+     - none found
+     - The flow-only false path from ``scan_en`` to ``scan_out``. Sign-off
+       holds ``scan_en`` at 0 in ``func``, so the arc is not timed there,
+       and in ``shift`` it is timed against the shift budgets. The partition
+       sign-off run reports 6.231 ns on it at the slow corner. The hold of
+       the arc stays in the flow session. The same session still times
+       ``scan_en`` to every ``SCE`` pin against 3.666 ns, which is tighter
+       than shift's 28 ns. That costs buffers but hides nothing, and no
+       ``scan_en`` path is among the flow's worst setup paths.
+     - None. The false path is set only in the partition's clock, route
+       and ECO sessions, and no hand-off SDC is written from them.
+     - Sign-off's shift mode at both levels.
+   * - R80
+     - minor
+     - The integration notes still say that the arc from ``scan_en`` to
+       ``scan_out`` is timed in neither mode, which is no longer true. They
+       also give chains of 1,047 to 1,126 flops, but the latest scan shift
+       run has 1,054 to 1,133 with the 56 threshold copies.
+     - Both sentences are updated, and the scan table gives the tester's
+       ``scan_en`` window.
+     - Documents only.

@@ -5,11 +5,15 @@ This is what is seen at the ports and registers of ``thornback_dpd`` and of
 its partition ``dpd_band``. The arithmetic and the pipeline are in the
 Thornback-DPD specification.
 
-It describes release 1.5, the second set of base layers. Its function is
-release 1.4's: a write to an absent coefficient index sets the chain's
-STATUS error bit. The ports, pins, outline and abstract are release 1.3's.
-ID holds a base-layer revision of its own, so it reads ``0x5444_5102``, and
-every ``scan_out`` bit is held low outside shift.
+It describes release 2.0, the 150 MHz grade of the block. ``clk`` runs at
+6.666 ns, where release 1.5 ran at 7.5 ns (133 MHz). The ports, pins,
+outline and abstract are release 1.5's (and 1.3's), and every port behaves
+cycle for cycle as in release 1.5: 15 edges from input to output, 10 in the
+partition, ``coef_rdata`` three edges after ``coef_read``, and the register
+handshake below. Only ID differs, reading ``0x5444_5202``. Release 2.0 also
+meets the 133 MHz grade: its final layout is timed flat at 7.5 ns with
+every figure of that grade (run ``flat-133-2.0``). Release 1.5 stays the
+133 MHz product and is rebuilt from its commit.
 
 Top ports
 ---------
@@ -34,7 +38,7 @@ Port                            Dir  Width  Edge      Function
 ``reg_wdata``                   in   32     south     write data
 ``reg_ack``                     out  1      south     acknowledge
 ``reg_rdata``                   out  32     south     read data while acknowledged
-``clk``                         in   1      south     core clock, 133 MHz
+``clk``                         in   1      south     core clock, 150 MHz
 ``rst_n``                       in   1      south     core reset, active low, 60 ns
                                                           at least
 ``reg_clk``                     in   1      south     register port clock, 50 MHz
@@ -84,22 +88,23 @@ slow            2.13 ns              0.10 ns
 fast            0.87 ns              0.10 ns
 ==============  ===================  ==============
 
-The figures are the mean late arrival, with derates, over the 8,383
+The figures are the mean late arrival, with derates, over the 8,451
 registers of ``clk`` in the flat layout, as ``make clock-insertion``
 measures it. They were set from an earlier layout and are held fixed, so
 every later tree must land within the tolerance, and the check fails when
-one does not. Release 1.5 measures 2.089 ns and 0.962 ns (run
-``checks-1.5``), 0.041 ns under and 0.092 ns over the nominal, so 0.059 ns
-inside the tolerance at the slow corner and 0.008 ns at the fast one. The
+one does not. Release 2.0 measures 2.066 ns and 0.913 ns (run
+``checks-2.0``), 0.064 ns under and 0.043 ns over the nominal, so 0.036 ns
+inside the tolerance at the slow corner and 0.057 ns at the fast one. The
 tree's fast corner runs relatively slower than the nominals assume (a ratio
-of 0.46 against 0.41), which leaves a window of about 2.03 to 2.11 ns at the
-slow corner where both corners are inside (``runs/release_1_5.rst``, "The
-clock latency"). In release 1.5 the top's own registers arrive at
-2.096 and 0.973 ns, and the partitions' registers at 2.086 and 0.957 ns,
-each partition within 0.06 ns of that (``make clock-breakdown``, run
-``breakdown-1.5``). Release 1.4
-measured 2.100 ns and 0.949 ns (run ``checks-1.4``) and release 1.3 2.102
-ns and 0.950 ns (run ``checks-1.3``).
+of 0.44 against 0.41), because its wires keep 0.78 of their slow delay at
+the fast corner where its cells keep 0.39. Both corners are 0.03 ns inside
+only for a slow mean of about 2.06 to 2.09 ns, so the tree is aimed there
+(``runs/release_2_0.rst``, "The clock tree and its ratio"). In release 2.0
+the top's own registers arrive at 2.065 and 0.906 ns, and the partitions'
+registers at 2.067 and 0.915 ns (``make clock-breakdown``, run
+``breakdown-2.0``). Release 1.5 measured 2.089 ns and 0.962 ns (run
+``checks-1.5``), 0.008 ns inside at the fast corner, and releases 1.4 and
+1.3 2.100 / 0.949 ns and 2.102 / 0.950 ns.
 Sign-off's clock check, on its own extraction, finds every register on a
 functional port path within 0.052 ns of the mean at the slow corner in
 release 1.5 (0.114 ns in release 1.3), against its limit of 0.5 ns, and
@@ -162,8 +167,10 @@ after the edge that takes ``coef_read``, and holds it until the next read.
 The partition is hardened alone against a fixed split of the cycle at its
 ports, counted from the mean arrival of ``clk`` at its registers. Every
 input may arrive up to 3.0 ns after that edge, and every output must be
-ready 4.0 ns before the next one, with no minimum delay on either side. The
-top's side of the split is the longer wire. The loader's bus runs up to
+ready 4.0 ns before the next one, with no minimum delay on either side. At
+6.666 ns that leaves the partition 3.666 ns after its inputs and 2.666 ns
+before its outputs. The top's side of the split is the longer wire, and it
+keeps the same time at both grades. The loader's bus runs up to
 3.3 mm to the north partition, and the outputs still cross the east strip
 or, for ``coef_rdata``, run back to the loader. The top is timed with
 the partition's own timing views, and flat through both levels, so each
@@ -179,7 +186,7 @@ band p % 2.
 =======  ==========  ======  ==============  ===================================
 Address  Name        Access  Reset           Fields
 =======  ==========  ======  ==============  ===================================
-0x00     ID          RO      0x5444_5102     identifier, [11:8] the base
+0x00     ID          RO      0x5444_5202     identifier, [11:8] the base
                                              revision, [7:4] the metal
                                              revision, [3:0] the depth
 0x01     CONTROL     WO      0               [0] arm chain 0, [1] arm chain 1,
@@ -245,6 +252,7 @@ Release  Base revision  Metal revision  ID (depth 2)
 1.0-1.3  0              0               ``0x5444_5002``
 1.4      0              1               ``0x5444_5012``
 1.5      1              0               ``0x5444_5102``
+2.0      2              0               ``0x5444_5202``
 =======  =============  ==============  ===============
 
 Handshake

@@ -293,13 +293,15 @@ port keeps its 10 ns, and ``shift`` its 40 ns. Release 2.0 also meets the
 the first column (``make flat-timing-133``).
 
 In ``shift`` mode ``scan_en`` is timed, not held. The tester changes it
-between 2.5 and 10 ns after the rising edge at the ``clk`` pin. These two
-figures count from the pin, since that is what a tester sees, where every
-other port's budget counts from the registers' mean arrival. Counted from
-the mean arrival, a change at the pin's edge would be timed 0.8 to 1.8 ns
-late, and hold would pass on paper only. The network then has about 30 ns
-to every scan-enable pin and clock-gate test enable, less their setup, and
-hold needs it to arrive after each flop's clock. The top's buffers to the
+between 2.5 and 10 ns after the rising edge at the ``clk`` pin. The
+constraints count its budget from the registers' mean arrival, as every
+port's, and the interface holds that arrival between 0.77 and 2.23 ns after
+the pin, so a window of 0 to 10 ns from there holds the tester's at every
+corner. The tester's earliest change, 2.5 ns after the pin's edge, comes
+after every mean arrival, so hold is judged on a change no later than the
+tester makes it. The network then has about 30 ns to every scan-enable pin and
+clock-gate test enable, less their setup, and hold needs it to arrive after
+each flop's clock. The top's buffers to the
 four partitions are given 5 ns. A partition's registers see the edge
 about 2 ns after the top's pin, so its own constraints take ``scan_en``
 13 ns after their mean arrival. Each ``scan_out`` port leaves through an
