@@ -131,12 +131,14 @@ set extraction_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # Repair on extracted wires keeps a smaller hold margin than the tree's.
 set eco_hold_margin 0.03
-# Setup on the corners' extraction is repaired when under 0.05 ns. The
-# repair extracts with the nominal rules alone, without the slow corner's
-# capacitance scale, and read 0.130 ns where the corners' extraction read
-# -0.024 ns, so it aims 0.2 ns above 0.
-set eco_setup_aim 0.05
-set eco_setup_margin 0.2
+# Setup on the corners' extraction is repaired when under 0.15 ns, since
+# the fill to come costs the partition's worst path about 0.12 ns when read
+# as grounded metal (0.102 ns unfilled, -0.016 ns grounded in release 2.0's
+# first full layout). The repair extracts with the nominal rules alone,
+# without the slow corner's capacitance scale, and read 0.130 ns where the
+# corners' extraction read -0.024 ns, so it aims 0.3 ns above 0.
+set eco_setup_aim 0.15
+set eco_setup_margin 0.3
 # Detailed routing stops after an hour, to end a run that does not converge.
 set route_time_limit 3600
 # Rounds of rerouting for trunks that the router narrowed
