@@ -108,11 +108,13 @@ estimate_parasitics -global_routing
 # Rerouting the repaired nets can send a few of them round crowded gcells,
 # and such a net then misses its slew by far (4.4 ns, 2.3 ns of wire, in
 # one layout of the 54% strip). They get another round of repair, up to two,
-# while setup fails or a data net misses its slew. The clock nets' slews at
-# global route are no reason for a round: the repairs leave the tree alone,
-# and its estimates read high here. In release 1.5's second layout a round
-# run for them alone rerouted a data net 2.7 ns long after the first two had
-# met setup.
+# while setup fails. A round can also detour a net that was fine: in release
+# 1.5's second layout a round run for clock slews alone rerouted a data net
+# 2.7 ns long after the first two had met setup, and in release 2.0 a round
+# run with setup met (+0.102 ns), for six data nets over their slew by more
+# than 0.2 ns, sent another net to 3.13 ns and setup to -1.678 ns. With setup
+# met, slew misses are left to the closing stage's repair on extracted
+# wires, and the count below only reports them.
 proc data_slew_violations {} {
   set block [ord::get_db_block]
   with_output_to_variable text { report_check_types -max_slew -violators }
@@ -120,13 +122,15 @@ proc data_slew_violations {} {
   foreach line [split $text \n] {
     if {![string match "*VIOLATED*" $line]} continue
     set iterm [$block findITerm [lindex $line 0]]
+    set slack [lindex $line end-1]
+    if {![string is double -strict $slack] || $slack >= -0.2} continue
     if {$iterm eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
       incr count
     }
   }
   return $count
 }
-for {set round 1} {$round <= 2 && ([sta::worst_slack -max] < 0 || [data_slew_violations] > 0)} {incr round} {
+for {set round 1} {$round <= 2 && [sta::worst_slack -max] < 0} {incr round} {
   puts [format "global route, extra repair %d: setup %.3f ns, %d slew violations, %d on data nets" $round \
     [sta::worst_slack -max] [sta::max_slew_violation_count] [data_slew_violations]]
   global_route -start_incremental
