@@ -271,7 +271,7 @@ BAND_VIEW_SDC := $(BAND)/final/dpd_band_views.sdc
 $(BAND_VIEW_SDC): constraints/dpd_band_func.sdc | $(BAND)/final/dpd_band.odb
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
-$(BAND_VIEWS)/READY: $(BAND)/final/dpd_band.odb $(BAND_VIEW_SDC) flow/dpd_band/views.tcl $(BAND_FLOW) \
+$(BAND_VIEWS)/READY: $(BAND)/final/dpd_band.odb $(BAND_VIEW_SDC) flow/dpd_band/views.tcl flow/views/clock_mean.tcl $(BAND_FLOW) \
 		scripts/abstract_lanes.py flow/dpd_band/fill.toml
 	mkdir -p $(@D) && rm -f $@
 	for corner in slow typ fast; do \
@@ -284,6 +284,7 @@ $(BAND_VIEWS)/READY: $(BAND)/final/dpd_band.odb $(BAND_VIEW_SDC) flow/dpd_band/v
 		--layout-output $(@D)/dpd_band_layout.lef
 	mv $(@D)/dpd_band.lef.lanes $(@D)/dpd_band.lef
 	cd $(@D) && ls dpd_band.lef dpd_band_layout.lef dpd_band.v dpd_band_slow.lib dpd_band_typ.lib dpd_band_fast.lib \
+		dpd_band_slow.clock dpd_band_typ.clock dpd_band_fast.clock \
 		dpd_band_slow.spef dpd_band_typ.spef dpd_band_fast.spef > /dev/null
 	echo "dpd_band views from the final database of $$(date -u +%Y-%m-%dT%H:%M:%SZ)," \
 		"final.odb sha256 $$(sha256sum $(BAND)/final/dpd_band.odb | cut -c1-16)" > $@

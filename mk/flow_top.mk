@@ -46,7 +46,8 @@ TOP_BAND_VIEWS := $(BUILD)/dpd_band/views
 TOP_BAND_REBUILD ?= 0
 TOP_VIEW_SET ?= $(if $(or $(filter 1,$(TOP_BAND_REBUILD)),$(wildcard $(TOP_BAND_VIEWS)/READY)),final,provisional)
 TOP_VIEWS := $(if $(filter final,$(TOP_VIEW_SET)),$(TOP_BAND_VIEWS),$(TOP_DIR)/views)
-TOP_VIEW_FILES := $(TOP_VIEWS)/dpd_band.lef $(TOP_VIEWS)/dpd_band_layout.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dpd_band_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEWS)/dpd_band.lef $(TOP_VIEWS)/dpd_band_layout.lef \
+	$(foreach corner,slow typ fast,$(TOP_VIEWS)/dpd_band_$(corner).lib $(TOP_VIEWS)/dpd_band_$(corner).clock)
 TOP_VIEW_SUM := $(TOP_DIR)/views/in_use.sum
 
 # Provisional views
@@ -82,7 +83,10 @@ $(TOP_OWN_VIEWS)/dpd_band.lef: flow/views/abstract.tcl $(TOP_OWN_VIEWS)/database
 $(TOP_OWN_VIEWS)/dpd_band_layout.lef: $(TOP_OWN_VIEWS)/dpd_band.lef
 	@test -f $@
 
-$(TOP_OWN_VIEWS)/dpd_band_%.lib: flow/views/timing.tcl flow/common/read.tcl $(TOP_OWN_VIEWS)/database.sum \
+$(TOP_OWN_VIEWS)/dpd_band_%.clock: $(TOP_OWN_VIEWS)/dpd_band_%.lib
+	@test -f $@
+
+$(TOP_OWN_VIEWS)/dpd_band_%.lib: flow/views/timing.tcl flow/views/clock_mean.tcl flow/common/read.tcl $(TOP_OWN_VIEWS)/database.sum \
 		$(TOP_OWN_VIEWS)/dpd_band_views.sdc
 	VIEW_CORNER=$* VIEW_DATABASE=$(TOP_BAND_DB) VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
 		VIEW_SDC=$(TOP_OWN_VIEWS)/dpd_band_views.sdc VIEW_RC=$(TOP_VIEW_RC) VIEW_TECH_LEF=$(TOP_TECH_LEF) \

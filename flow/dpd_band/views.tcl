@@ -38,5 +38,7 @@ set spef [dict get [write_corner_spefs $extraction_rules $folder [list $corner]]
 read_spef $spef
 
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+source flow/views/clock_mean.tcl
+write_register_clock_mean $clock_port $folder/${design}_$corner.clock
 puts [format "views %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]

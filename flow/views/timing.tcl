@@ -67,3 +67,5 @@ if {$routed} {
 puts "view $corner: clock tree [expr {$::clock_tree_built ? {built, propagated} : {not built, ideal}}]"
 
 write_timing_model -library_name [$block getName]_$corner $::env(VIEW_OUT)
+source flow/views/clock_mean.tcl
+write_register_clock_mean clk [file rootname $::env(VIEW_OUT)].clock
