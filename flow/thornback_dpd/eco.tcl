@@ -83,7 +83,8 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d design rule violations, re
 # The clock stage sized the chains on placement estimates, and routing then
 # moved the pins by different amounts (0.09 to 0.17 ns in the first layout of
 # the 54% strip). Each buffer of a chain in turn takes the size that brings
-# the middle of its partition's registers closest to the aim.
+# the mean of its partition's registers closest to the aim, the arrival that
+# puts the mean over all registers on the target.
 set signatures {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -94,7 +95,7 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set partition_aim [expr {[own_clock_mean clk slow] + $partition_clock_aim}]
+set partition_aim [partition_aim_for [balanced_clock_mean $clock_nominal $clock_tolerance $chain_ratio]]
 set partition_chain_slack 0.1
 set chain_swaps 0
 foreach name $partition_order {
@@ -128,11 +129,34 @@ foreach name $partition_order {
     }
   }
 
-  # A chain that its sizes leave more than half its smallest step early
-  # takes one more buffer at the pin, sized with the rest. In release 2.0's
+  # A chain that its sizes leave far from the aim takes one more buffer at
+  # the pin, or gives up its last one, and is sized again. In release 2.0's
   # second layout the clock stage gave chain 1 band 1 a single buffer on its
-  # estimates, and on extracted wires its registers' middle stood 0.179 ns
-  # ahead of the aim, which kept the mean 0.011 ns inside the tolerance.
+  # estimates, and on extracted wires its registers stood 0.179 ns ahead of
+  # the aim, which kept the mean 0.011 ns inside the tolerance.
+  set error [expr {[partition_centre $pin slow] - $partition_aim}]
+  if {$error > $partition_chain_slack && [llength $chain] > 1} {
+    set dropped [lindex $chain end]
+    set dropped_name [$dropped getName]
+    remove_buffers $dropped_name
+    if {[$block findInst $dropped_name] ne "NULL"} {
+      error "$dropped_name is still in the design after its removal"
+    }
+    set chain [lrange $chain 0 end-1]
+    incr chain_swaps
+    foreach buffer $chain {
+      set best {}
+      foreach cell $partition_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set error [expr {[partition_centre $pin slow] - $partition_aim}]
+        if {$best eq {} || abs($error) < abs([lindex $best 1])} {
+          set best [list $cell $error]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    puts [format "%s: buffer %s at its pin taken out" $name $dropped_name]
+  }
   set error [expr {[partition_centre $pin slow] - $partition_aim}]
   if {$error < -$partition_chain_slack && [llength $chain] < $partition_clock_stages} {
     set box [[[$block findInst $name] findITerm $partition_clock_pin] getBBox]

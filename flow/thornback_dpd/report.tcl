@@ -59,14 +59,40 @@ proc own_clock_mean {clock corner} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Middle of a partition's register arrivals at one corner, by its view
+# The partition's own mean clk latency and register count at a corner, as
+# its views give them: {mean registers}
+proc partition_clock_mean {corner} {
+  set file $::partition_views/${::partition_cell}_$corner.clock
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp {mean ([-0-9.]+)} $text -> mean] || ![regexp {registers (\d+)} $text -> registers]} {
+    error "$file: no mean latency and register count"
+  }
+  list $mean $registers
+}
+
+# Mean of a partition's register arrivals at one corner
 proc partition_centre {pin corner} {
   set arrival [arrival_at $pin clk $corner]
   if {$arrival eq {}} {
     error "no clk arrival at [get_full_name $pin]"
   }
-  lassign [partition_latency $corner [get_property $pin slew_max]] least most
-  expr {[lindex $arrival 1] + ($least + $most) / 2}
+  expr {[lindex $arrival 1] + [lindex [partition_clock_mean $corner] 0]}
+}
+
+# Where each partition's registers must arrive at the slow corner on
+# average, for the mean over all clk registers to land on TARGET
+proc partition_aim_for {target} {
+  set partitions [lmap name $::partition_order { string map {\\ {}} $name }]
+  set own 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $partitions} {
+      incr own
+    }
+  }
+  set inside [expr {[llength $partitions] * [lindex [partition_clock_mean slow] 1]}]
+  expr {($target * ($own + $inside) - $own * [own_clock_mean clk slow]) / $inside}
 }
 
 # Arrivals of clk at the top's registers and at the partition pins, and the
@@ -190,4 +216,44 @@ proc shift_reset_slack {} {
     }
   }
   return $worst
+}
+
+# The mean over all clk registers at the slow corner that leaves the most
+# room inside the interface's tolerance at both corners, from where the
+# registers stand now. Moving the partitions moves the fast mean by RATIO
+# times as much as the slow one.
+proc balanced_clock_mean {nominal tolerance ratio} {
+  set partitions [lmap name $::partition_order { string map {\\ {}} $name }]
+  set inside [lindex [partition_clock_mean slow] 1]
+  set own 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $partitions} {
+      incr own
+    }
+  }
+  set total [expr {$own + [llength $partitions] * $inside}]
+  foreach corner {slow fast} {
+    set sum [expr {$own * [own_clock_mean clk $corner]}]
+    foreach name $::partition_order {
+      set sum [expr {$sum + $inside * [partition_centre [get_pins $name/$::partition_clock_pin] $corner]}]
+    }
+    dict set mean $corner [expr {$sum / $total}]
+  }
+  set best {}
+  for {set step -300} {$step <= 300} {incr step} {
+    set shift [expr {$step / 1000.0}]
+    set room {}
+    foreach corner {slow fast} scale [list 1.0 $ratio] {
+      set at [expr {[dict get $mean $corner] + $scale * $shift}]
+      lappend room [expr {$at - [dict get $nominal $corner] + $tolerance}] \
+        [expr {[dict get $nominal $corner] + $tolerance - $at}]
+    }
+    set least [tcl::mathfunc::min {*}$room]
+    if {$best eq {} || $least > [lindex $best 1]} {
+      set best [list $shift $least]
+    }
+  }
+  puts [format "clock mean now %.3f / %.3f ns; %.3f ns at the slow corner leaves %.3f ns at both" \
+    [dict get $mean slow] [dict get $mean fast] [expr {[dict get $mean slow] + [lindex $best 0]}] [lindex $best 1]]
+  expr {[dict get $mean slow] + [lindex $best 0]}
 }

@@ -163,18 +163,26 @@ set clock_max_slew 0.2
 set partition_clock_pin clk
 set partition_clock_stages 3
 # The builder balances the partition pins by the views' latest insertion
-# path, so the top's registers end up behind the partitions' middle. The
-# chains aim the middle of the partitions' registers a little ahead of the
-# top's own, which puts the mean over all registers, 70% of them in the
-# partitions, between the interface's two nominals once routed. The tree's
-# fast-to-slow ratio is about 0.45 against the nominals' 0.41, and no cell
-# of the kit is below 0.43 (buffers 0.47 to 0.49, delay cells 0.43 to 0.46),
-# so the mean sits best near 2.075 / 0.935 ns, 0.045 and 0.035 ns inside.
-# The aim moves the mean by 0.7 of itself: release 2.0's first layout had
-# 0.16 ns ahead and a mean of 2.026 / 0.912 ns, so the aim is 0.09 ns. A
-# chain adds a whole buffer at a time, about 0.28 ns at the slow corner,
-# and the closing stage sizes each buffer again on extracted wires.
+# path, so the top's registers end up behind the partitions'. The chains
+# aim the mean over all registers, 70% of them in the partitions, at a
+# target between the interface's two nominals. The tree's fast-to-slow
+# ratio is about 0.44 against the nominals' 0.41, and no cell of the kit is
+# below 0.43 (buffers 0.47 to 0.49, delay cells 0.43 to 0.46), so the mean
+# sits best near 2.075 / 0.92 ns, about 0.045 ns inside at both corners.
+# The clock stage, on placement estimates that read the top's registers
+# 0.23 ns early, builds each chain to bring its partition's registers 0.09
+# ns ahead of the top's own, which put the mean at 2.041 to 2.066 ns in the
+# first layouts. That alone missed once the top's own tree moved by 0.11 ns
+# between layouts (2.151 / 0.976 ns). The closing stage, on extracted wires,
+# therefore reads the mean at both corners and aims the partitions where
+# the mean leaves the most room inside the interface's nominal and
+# tolerance at both, taking a chain's fast-to-slow ratio as about 0.45, and
+# it adds, drops and sizes chain buffers for that. A chain buffer is about
+# 0.28 ns at the slow corner.
 set partition_clock_aim -0.09
+set clock_nominal {slow 2.13 fast 0.87}
+set clock_tolerance 0.10
+set chain_ratio 0.45
 set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Limits, flat over every register and SRAM clock pin
 set clock_insertion_limit 5.1
