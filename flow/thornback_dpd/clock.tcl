@@ -130,16 +130,52 @@ foreach port $clock_ports {
     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $offset]
 }
 
+# Root wire
+# The root buffer's wire runs up the strip to the tree's first level, 1.7 mm
+# north in release 2.0's layouts, and took 0.120 ns at the slow corner and
+# 0.088 ns at the fast one.
+# Wire keeps 0.78 of its slow delay at the fast corner where the tree's
+# cells keep 0.39, so that wire pulled the tree's fast-to-slow ratio up
+# toward 0.46, where the interface's nominals are 0.41. A buffer halfway
+# along it halves the wire's delay for a cell's, which raises the slow
+# latency more than the fast one, and the closing stage's aim then takes
+# the difference back from the partitions' chains.
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
+}
+set root_loads {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] - load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+}
+set unit [[[ord::get_db] getTech] getDbUnitsPerMicron]
+lassign [$root getLocation] root_x root_y
+set middle [list [expr {($root_x + $sum_x / [llength $root_loads]) / 2.0 / $unit}] \
+  [expr {($root_y + $sum_y / [llength $root_loads]) / 2.0 / $unit}]]
+set repeater [insert_buffer -buffer_cell $clock_root_strong -load_pins $root_loads -location $middle \
+  -buffer_name clk_root_repeater -net_name clk_root_repeater_net]
+foreach iterm [[$block findInst [get_full_name $repeater]] getITerms] {
+  if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+}
+detailed_placement
+puts [format "clk: %s halfway up the root wire at %.1f, %.1f um, driving %d loads" \
+  [get_full_name $repeater] {*}$middle [llength $root_loads]]
+
 # Partition pins
 # The builder leaves the partitions' registers up to 0.4 ns ahead of the
 # top's, as it balances the pins on an estimate of the views' delay. Each pin
 # therefore gets a short chain of buffers beside it, as long and as strong
-# as brings the middle of its registers' span, by the view, closest to the
-# aim, a little ahead of the mean arrival at the top's own registers. The
-# tree's limits are held at the slow corner.
+# as brings the mean of its registers, by the view, closest to the aim, a
+# little ahead of the mean arrival at the top's own registers. The tree's
+# limits are held at the slow corner.
 estimate_parasitics -placement
-set top_mean [own_clock_mean clk slow]
-set partition_aim [expr {$top_mean + $partition_clock_aim}]
+set partition_aim [expr {[own_clock_mean clk slow] + $partition_clock_aim}]
 set partition_buffers {}
 foreach name $partition_order {
   set pin [get_pins $name/$partition_clock_pin]
