@@ -48,6 +48,11 @@ proc write_port_constraints {sdc file} {
     dict set uncertainty $side $value
   }
   set out [open $file w]
+  # The grade's clk period stands in a variable that the SDC sets when no
+  # run has set it before
+  if {[regexp -line {^\s*set ::clk_period (\S+)\s*$} $text -> period]} {
+    puts $out "set ::clk_period $period"
+  }
   puts $out [join $kept "\n"]
   foreach {direction clock ports} {
     input clk {in_* scan_in* scan_en scan_mode rst_n}
