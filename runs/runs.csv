@@ -154,3 +154,37 @@ handoff-1.5,2026-12-21,both,hand-off views,2.185,0.000,0.152,,,,,9737c19 release
 breakdown-1.5,2026-12-21,thornback_dpd,clock breakdown,,,,,,,,9737c19 release build; make clock-breakdown: top own registers 2.096 / 0.973 ns and partition registers 2.086 / 0.957 ns (slow / fast); partitions 2.032 to 2.134 ns at the slow corner
 ci-9737c19,2026-12-21,both,CI (make test),,,,,,,,9737c19 fresh clone with an empty HOME and a bare environment; .ci/run passed in 588 s; absent_index caught all 11 faults
 top-drc-extra-1.5,2026-12-21,thornback_dpd,extra DRC rules,,,,,0,,,9737c19 release build; filled top; signoff --only drc with extra_rules = true in a copy of the configuration outside sign-off; partitions as black boxes; 862 rules; PASS; 1312 s
+classes-1.5-at-6.666,2026-12-21,both,timing classes,-0.550,,,,,,,9737c19 release 1.5's final layouts timed with the 6.666 ns constraints (be05dc8); make timing-classes: 322 flat endpoints short in 8 classes (read-back -0.550; armed into the quantizer -0.510; reset release -0.370; gain times sample -0.290); partition alone 54 (-0.290); SRAM read path +0.278 ns; sign-off --only timing: dpd_band -0.206 ns (26 of 3291 endpoints) and top -0.443 ns (27 of 5536)
+band-layout-2.0-a,2026-12-21,dpd_band,global route,-1.125,-2.25,0.055,,,,,be05dc8 at 6.666 ns; placed +0.308 ns; stopped at global route on scan_en to scan_out[1] (the flow's free scan_en on the functional port budgets)
+band-layout-2.0-b,2026-12-21,dpd_band,final,0.056,0.000,0.044,,,,,5e31654 scan_out arc's setup left out of the flow; sign-off --only timing +0.056 / +0.044 ns; outline grew to 1143.84 x 767.34 um from the faster netlist and the top's floorplan refused it
+band-layout-2.0-c,2026-12-21,dpd_band,final,0.084,0.000,0.043,,,,,fed3772 core fixed at release 1.5's; sign-off --only timing +0.084 / +0.043 ns; view's minimum period 6.752 ns
+top-layout-2.0-a,2026-12-21,thornback_dpd,final,0.628,0.000,0.074,,,,,81be9ba on band-layout-2.0-c; placed -0.113 ns; sign-off --only timing: min_period -0.086 ns at the partitions; clk mean 2.026 / 0.912 ns (slow fails); flat setup -0.086 ns (multipliers); partition clk trunk narrowed 4.62 um at its pin
+band-layout-2.0-d,2026-12-21,dpd_band,final,-0.024,-0.024,0.031,,,,,as band-layout-2.0-c with setup repaired to 0.15 ns; closing repair read its nominal extraction as met (0.130 ns) and changed no cell; stopped before the views
+band-layout-2.0-e,2026-12-21,dpd_band,final,0.095,0.000,0.077,,,,,68f48d1 b7a8883 closing repair aims 0.2 ns; stopped before the views
+band-layout-2.0-f,2026-12-21,dpd_band,final,0.113,0.000,0.076,,,,,3ec55cf pins from release 1.5's table; view's minimum period 6.622 ns; clk port wire still narrowed 4.62 um on Metal4
+band-layout-2.0-g,2026-12-21,dpd_band,final,0.102,0.000,0.081,,,,,64fe132 root buffer at its pin's level; no narrowed trunk; view's minimum period 6.634 ns; placed +0.230 ns
+top-layout-2.0-b,2026-12-21,thornback_dpd,final,0.120,0.000,0.058,,,,,6a4590b with partition chains 0.09 ns ahead (uncommitted then); placed -0.093 ns; chain 1 band 1 left 0.179 ns early with one buffer; clk mean 2.041 / 0.902 ns (0.011 ns inside at slow); flat setup +0.032 ns
+final-top-2.0,2026-12-21,thornback_dpd,final,0.126,0.000,0.056,,,,,364141e closing stage added a buffer to chain 1 band 1 (0.035 ns from the aim); clk mean 2.066 / 0.913 ns
+final-band-2.0,2026-12-21,dpd_band,final,0.203,0.000,0.081,,,,,ce678ca closing repair to 0.15 ns before the fill; router's extraction +0.203 unfilled / +0.163 filled / +0.124 grounded; view's minimum period 6.503 ns
+band-record-2.0,2026-12-21,dpd_band,sign-off,0.242,0.000,0.084,0,0,266296,17006,ce678ca layout final-band-2.0; signoff run --record (extra DRC rules in; 862 rules): SIGNOFF PASS 29 checks; mutants 100% / 100%; 40.77 mW; IR 0.046%
+top-layout-2.0-c,2026-12-21,thornback_dpd,global route,-1.480,,0.074,,,,,ce678ca on band-layout-2.0-h; first repair met setup (+0.102 ns) with six data nets over their slew; the extra round detoured a net (3.13 ns slew) and setup fell to -1.678 ns
+top-layout-2.0-d,2026-12-21,thornback_dpd,final,0.096,0.000,0.062,,,,,d7b1988 extra rounds only while setup fails; closing stage mended the slews; top's own tree 2.178 / 1.011 ns; clk mean 2.151 / 0.976 ns (fast misses); flat setup +0.163 ns
+top-layout-2.0-e,2026-12-21,thornback_dpd,final,0.120,0.000,0.061,,,,,5e53b1d closing stage aims for room at both corners from the partitions' mean latency (read 2.124 / 0.974 ns; 0.026 ns at best); dropped two chain buffers; clk mean 2.087 / 0.952 ns
+final-top-2.0,2026-12-21,thornback_dpd,final,0.214,0.000,0.061,,,,,f7e80d2 repeater halfway up the root wire; closing stage read 2.186 / 0.971 ns (0.047 ns at best) and dropped three chain buffers; clk mean 2.113 / 0.933 ns; router's extraction +0.223 unfilled / +0.214 filled / +0.208 grounded; strip 54.70%; 200 spare gates
+top-record-2.0-pin,2026-12-21,thornback_dpd,sign-off,0.359,0.000,0.068,0,0,360516,,364141e layout top-layout-2.0-b; signoff run --record with scan_en against the pin: 29 checks passed; lock failed (against set in an unlocked file); mutants 96.7% / 100%; 191.28 mW; IR 0.314%
+top-record-2.0,2026-12-21,thornback_dpd,sign-off,0.492,0.000,0.070,,,362936,,f7e80d2 layout final-top-2.0; signoff run --record --only bench size placement macros structure routing timing power lock: every check run passed; 191.34 mW
+release-2.0,2026-12-21,both,release,,,,,,,,a81fc0b fresh clone with an empty build; make -k signoff in 50 min 13 s; both levels SIGNOFF PASS under --release with density and the period goal (dpd_band 29 checks; thornback_dpd 30; lock not applicable outside the project's folder); every own check passes; final DEFs equal the working build's
+band-signoff-2.0,2026-12-21,dpd_band,sign-off,0.242,0.000,0.084,0,0,266296,17006,a81fc0b release build; --release; SIGNOFF PASS; mutants 96.7% / 90% (the top's bench alone); 40.77 mW; IR 0.046%
+top-signoff-2.0,2026-12-21,thornback_dpd,sign-off,0.492,0.000,0.070,0,0,362936,83644,a81fc0b release build; --release; SIGNOFF PASS; mutants 96.7% / 100%; 191.34 mW; IR 0.314%; port skew 0.080 ns
+checks-2.0,2026-12-21,both,own checks,0.163,0.000,0.074,,,,,a81fc0b release build; make checks: clk mean 2.113 / 0.933 ns; insertion 2.276 ns; spread 0.339 ns; trunks 88 and 89 nets; flat hold func +0.090 / shift +0.074 / into the SRAMs +0.132 ns; ports in_* +1.124 / out_* +0.776 ns; scan_en top +2.858 / +0.080 ns
+checks-test-2.0,2026-12-21,both,own checks' bad inputs,,,,,,,,a81fc0b release build; make checks-test passed in 73 s; every check failed on its bad input (scan_en budget of 39.9 ns: setup -23.130 ns)
+antenna-band-2.0,2026-12-21,dpd_band,extra DRC deck,,,,,0,,,a81fc0b release build; filled partition GDS; stricter antenna deck; no violation; 7 min 3 s
+antenna-2.0,2026-12-21,thornback_dpd,extra DRC deck,,,,,0,,,a81fc0b release build; filled top GDS; stricter antenna deck; no violation; 16 min 38 s
+top-drc-extra-2.0,2026-12-21,thornback_dpd,extra DRC rules,,,,,0,,,a81fc0b release build; filled top; signoff --only drc with extra_rules = true in a copy of the configuration outside sign-off; partitions as black boxes; 862 rules; PASS; 1174 s
+classes-2.0,2026-12-21,both,timing classes,,,,,,,,a81fc0b release build; make timing-classes: no setup endpoint short flat or in the partition alone; worst SRAM read path +0.226 ns (u_chain0_band1 SRAM 0 A_DOUT[41])
+flat-133-2.0,2026-12-21,thornback_dpd,flat checks at 7.5 ns,0.997,0.000,0.325,,,,,a81fc0b release build; make flat-timing-133: PASS; ports in_* +1.958 / out_* +1.610 ns
+breakdown-2.0,2026-12-21,thornback_dpd,clock breakdown,,,,,,,,a81fc0b release build; make clock-breakdown: cells 1.826 / 0.704 ns and wires 0.287 / 0.229 ns of the mean (slow / fast); ratio 0.442; top's own registers 2.188 / 0.969 ns; partitions' 2.080 / 0.917 ns
+ci-5f3bfae,2026-12-21,both,CI (make test),,,,,,,,5f3bfae fresh clone with an empty HOME and a bare environment; .ci/run passed in 536 s
+ci-a81fc0b,2026-12-21,both,CI (make test),,,,,,,,a81fc0b fresh clone with an empty HOME and a bare environment; .ci/run passed in 509 s
+ci-28d840d,2026-12-21,both,CI (make test),,,,,,,,28d840d fresh clone; .ci/run failed at check-band: the floorplan check read the outline's utilization setting that the fixed core replaced; mended in 8fe2b5c
+ci-8fe2b5c,2026-12-21,both,CI (make test),,,,,,,,8fe2b5c fresh clone with an empty HOME and a bare environment; .ci/run passed (time not taken)
