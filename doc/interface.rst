@@ -64,6 +64,12 @@ chain 7 through the top's own gate. Releases up to 1.4 drove the last flop
 straight to the port, so there the bits followed the data in functional
 mode.
 
+In shift the tester must change ``scan_en`` between 2.5 and 10 ns after
+the rising edge at the ``clk`` pin, and lower it at least one shift period
+before a capture edge. From release 2.0 the constraints time ``scan_en``
+in shift against that window, counted from the mean clock arrival at the
+registers.
+
 Clock latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -92,22 +98,22 @@ The figures are the mean late arrival, with derates, over the 8,451
 registers of ``clk`` in the flat layout, as ``make clock-insertion``
 measures it. They were set from an earlier layout and are held fixed, so
 every later tree must land within the tolerance, and the check fails when
-one does not. Release 2.0 measures 2.066 ns and 0.913 ns (run
-``checks-2.0``), 0.064 ns under and 0.043 ns over the nominal, so 0.036 ns
-inside the tolerance at the slow corner and 0.057 ns at the fast one. The
+one does not. Release 2.0 measures 2.113 ns and 0.933 ns (run
+``checks-2.0``), 0.017 ns under and 0.063 ns over the nominal, so 0.083 ns
+inside the tolerance at the slow corner and 0.037 ns at the fast one. The
 tree's fast corner runs relatively slower than the nominals assume (a ratio
 of 0.44 against 0.41), because its wires keep 0.78 of their slow delay at
-the fast corner where its cells keep 0.39. Both corners are 0.03 ns inside
-only for a slow mean of about 2.06 to 2.09 ns, so the tree is aimed there
+the fast corner where its cells keep 0.39. That leaves at most about 0.045
+ns inside at both corners, and the closing stage aims the mean for it
 (``runs/release_2_0.rst``, "The clock tree and its ratio"). In release 2.0
-the top's own registers arrive at 2.065 and 0.906 ns, and the partitions'
-registers at 2.067 and 0.915 ns (``make clock-breakdown``, run
+the top's own registers arrive at 2.188 and 0.969 ns, and the partitions'
+registers at 2.080 and 0.917 ns (``make clock-breakdown``, run
 ``breakdown-2.0``). Release 1.5 measured 2.089 ns and 0.962 ns (run
 ``checks-1.5``), 0.008 ns inside at the fast corner, and releases 1.4 and
 1.3 2.100 / 0.949 ns and 2.102 / 0.950 ns.
 Sign-off's clock check, on its own extraction, finds every register on a
-functional port path within 0.052 ns of the mean at the slow corner in
-release 1.5 (0.114 ns in release 1.3), against its limit of 0.5 ns, and
+functional port path within 0.080 ns of the mean in release 2.0 (0.052 ns
+in release 1.5, 0.114 ns in release 1.3), against its limit of 0.5 ns, and
 sign-off times the port paths with the real arrivals. Release 1.2 measured
 2.135 and 0.941 ns. Releases 1.0 and 1.1 missed the nominal on wires
 extracted with the technology LEF's via resistance (2.268 / 1.018 ns and

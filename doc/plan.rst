@@ -342,10 +342,12 @@ that is in flight at either reset.
 Floorplan
 ---------
 
-The partition's outline follows from its cell area at the first synthesis, at
+The partition's outline came from its cell area at the first synthesis, at
 54% starting utilization (standard cells and macros over the core) and a core
 1.5 times as wide as high, with the long side along the data flow from west to
-east. An SRAM is a 596.48 by 118.78 um strip whose pins all sit on Metal2
+east. From release 2.0 the core is fixed at release 1.5's 1,122.72 by 748.44
+um and the pins at release 1.5's places, since the faster netlist is 0.7%
+larger and fills that core to 54.4%. An SRAM is a 596.48 by 118.78 um strip whose pins all sit on Metal2
 along one long edge, with Metal1 to Metal4 blocked over it.
 
 SRAM 0 stands flush on the north edge and SRAM 1 flush on the south edge, both
@@ -420,54 +422,62 @@ spacing, and on Metal5 alone over an SRAM.
 The budget starts from the nominal latency that the interface document
 promises the neighbours, a mean arrival at the ``clk`` registers of 2.13 ns
 at the slow corner and 0.87 ns at the fast one, held within 0.1 ns. Each
-partition's own tree takes 0.68 to 0.93 ns from its clock pin to its
-registers. The builder balances the pins by the view's latest path, so the
-top's registers come out behind the middle of the partitions' registers.
-Each partition pin therefore gets a short chain of buffers, sized on the
-estimated wires so that the middle of its registers lands 0.3 ns ahead of
-the mean arrival at the top's own. The partitions hold 70% of the
-registers, so this puts the mean over all of them at the nominal once the
-layout is routed and extracted. The 5.1 ns insertion limit is far from
-binding. What binds is the mean.
+partition's own tree takes 0.80 to 1.03 ns from its clock pin to its
+registers at the slow corner, 0.84 ns on average. The builder balances the
+pins by the view's latest path, so the top's registers come out behind the
+partitions'. Each partition pin therefore gets a short chain of buffers,
+built on the estimated wires a little ahead of the top's own registers.
+The closing stage, on extracted wires, then reads the mean over all
+registers at both corners, with each partition's own mean latency from its
+views, and sizes, adds or drops chain buffers to put the mean where it
+leaves the most room inside the tolerance at both corners. The 5.1 ns
+insertion limit is far from binding. What binds is the mean at the fast
+corner.
+
+The tree's cells keep about 0.39 of their slow delay at the fast corner and
+its wires about 0.78, so the tree's fast-to-slow ratio is set by the wires'
+share of the latency. The nominals' ratio is 0.41. At the tree's 0.44 the
+mean has at most about 0.045 ns of room at both corners, near 2.075 ns at
+the slow corner. The root buffer's wire runs 1.7 mm up the strip to the
+tree's first level, and a buffer halfway along it trades that wire's delay
+for a cell's, which brought the ratio from 0.459 to 0.444.
 
 ================================  ==================  =================  =========
 Budget, slow corner               Plan                Measured           Limit
 ================================  ==================  =================  =========
-mean arrival at clk registers     2.13 ns +- 0.10     2.102 ns           interface
-mean arrival, fast corner         0.87 ns +- 0.10     0.950 ns           interface
-top clock pin to partition pin    1.2 ns +- 0.10      1.11 to 1.22 ns    1.5 ns
-partition pin to its registers    0.65 to 0.90 ns     0.68 to 0.93 ns
-top's registers, mean             2.3 ns              2.256 ns
-partitions' registers, mean       2.05 ns             2.038 ns
-insertion, pin to any sink        2.5 ns              2.435 ns           5.1 ns
-spread over all sinks             0.6 ns              0.546 ns           0.7 ns
+mean arrival at clk registers     2.13 ns +- 0.10     2.113 ns           interface
+mean arrival, fast corner         0.87 ns +- 0.10     0.933 ns           interface
+top clock pin to partition pin    1.2 ns +- 0.10      1.19 to 1.25 ns    1.5 ns
+partition pin to its registers    0.65 to 0.90 ns     0.80 to 1.03 ns
+top's registers, mean             2.3 ns              2.188 ns
+partitions' registers, mean       2.05 ns             2.080 ns
+insertion, pin to any sink        2.5 ns              2.276 ns           5.1 ns
+spread over all sinks             0.6 ns              0.339 ns           0.7 ns
 SRAM clock lead on its captures   0.2 ns              0.113 ns           inside the spread
 ================================  ==================  =================  =========
 
 The measured column comes from ``make checks`` and ``make clock-breakdown``
-on the layout of release 1.3 (the flat figures) and from the top's tree
+on the layout of release 2.0 (the flat figures) and from the top's tree
 report of the same layout (the pin figures), on wires extracted with the
-technology LEF's via resistance. In release 1.2 the vias added 0.10 ns to
-the mean at the slow corner and 0.12 ns at the fast one (``make
-clock-breakdown-cuts``). Wires and vias do not speed up at the fast corner
-as the cells do, so the fast figure sits 0.08 ns above its nominal where
-the slow one is 0.03 ns below it. The top's registers arrive 0.22 ns after
-the partitions' at the slow corner. In the 54% strip the routed tree of the
-top's own registers moved by up to 0.3 ns between layouts that differed
-only in placement, since its trunks route round the crowded quantizer
-stretches, so the mean is read on every layout (run record of release
-1.3). Sign-off's clock check, on its own extraction, still finds every
-register on a functional port path within 0.114 ns of the mean, against its
-limit of 0.5 ns.
-Release 1.1 put three buffers at every pin and let the builder choose weak
-cells, and measured 2.389 and 1.021 ns. ``runs/release_1_2.rst`` gives the
-breakdown by stage.
+technology LEF's via resistance. Wires and vias do not speed up at the fast
+corner as the cells do, which is why the fast figure sits 0.063 ns above
+its nominal where the slow one is 0.017 ns below it. Sign-off's clock
+check, on its own extraction, finds every register on a functional port
+path within 0.5 ns of the mean. ``runs/release_2_0.rst``, "The clock tree
+and its ratio", gives the breakdown and the layouts that led to this tree.
 
-The SRAM read path takes 5.35 ns from clock to data at the slow corner before
-derating, so with the late derate of 1.10 it needs about 5.9 ns plus the
-capture setup, inside 7.5 - 0.22 = 7.28 ns, and keeps about 1.0 ns of slack
-without a lead. A lead of up to 0.2 ns shortens the hold repair into the SRAM
-instead.
+The SRAM read path takes 5.31 ns from clock to data at the slow corner before
+derating, so with the late derate of 1.10 it needs 5.84 ns plus the capture
+register's 0.31 ns of setup, inside 6.666 - 0.22 = 6.446 ns. The capture
+registers stand in the rows just past each SRAM's pin band, each beside its
+pin, so the wire between them adds under 1 ps, and each SRAM hangs on its
+captures' clock branch. That leaves about 0.3 ns without a lead, and the
+final layout keeps +0.226 ns on its worst read path, where the SRAM's late
+clock and the capture's early clock stand 0.070 ns apart after pessimism
+is taken back. The SRAMs lead their captures by 0.032 to 0.083 ns on
+average at the slow corner, which gives the read path that much and takes
+it from the address path into the SRAM, which has several nanoseconds to
+spare. No other useful skew is used.
 
 Timing budget
 -------------
@@ -706,6 +716,7 @@ utilization at the floorplan      54%                  west strip 54%
 channels between partitions                            22.68 um
 ================================  ===================  ====================
 
-The partition's core follows from its measured cell area at 54% and 1.5:1.
+The partition's core followed from its measured cell area at 54% and 1.5:1,
+and is held at that size since.
 The top's die follows from the column of four partitions, the channels, the
 west strip at 54% and an east strip of 27.84 um for the output buffers.
