@@ -9,31 +9,32 @@ reference for ports, registers and the handshake, and the Thornback-DPD
 specification for the function, the floorplan and the clock tree. Figures
 name the run that measured them (``runs/runs.csv``).
 
-Release 1.5
+Release 2.0
 -----------
 
-Release 1.5 is a new set of base layers. For integration:
+Release 2.0 is the 150 MHz grade of release 1.5. For integration:
 
-* Function is release 1.4's: a COEF_DATA write to an absent index sets the
-  chain's STATUS error bit, now built from the RTL rather than from spare
-  gates (interface document, "Register map").
-* ID reads ``0x5444_5102``: base revision 1 in bits 11:8, metal revision 0
-  in bits 7:4. Software that identifies the block must compare bits 31:12
-  only (``0x54445``), since release 1.4's text gave bits 31:8.
-* ``scan_out`` is low outside shift in the layout, as in the RTL: each bit
-  is its chain's last flop ANDed with ``scan_en`` (see "Scan" below).
+* ``clk`` runs at 6.666 ns (150 MHz). The block takes the same constraint
+  set as before with ``clk_period`` at 6.666 ns, and the hand-off's
+  constraints are written for that period. The sample ports keep their
+  budgets of 3.0 ns in and 3.4 ns out, the register port its 10 ns, and
+  shift its 40 ns.
+* Every port behaves cycle for cycle as in release 1.5: 15 edges from input
+  to output, ``coef_rdata`` three edges after ``coef_read`` in the
+  partition, and the register handshake of the interface document.
+* ID reads ``0x5444_5202``: base revision 2, metal revision 0.
 * The outline, the pins, their layers, places and order, and the abstract
-  (LEF) are release 1.3's, so a floorplan or a chip route made for release
-  1.3 or 1.4 fits. ``make abstract-compare`` holds the hand-off's abstracts
-  to release 1.3's: size, class, every pin and the pin order are equal at
-  both levels (run ``handoff-1.5``).
-* Every mask is new: cells, places, clock tree, wires, fill and the
-  partitions' layouts all come from a fresh layout, so the GDS, netlists,
-  timing models, parasitics and constraints of the hand-off replace release
-  1.4's (run ``handoff-1.5``).
+  (LEF) are release 1.5's (and 1.3's), so a floorplan made for release 1.5
+  fits. ``make abstract-compare`` holds the hand-off's abstracts to them
+  (run ``handoff-2.0``).
+* In shift mode ``scan_en`` is now timed. The tester must change it 2.5 to
+  10 ns after the rising edge at the ``clk`` pin (see "Scan" below).
+* Every mask is new, so the GDS, netlists, timing models, parasitics and
+  constraints of the hand-off replace release 1.5's.
+* The final layout also meets the 133 MHz grade, timed flat at 7.5 ns (run
+  ``flat-133-2.0``), so release 2.0 can stand in for release 1.5.
 
-Release 1.4, a metal-only change of release 1.3's top, is rebuilt from
-commit deb9993.
+Release 1.5, the 133 MHz product, is rebuilt from commit 9737c19.
 
 Outline and pins
 ----------------
@@ -69,8 +70,8 @@ the top's strips and over the partitions, and TopMetal2 carries the
 block's supply pins. Every layer is filled, so the block leaves almost no
 track free over it: 1 of the 786 TopMetal2 tracks, 13 of the 599 TopMetal1
 tracks and a few on each lower layer, which the abstract keeps open
-(``build/handoff/check/abstract_tracks.txt``, runs ``handoff-1.3``,
-``handoff-1.4`` and ``handoff-1.5``; release 1.0 had 608 TopMetal2 tracks
+(``build/handoff/check/abstract_tracks.txt``, runs ``handoff-1.3`` to
+``handoff-1.5`` and ``handoff-2.0``; release 1.0 had 608 TopMetal2 tracks
 free before fill).
 Chip routes must go around the block.
 
@@ -94,13 +95,13 @@ covered.
 =======================================  ================  ======================
 Figure                                   Value             Run
 =======================================  ================  ======================
-power on the workload, typical corner    171.3 mW          ``top-signoff-1.5``
-current per rail on the workload         about 143 mA      from the power
-static drop inside the top, both ends    0.280%            ``top-signoff-1.5``
-static drop inside a partition           0.049%            ``band-signoff-1.5``
+power on the workload, typical corner    191.3 mW          ``top-signoff-2.0``
+current per rail on the workload         about 159 mA      from the power
+static drop inside the top, both ends    0.314%            ``top-signoff-2.0``
+static drop inside a partition           0.046%            ``band-signoff-2.0``
 static drop limit per rail               3%                requirements
-share the block uses, both levels        0.32%
-share left to the chip                   2.68%
+share the block uses, both levels        0.36%
+share left to the chip                   2.64%
 =======================================  ================  ======================
 
 The power, the current and the drops are computed at the typical corner
@@ -114,7 +115,7 @@ the current along the straps from the edges.
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 133 MHz (7.5 ns) and ``reg_clk`` at 50 MHz (20 ns), and
+``clk`` runs at 150 MHz (6.666 ns) and ``reg_clk`` at 50 MHz (20 ns), and
 the two are asynchronous to each other. In shift mode both run at 25 MHz.
 
 The port delays count from the mean arrival of ``clk`` at the block's
@@ -123,23 +124,23 @@ latency at the ports" gives the nominal latency (2.13 ns slow, 0.87 ns
 fast) and its tolerance. A neighbour that exchanges samples with the block
 must clock its own registers within 0.1 ns of that nominal, since the
 block's constraints leave 0.2 ns for the two trees together. The layout of
-release 1.5 measures 2.089 ns and 0.962 ns (``checks-1.5``), 0.059 ns inside
-the tolerance at the slow corner and 0.008 ns at the fast one; releases 1.4
-and 1.3 measured 2.100 / 0.949 ns and 2.102 / 0.950 ns. In release 1.5 the
-top's own registers, those on the sample inputs among them, arrive at 2.096
-and 0.973 ns, and the partitions' at 2.086 and 0.957 ns, and the port slacks
-below are timed with those real arrivals (``checks-1.5``). The insertion
-from the ``clk`` pin to the latest register is 2.172 ns at the slow corner
-against the limit of 5.1 ns, with a spread of 0.228 ns (``checks-1.5``).
+release 2.0 measures 2.113 ns and 0.933 ns (``checks-2.0``), 0.083 ns inside
+the tolerance at the slow corner and 0.037 ns at the fast one; release 1.5
+measured 2.089 / 0.962 ns. The top's own registers, those on the sample
+inputs among them, arrive at 2.188 and 0.969 ns, and the partitions' at
+2.080 and 0.917 ns (``breakdown-2.0``), and the port slacks below are timed
+with the real arrivals. The insertion from the ``clk`` pin to the latest
+register is 2.276 ns at the slow corner against the limit of 5.1 ns, with a
+spread of 0.339 ns (``checks-2.0``).
 
 =========  ===================  ===================  ====================
 Ports      Budget outside       Setup slack, slow    Hold slack, fast
 =========  ===================  ===================  ====================
-``in_*``   3.0 ns input delay   +1.718 ns            +0.093 ns
-``out_*``  3.4 ns output delay  +1.558 ns            +0.219 ns
+``in_*``   3.0 ns input delay   +1.124 ns            +0.090 ns
+``out_*``  3.4 ns output delay  +0.776 ns            +0.251 ns
 =========  ===================  ===================  ====================
 
-The slacks are from flat timing of the release layout (``checks-1.5``)
+The slacks are from flat timing of the release layout (``checks-2.0``)
 with the 0.2 ns window for the neighbours' trees already taken, so they
 are what remains beyond the interface's budgets. They count from the
 block's own mean arrival. The register port has 10 ns of input and output
@@ -180,8 +181,10 @@ threading a share of the top's flops and then one chain of one partition.
 =====================  =================================================
 Setting                Value
 =====================  =================================================
-chains                 8, of 1,047 to 1,126 flops
-``scan_en``            1 to shift, 0 to capture and in functional use
+chains                 8, of 1,054 to 1,133 flops
+``scan_en``            1 to shift, 0 to capture and in functional use;
+                       in shift it changes 2.5 to 10 ns after the rising
+                       edge at the ``clk`` pin
 ``scan_mode``          1 in every test mode, 0 in functional use
 shift clock            ``clk`` and ``reg_clk``, 40 ns, in phase
 lockup latch           one, ``scan_lockup`` at the tail of chain 7
@@ -193,17 +196,25 @@ the resets are held high while shifting. Chain 7 ends with the 78 ``reg_clk``
 flops behind the lockup latch, which opens on the low phase of ``clk``, so
 its one hop between clocks holds in shift. ``make scan-shift`` shifts three
 patterns through every chain of the final netlists with no mismatch
-(``checks-1.5``).
+(``checks-2.0``).
 
 From release 1.5 each ``scan_out`` bit is its chain's last flop ANDed with
 ``scan_en``, inside the partition for bits 0 to 6 and in the top for bit 7,
 so the bits are low in functional use and in the capture cycle, as in the
 RTL. Up to release 1.4 they followed the last flop of each chain at all
 times. The tester must therefore raise ``scan_en`` before it strobes the
-first bit of an unload, which the usual protocol does. The arc from
-``scan_en`` to ``scan_out`` is in the timing views but is timed in neither
-mode, since each mode holds ``scan_en`` constant. In shift it costs the
-chains' ends one gate, against a 20 ns output budget.
+first bit of an unload, which the usual protocol does.
+
+From release 2.0 the ``scan_en`` network is timed in shift mode, where the
+constraints used to hold it. The tester must change ``scan_en`` between
+2.5 and 10 ns after the rising edge at the ``clk`` pin, and strobes
+``scan_out`` 20 ns before the next edge, as every shift output. The network
+then reaches every scan enable, clock-gate test enable and ``scan_out``
+gate of both levels with +2.858 ns of setup at the slow corner and +0.080
+ns of hold at the fast one, flat (``checks-2.0``). The
+network is timed at the 40 ns shift period only, so the tester must lower
+``scan_en`` at least one shift period before a capture edge, as the usual
+protocol does. In ``func`` mode ``scan_en`` stays held at 0.
 
 SRAMs and their test pins
 -------------------------
@@ -236,20 +247,20 @@ in which the block's TopMetal2 straps run. The partition's abstract
 ==========  ===============  ===============  ===============
 Layer       dpd_band         thornback_dpd    Limits
 ==========  ===============  ===============  ===============
-Activ       36.39%           37.38%           35% to 55%
-GatPoly     22.94%           21.90%           15% or more
-Metal1      44.04%           44.22%           35% to 60%
-Metal2      37.39%           37.20%           35% to 60%
-Metal3      39.20%           38.48%           35% to 60%
-Metal4      43.97%           43.15%           35% to 60%
-Metal5      54.75%           51.90%           35% to 60%
+Activ       36.23%           37.23%           35% to 55%
+GatPoly     22.92%           21.94%           15% or more
+Metal1      43.75%           44.10%           35% to 60%
+Metal2      37.21%           36.94%           35% to 60%
+Metal3      38.77%           38.20%           35% to 60%
+Metal4      43.07%           42.06%           35% to 60%
+Metal5      54.34%           52.64%           35% to 60%
 TopMetal1   31.07%           28.66%           25% to 70%
 TopMetal2   42.55%           46.41%           25% to 70%
 ==========  ===============  ===============  ===============
 
 The figures are whole-die densities from each level's sign-off run of
-release 1.5 (``band-signoff-1.5``, ``top-signoff-1.5``), and every 800 um
-window passes as well. Activ, the lowest against its limit, has 1.4 points
+release 2.0 (``band-signoff-2.0``, ``top-signoff-2.0``), and every 800 um
+window passes as well. Activ, the lowest against its limit, has 1.2 points
 to spare in the partition. Unfilled, release 1.0 had 14% on Metal2 and 5%
 on Metal5 at both levels. The density rules took 159 s of the partition's
 sign-off and 928 s of the top's in release 1.3, and the fill stages 284 s
@@ -263,8 +274,10 @@ router's extraction in the fill stage, and the release record gives it.
 A chip that extracts the block with fill as grounded metal should expect
 setup to read up to 0.089 ns less than the signed figures in a partition
 and 0.056 ns less in the top's own logic, and hold a little more
-(``fill-1.1``, ``fill-1.3``). Release 1.5 reads 0.075 ns less in the
-partition and 0.056 ns less at the top (``release-1.5``).
+(``fill-1.1``, ``fill-1.3``). Release 2.0 reads 0.079 ns less in the
+partition and 0.015 ns less at the top (``final-band-2.0``,
+``final-top-2.0``), and its partition's closing repair keeps 0.15 ns for
+that (+0.124 ns grounded).
 
 Antennas
 --------
@@ -272,10 +285,10 @@ Antennas
 The sign-off command's antenna check passes at both levels. The kit's
 antenna deck passes most nets into a partition's pins because it counts a
 driver that only a higher metal joins. A stricter copy of the deck, which
-does not, found no violation on the filled GDS of release 1.5's top in 18
-minutes, nor on its partition's in 7 (``antenna-1.5``,
-``antenna-band-1.5``). The runs on releases 1.1, 1.3 and 1.4 found none
-either (``antenna-1.1``, ``antenna-1.3``, ``antenna-1.4``).
+does not, found no violation on the filled GDS of release 2.0's top in 17
+minutes, nor on its partition's in 7 (``antenna-2.0``,
+``antenna-band-2.0``). The runs on releases 1.1 and 1.3 to 1.5 found none
+either (``antenna-1.1``, ``antenna-1.3``, ``antenna-1.4``, ``antenna-1.5``).
 
 Corners
 -------
@@ -335,12 +348,12 @@ The timing models' setup and hold checks carry the grade's derates, and
 their delays take the reader's design-wide derates, as the top's own
 constraints apply them to the partitions' views. Their clock tree paths
 give the mean late and early arrival at the registers. At each corner the
-models' port timing lies within 0.029 ns of flat timing of the routed top
-(``build/handoff/check/port_timing.txt``, run ``handoff-1.5``), against
+models' port timing lies within 0.017 ns of flat timing of the routed top
+(``build/handoff/check/port_timing.txt``, run ``handoff-2.0``), against
 the check's limit of 0.050 ns. The same check holds the models' clock
-latency to the interface's nominal, and release 1.5's models give 2.088 ns
-at the slow corner and 0.963 ns at the fast one (release 1.4's 2.099 and
-0.950 ns).
+latency to the interface's nominal, and release 2.0's models give 2.111 ns
+at the slow corner and 0.934 ns at the fast one (release 1.5's 2.088 and
+0.963 ns).
 Every read-back passes.
 
 The project's constraints count the port delays from the register nearest
@@ -361,10 +374,13 @@ What is open
   layouts (768 in each) (``top-drc-extra``). The same run on release 1.1
   takes the partitions as black boxes, since their own runs passed, and
   found no marker (``top-drc-extra-1.1``), and so did the runs on the tops
-  of releases 1.2 to 1.5 (``top-drc-extra-1.2``, ``top-drc-extra-1.3``,
-  ``top-drc-extra-1.4``, ``top-drc-extra-1.5``).
+  of releases 1.2 to 2.0 (``top-drc-extra-1.2`` to ``top-drc-extra-1.5``
+  and ``top-drc-extra-2.0``).
   The SRAMs' own layout was not looked at again.
 * The typical corner is timed flat for the hand-off only. Sign-off judges
   timing at the slow and fast corners.
 * The SRAM's fast view is at -55 C, and the margin for it is an estimate
   (Thornback-DPD specification, "Timing budget").
+* The ``scan_en`` budgets count from the block's mean clock arrival, so they
+  hold the tester's window of 2.5 to 10 ns after the ``clk`` pin's edge only
+  while that arrival stays inside the interface's tolerance.

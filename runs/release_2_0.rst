@@ -262,6 +262,33 @@ in the ``swap`` run, with the marker placed from 3 ``clk`` edges before the
 take edge to 3 after it, and ``make bench-swap-read-test`` shows a copy that
 chooses the bank on the take edge failing at both periods.
 
+Release run
+-----------
+
+``make -k signoff`` ran on a fresh clone of a81fc0b into an empty build,
+from 15:44:57 to 16:35:10 (50 min 13 s, run ``release-2.0``). Both levels
+gave SIGNOFF PASS under ``--release`` with density and the period goal
+(dpd_band 29 checks, thornback_dpd 30; the lock check has nothing to
+compare outside the project's own folder, and passed in the working
+tree's runs). Every own check passed, and ``make checks-test`` then saw
+every check fail on its bad input (73 s, ``checks-test-2.0``). The clone's
+final DEFs equal the working build's byte for byte.
+
+``make handoff`` on the same build first stopped in ``handoff-check``: the
+check's port constraints took the hand-off SDC's clock line, which now
+reads the period from ``clk_period``, without the block that sets it. The
+check was mended (251e86b, ``scripts/handoff_read.tcl`` alone), the clone
+moved to that commit, and ``make handoff`` then passed with
+``handoff-check`` and ``abstract-compare`` (run ``handoff-2.0``). The
+models' port timing lies within 0.017 ns of flat timing, their clk latency
+is 2.111 / 0.934 ns, flat timing at the typical corner keeps +1.594 ns of
+setup and +0.146 ns of hold, and the abstracts' size, class, pins and pin
+order equal release 1.3's, which release 1.5's equal too. The stricter
+antenna deck found no marker on either filled GDS (``antenna-2.0``,
+``antenna-band-2.0``), and the top's extra DRC rules none
+(``top-drc-extra-2.0``). CI (``.ci/run``, empty HOME) passed on a81fc0b in
+509 s.
+
 The top bench against release 1.5
 ---------------------------------
 
