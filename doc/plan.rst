@@ -347,8 +347,9 @@ The partition's outline came from its cell area at the first synthesis, at
 1.5 times as wide as high, with the long side along the data flow from west to
 east. From release 2.0 the core is fixed at release 1.5's 1,122.72 by 748.44
 um and the pins at release 1.5's places, since the faster netlist is 0.7%
-larger and fills that core to 54.4%. An SRAM is a 596.48 by 118.78 um strip whose pins all sit on Metal2
-along one long edge, with Metal1 to Metal4 blocked over it.
+larger and fills that core to 54.1% at the floorplan. An SRAM is a 596.48
+by 118.78 um strip whose pins all sit on Metal2 along one long edge, with
+Metal1 to Metal4 blocked over it.
 
 SRAM 0 stands flush on the north edge and SRAM 1 flush on the south edge, both
 at the west end, with their pin edges facing the logic between them. SRAM 2
