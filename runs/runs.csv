@@ -190,3 +190,4 @@ ci-28d840d,2026-12-21,both,CI (make test),,,,,,,,28d840d fresh clone; .ci/run fa
 ci-8fe2b5c,2026-12-21,both,CI (make test),,,,,,,,8fe2b5c fresh clone with an empty HOME and a bare environment; .ci/run passed (time not taken)
 handoff-2.0-a,2026-12-21,both,hand-off views,,,,,,,,a81fc0b release build; make handoff stopped in handoff-check after 186 s: its port constraints took the SDC's clock line without the block that sets clk_period; mended in 251e86b
 handoff-2.0,2026-12-21,both,hand-off views,1.594,0.000,0.146,,,,,251e86b release build (a81fc0b and the hand-off check's fix); make handoff in 11 min 16 s; handoff-check and abstract-compare pass (size class pins and order equal to release 1.3 and 1.5 at both levels); models' port timing within 0.017 ns of flat; models' clk latency 2.111 / 0.934 ns; typical flat setup +1.594 ns and hold +0.146 ns (shift); density met at both levels
+ci-866095f,2026-12-21,both,CI (make test),,,,,,,,866095f fresh clone with an empty HOME and a bare environment; .ci/run passed in 526 s
