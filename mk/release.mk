@@ -32,11 +32,11 @@ HANDOFF_CHECKS = $(or $(patsubst CHECKS=%,%,$(filter CHECKS=%,$(HANDOFF_CHECK_VA
 handoff: final-band
 	$(MAKE) final-top TOP_VIEW_SET=final
 	$(MAKE) $(HANDOFF_FINAL)/$(TOP_NAME).gds TOP_VIEW_SET=final
-	$(MAKE) views-top-handoff
+	$(MAKE) views-top-handoff views-band-handoff
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dpd_band $(HANDOFF)/thornback_dpd
 	cp $(BUILD)/dpd_band/final/dpd_band.gds $(BUILD)/dpd_band/views/dpd_band.lef \
 		$(BUILD)/dpd_band/views/dpd_band_*.lib $(BUILD)/dpd_band/views/dpd_band.v \
-		$(BUILD)/dpd_band/views/dpd_band_*.spef constraints/dpd_band_*.sdc $(HANDOFF)/dpd_band/
+		$(BUILD)/dpd_band/views/dpd_band_*.spef $(BAND_HANDOFF_SDC_FILES) $(HANDOFF)/dpd_band/
 	cp $(HANDOFF_FINAL)/thornback_dpd.gds $(HANDOFF_FINAL)/thornback_dpd.v \
 		$(HANDOFF_FINAL)/parasitics/thornback_dpd_slow.spef $(HANDOFF_FINAL)/parasitics/thornback_dpd_fast.spef \
 		$(TOP_HANDOFF_FILES) $(HANDOFF)/thornback_dpd/
@@ -44,11 +44,26 @@ handoff: final-band
 	cp $(HANDOFF_CHECKS)/clock_trunks_dpd_band.txt $(HANDOFF)/dpd_band/
 	cp $(HANDOFF_CHECKS)/clock_trunks_thornback_dpd.txt $(HANDOFF)/thornback_dpd/
 	$(MAKE) flat-timing-typ $(HANDOFF_CHECK_VARS)
-	$(MAKE) handoff-check abstract-compare abstract-compare-test
+	$(MAKE) handoff-check handoff-check-test abstract-compare abstract-compare-test
 	$(MAKE) density
 	cp $(DENSITY)/dpd_band.txt $(HANDOFF)/dpd_band/density_dpd_band.txt
 	cp $(DENSITY)/thornback_dpd.txt $(HANDOFF)/thornback_dpd/density_thornback_dpd.txt
 	ls -l $(HANDOFF)/*
+
+# The partition's constraints of both modes for the hand-off, with the port
+# references written in, found on its final layout
+BAND_HANDOFF_VIEWS := $(BUILD)/dpd_band/views_handoff
+BAND_HANDOFF_SDC_FILES := $(BAND_HANDOFF_VIEWS)/dpd_band_func.sdc $(BAND_HANDOFF_VIEWS)/dpd_band_shift.sdc
+
+$(BAND_HANDOFF_VIEWS)/dpd_band_%.sdc: constraints/dpd_band_%.sdc $(BUILD)/dpd_band/views/READY \
+		flow/dpd_band/handoff_sdc.tcl flow/views/resolve_sdc.tcl $(BAND_FLOW)
+	mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_SDC=$< VIEW_OUT=$@ $(call place_route,flow/dpd_band/handoff_sdc.tcl,$(@D)/sdc_$*.log) > /dev/null \
+		|| { tail -20 $(@D)/sdc_$*.log; exit 1; }
+	grep '^handoff sdc' $(@D)/sdc_$*.log
+
+.PHONY: views-band-handoff
+views-band-handoff: $(BAND_HANDOFF_SDC_FILES)
 
 # Views of the top for the hand-off, from its final database: the
 # abstract, Liberty at three corners with the partitions' own views, the
@@ -108,7 +123,7 @@ $(TOP_HANDOFF_VIEWS)/$(TOP_NAME).lef: $(TOP_HANDOFF_VIEWS)/model/$(TOP_NAME)_slo
 		--out $@ --report $(@D)/abstract_tracks.txt
 
 $(TOP_HANDOFF_VIEWS)/$(TOP_NAME)_%.sdc: constraints/$(TOP_NAME)_%.sdc $(TOP_HANDOFF_VIEWS)/database.sum \
-		$(TOP_HANDOFF_SPEF_typ) flow/$(TOP_NAME)/handoff_sdc.tcl $(TOP_LAYOUT_SCRIPTS)
+		$(TOP_HANDOFF_SPEF_typ) flow/$(TOP_NAME)/handoff_sdc.tcl flow/views/resolve_sdc.tcl $(TOP_LAYOUT_SCRIPTS)
 	VIEW_MODE=$* VIEW_FINAL=$(HANDOFF_FINAL) VIEW_SDC=$< VIEW_OUT=$@ \
 		$(foreach corner,$(TOP_HANDOFF_CORNERS),VIEW_LIBS_$(corner)="$(TOP_HANDOFF_LIBS_$(corner))" \
 		VIEW_SPEF_$(corner)=$(TOP_HANDOFF_SPEF_$(corner))) \
@@ -123,9 +138,10 @@ $(TOP_HANDOFF_VIEWS)/$(TOP_NAME)_%.sdc: constraints/$(TOP_NAME)_%.sdc $(TOP_HAND
 views-top-handoff: $(TOP_HANDOFF_FILES)
 
 # The hand-off read back: the abstract and each Liberty under an empty
-# wrapper, the netlists with their SPEF under the same port constraints, and
-# under each mode's SDC, then the port timing of the Liberty against the
-# flat timing in a table. Only the hand-off folder and the kit are read,
+# wrapper, the netlists with their SPEF under the same port constraints,
+# each level under each mode's SDC, read in a session of its own with no
+# file outside it, then the port timing of the Liberty against the flat
+# timing in a table. Only the hand-off folder and the kit are read,
 # but for the exact shapes that the abstract is judged against.
 HANDOFF_TOP := $(HANDOFF)/thornback_dpd
 HANDOFF_CHECK := $(HANDOFF)/check
@@ -137,6 +153,9 @@ HANDOFF_FLAT = CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_DESIGN=thornback_dpd \
 	CHECK_NETLISTS="$(HANDOFF_TOP)/thornback_dpd.v $(HANDOFF)/dpd_band/dpd_band.v" \
 	CHECK_SPEF=$(HANDOFF_TOP)/thornback_dpd_$(1).spef CHECK_PARTITION_CELL=dpd_band \
 	CHECK_PARTITION_SPEF=$(HANDOFF)/dpd_band/dpd_band_$(1).spef
+HANDOFF_BAND := $(HANDOFF)/dpd_band
+HANDOFF_BAND_READ = CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_DESIGN=dpd_band \
+	CHECK_NETLISTS=$(HANDOFF_BAND)/dpd_band.v CHECK_SPEF=$(HANDOFF_BAND)/dpd_band_$(1).spef
 HANDOFF_MODEL = CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_DESIGN=thornback_dpd_wrapper \
 	CHECK_TECH_LEF=$(TOP_TECH_LEF) CHECK_LEF=$(HANDOFF_TOP)/thornback_dpd.lef \
 	CHECK_MODEL=$(2) CHECK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v
@@ -165,12 +184,18 @@ handoff-check:
 		$(call check_run,scripts/handoff_read.tcl,$(HANDOFF_CHECK)/read_sdc_$(mode)_$(corner).txt,\
 			$(call HANDOFF_FLAT,$(corner)) CHECK_KIND=sdc CHECK_CORNER=$(corner) \
 			CHECK_SDC=$(HANDOFF_TOP)/thornback_dpd_$(mode).sdc);)) \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call check_run,scripts/handoff_read.tcl,$(HANDOFF_CHECK)/read_band_sdc_$(mode)_$(corner).txt,\
+			$(call HANDOFF_BAND_READ,$(corner)) CHECK_KIND=sdc CHECK_CORNER=$(corner) \
+			CHECK_SDC=$(HANDOFF_BAND)/dpd_band_$(mode).sdc);)) \
 	$(call HANDOFF_COMPARE,$(HANDOFF_TOP),$(HANDOFF_CHECK),$(HANDOFF_CHECK)/port_timing.txt) || status=1; \
 	exit $$status
 
 # The same comparison on a timing model whose slow corner lost the setup
-# arc of in_chain0_valid, and on one cut off halfway, and the track check on
-# an abstract with a block over all of TopMetal2, must each fail
+# arc of in_chain0_valid, and on one cut off halfway, the track check on an
+# abstract with a block over all of TopMetal2, and the partition read under
+# its project SDC, which sources the sign-off installation's budget script,
+# must each fail (make handoff-check first)
 HANDOFF_TEST := $(HANDOFF_CHECK)/test
 HANDOFF_BAD := python3 tests/cases/bad_inputs.py
 
@@ -208,6 +233,13 @@ handoff-check-test:
 	grep -q '^FAIL TopMetal2: [0-9]* of [0-9]* free tracks closed' $(HANDOFF_TEST)/blanket_tracks.txt \
 		|| { echo "no closed TopMetal2 tracks in $(HANDOFF_TEST)/blanket_tracks.txt"; exit 1; }; \
 	echo "as expected: $$(grep -m 1 '^FAIL' $(HANDOFF_TEST)/blanket_tracks.txt)"
+	@test -f $(HANDOFF_CHECK)/read_band_sdc_func_slow.txt || { echo "no hand-off read of the partition: run make handoff-check first"; exit 1; }
+	@status=0; \
+	$(call check_run,scripts/handoff_read.tcl,$(HANDOFF_TEST)/band_sdc/read_sdc_func_slow.txt,\
+		$(call HANDOFF_BAND_READ,slow) CHECK_KIND=sdc CHECK_CORNER=slow CHECK_SDC=constraints/dpd_band_func.sdc) \
+		> /dev/null; \
+	[ $$status = 1 ] || { echo "the partition's project SDC passed as a hand-off file"; exit 1; }; \
+	$(call check_failure,$(HANDOFF_TEST)/band_sdc/read_sdc_func_slow.txt,$(HANDOFF_CHECK)/read_band_sdc_func_slow.txt,^FAIL dpd_band_func.sdc cannot be read on its own: .* source )
 
 # Pictures of the final layouts for the README (doc/images, committed with
 # this rule as their generator)

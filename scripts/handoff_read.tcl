@@ -206,15 +206,57 @@ switch $kind {
   }
 }
 
+# Reads an SDC of the hand-off as integration reads it, with nothing outside
+# the file: a command that reads or runs another file fails it, as does a
+# call of a procedure that only some installation defines
+proc read_sdc_alone {sdc} {
+  set trapped {}
+  try {
+    foreach command {source open exec load} {
+      if {![llength [info commands ::$command]]} continue
+      rename ::$command ::handoff_real_$command
+      lappend trapped $command
+      proc ::$command {args} [string map [list COMMAND $command] {
+        error "COMMAND [join $args { }]: the file reads or runs another file"
+      }]
+    }
+    read_sdc_strict $sdc
+  } finally {
+    foreach command $trapped {
+      catch {rename ::$command {}}
+      rename ::handoff_real_$command ::$command
+    }
+  }
+}
+
+# Writes the report with what was found so far and ends the session
+proc finish {} {
+  foreach finding $::findings {
+    lappend ::lines "FAIL $finding"
+  }
+  set verdict [expr {[llength $::findings] ? "FAIL" : "PASS"}]
+  lappend ::lines "handoff read [file rootname [file tail $::report_file]]: $verdict"
+  set out [open $::report_file w]
+  puts $out [join $::lines "\n"]
+  close $out
+  puts [join $::lines "\n"]
+  exit [expr {[llength $::findings] ? 1 : 0}]
+}
+
 # Constraints: the hand-off SDC itself, or the port constraints
 set ::clock_tree_built 1
 if {$kind eq "sdc"} {
   set sdc [check_env CHECK_SDC]
+  require_files [list $sdc]
+  if {[catch {read_sdc_alone $sdc} message]} {
+    lappend findings "[file tail $sdc] cannot be read on its own: $message"
+    finish
+  }
 } else {
   set sdc $folder/ports_$corner.sdc
   set uncertainty [write_port_constraints [check_env CHECK_SDC] $sdc]
+  read_sdc_strict $sdc
 }
-read_sdc_strict $sdc
 set_propagated_clock [all_clocks]
 foreach finding [setup_findings] {
   lappend findings "check_setup $finding"
@@ -262,13 +304,4 @@ if {$kind eq "sdc"} {
   }
 }
 
-foreach finding $findings {
-  lappend lines "FAIL $finding"
-}
-set verdict [expr {[llength $findings] ? "FAIL" : "PASS"}]
-lappend lines "handoff read [file rootname [file tail $report_file]]: $verdict"
-set out [open $report_file w]
-puts $out [join $lines "\n"]
-close $out
-puts [join $lines "\n"]
-exit [expr {[llength $findings] ? 1 : 0}]
+finish

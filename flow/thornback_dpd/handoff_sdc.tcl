@@ -32,52 +32,7 @@ foreach corner $corners {
   read_spef -corner $corner $::env(VIEW_SPEF_$corner)
 }
 
-set in [open $source_sdc]
-set text [read $in]
-close $in
-
-# Each clock's reference is the register nearest its mean arrival at every
-# corner, which is what the SDC's budget script finds with these corners
-# loaded.
-set notes {}
-set references {}
-foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text] {
-  if {[dict exists $references $clock]} continue
-  set words [at_mean_arrival $clock]
-  set index [lsearch -exact $words -reference_pin]
-  if {$index < 0} {
-    error "$clock has no register to refer to: $words"
-  }
-  set pin [lindex $words $index+1]
-  set name [get_full_name $pin]
-  dict set references $clock $name
-  set figures {}
-  foreach corner $corners {
-    set mean [mean_clock_arrival $clock $corner]
-    lassign [arrival_at $pin $clock $corner] early late
-    lappend figures [format "%s %.3f ns (mean %.3f)" $corner [expr {($early + $late) / 2}] $mean]
-  }
-  lappend notes "# $clock refers to $name, whose arrival is"
-  lappend notes "#   [join $figures {, }]"
-}
-if {![dict size $references]} {
-  error "$source_sdc refers no port delay to a clock arrival"
-}
-
-# The script's source line goes, and each call becomes its result
-set lines {}
-foreach line [split [string trimright $text "\n"] "\n"] {
-  if {[regexp {^\s*source\s} $line]} continue
-  dict for {clock name} $references {
-    set line [string map [list "\[at_mean_arrival $clock\]" \
-      "\[list -clock $clock -reference_pin \[get_pins {$name}\]\]"] $line]
-  }
-  if {[regexp {at_mean_arrival|mean_clock_arrival|^\s*source\s} $line]} {
-    error "$source_sdc: no resolved form for: $line"
-  }
-  lappend lines $line
-}
-
+source flow/views/resolve_sdc.tcl
 set header [list \
   "# [file tail $source_sdc] for the hand-off, with no file outside it." \
   "# The port delays count from the mean clock arrival at the registers, as" \
@@ -85,10 +40,6 @@ set header [list \
   "# on the layout. Here each such register is named. It was found on the final" \
   "# layout with the slow, typical and fast corners loaded and their extracted" \
   "# parasitics, the partitions timed by their views, late and early arrival" \
-  "# averaged." \
-  {*}$notes \
-  ""]
-set out [open $::env(VIEW_OUT) w]
-puts $out [join [concat $header $lines] "\n"]
-close $out
+  "# averaged."]
+set references [write_resolved_sdc $source_sdc $corners $::env(VIEW_OUT) $header]
 puts "handoff sdc $mode: [join [dict values $references] {, }]"

@@ -1,0 +1,42 @@
+# dpd_band constraints of one mode for the hand-off, port references resolved
+
+source flow/dpd_band/setup.tcl
+foreach script [lsort [glob flow/common/*.tcl]] {
+  source $script
+}
+source flow/views/resolve_sdc.tcl
+set mode $::env(VIEW_MODE)
+set source_sdc $::env(VIEW_SDC)
+set corners {slow typ fast}
+
+# All three corners in one session, so that one reference serves them all
+define_corners {*}$corners
+read_lef $tech_lef
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach corner $corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build/final/$design.odb
+set ::clock_tree_built 1
+read_sdc_strict $source_sdc
+source $rc_settings
+restore_cut_resistance $tech_lef
+set_propagated_clock [all_clocks]
+# The parasitics that the partition's views were written from
+foreach corner $corners {
+  read_spef -corner $corner $build/views/${design}_$corner.spef
+}
+
+set header [list \
+  "# [file tail $source_sdc] for the hand-off, with no file outside it." \
+  "# The port delays count from the mean clock arrival at the registers, as" \
+  "# in the project's SDC, where a script finds the register nearest that mean" \
+  "# on the layout. Here that register is named. It was found on the" \
+  "# partition's final layout with the slow, typical and fast corners loaded" \
+  "# and the parasitics of its views, late and early arrival averaged."]
+set references [write_resolved_sdc $source_sdc $corners $::env(VIEW_OUT) $header]
+puts "handoff sdc $mode: [join [dict values $references] {, }]"
