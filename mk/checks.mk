@@ -185,7 +185,7 @@ flat_timing_runs = $(foreach run,$(1),$(call flat_timing_run,$(subst :, ,$(run))
 flat_timing_run = $(call check_run,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$(word 1,$(1))_$(word 2,$(1)).txt,\
 	$(call check_flat,$(word 2,$(1))) CHECK_SDC=constraints/thornback_dpd_$(word 1,$(1)).sdc \
 	CHECK_MODE=$(word 1,$(1)) CHECK_CORNER=$(word 2,$(1)) CHECK_PATHS="$(subst +, ,$(word 3,$(1)))" \
-	CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$(word 2,$(1))))
+	CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$(word 1,$(1))))
 
 # The slower grade: the final layout timed flat at 7.5 ns (133 MHz), with
 # every bound that follows from the clk period at its 7.5 ns value
@@ -195,7 +195,7 @@ flat-timing-133:
 	$(call check_run,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_133_func_slow.txt,\
 		$(call check_flat,slow) CHECK_SDC=constraints/thornback_dpd_func.sdc CHECK_CLK_PERIOD=7.5 \
 		CHECK_MODE=func CHECK_CORNER=slow CHECK_PATHS="setup hold" \
-		CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_slow)) \
+		CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_func)) \
 		| grep '^FAIL\|^flat timing\|^setup\|^hold\|^port' ; exit $$status
 
 # Setup endpoints that miss, grouped by cause: flat at the top and the
@@ -243,13 +243,28 @@ scan-enable-timing-test:
 	[ $$status = 1 ] || { echo "a scan_en budget of 39.9 ns passed"; exit 1; }; \
 	$(call check_failure,$(CHECK_TESTS)/scan_enable/late.txt,$(CHECK_TESTS)/scan_enable/good.txt,^FAIL setup slack -)
 
-# Margin on hold into the SRAMs beyond the constraints, which already carry
-# the shortfall of their -55 C view as clock uncertainty on A_CLK
-SRAM_HOLD_MARGIN_slow := 0.0
-SRAM_HOLD_MARGIN_fast := 0.0
+# Hold into the SRAMs. The specification's timing budget asks 0.08 ns of
+# hold uncertainty at the SRAM clock pins, for the SRAM's -55 C fast view.
+# The partition's SDC carries it on A_CLK. The top's SDC times the
+# partitions by their views, cannot name those pins, and carries 0.05 ns on
+# every clock; the flat check of the top keeps the difference as a margin on
+# hold into the SRAMs, at every corner and in both modes. A margin that
+# cannot be found is NONE, which the check fails on.
+SRAM_HOLD_UNCERTAINTY := 0.08
+sram_hold_margin = $(if $(shell grep -l A_CLK constraints/thornback_dpd_$(1).sdc),NONE,$(shell \
+	sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) \[all_clocks\]$$/\1/p' constraints/thornback_dpd_$(1).sdc \
+	| awk 'NR == 1 { value = $$1 } END { if (NR == 1) printf "%.3f", $(SRAM_HOLD_UNCERTAINTY) - value; else print "NONE" }'))
+SRAM_HOLD_MARGIN_func := $(call sram_hold_margin,func)
+SRAM_HOLD_MARGIN_shift := $(call sram_hold_margin,shift)
+# The partition's own SDC carries the 0.08 ns on A_CLK itself
+SRAM_HOLD_MARGIN_BAND := 0.0
 
-# The partition with its clock cut to 1 ns must miss setup, and a 5 ns
-# margin on hold into its SRAMs must fail
+# The partition with its clock cut to 1 ns must miss setup, a 5 ns margin on
+# hold into its SRAMs must fail, and so must a hold path into an SRAM that
+# keeps 0.015 ns beyond the SDC's uncertainty under the top's margin: one
+# that would pass with 0.05 ns of uncertainty and fails with 0.08 ns. That
+# path is made by raising the uncertainty on A_CLK until the worst path into
+# an SRAM keeps 0.015 ns, and it must pass with no margin.
 flat-timing-test:
 	@mkdir -p $(CHECK_TESTS)/flat_timing
 	$(CHECK_PYTHON) tests/cases/bad_inputs.py tight-clock constraints/dpd_band_func.sdc $(CHECK_TESTS)/flat_timing/tight_clock.sdc
@@ -267,7 +282,7 @@ flat-timing-test:
 	$(call check_run,scripts/flat_timing.tcl,$(CHECK_TESTS)/flat_timing/sram_good.txt,\
 		$(call check_band,fast,$(CHECK_BAND_NETLIST)) CHECK_SDC=constraints/dpd_band_func.sdc \
 		CHECK_MODE=func CHECK_CORNER=fast CHECK_PATHS=hold CHECK_SRAM_CELL=$(CHECK_SRAM) \
-		CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_fast)) | tail -n 1; \
+		CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_BAND)) | tail -n 1; \
 	[ $$status = 0 ] || { echo "the partition fails hold at the fast corner: see $(CHECK_TESTS)/flat_timing/sram_good.txt"; exit 1; }; \
 	$(call check_run,scripts/flat_timing.tcl,$(CHECK_TESTS)/flat_timing/sram_bad.txt,\
 		$(call check_band,fast,$(CHECK_BAND_NETLIST)) CHECK_SDC=constraints/dpd_band_func.sdc \
@@ -275,6 +290,22 @@ flat-timing-test:
 		CHECK_SRAM_HOLD_MARGIN=5.0) | tail -n 1; \
 	[ $$status = 1 ] || { echo "a 5 ns SRAM hold margin passed"; exit 1; }; \
 	$(call check_failure,$(CHECK_TESTS)/flat_timing/sram_bad.txt,$(CHECK_TESTS)/flat_timing/sram_good.txt,^FAIL hold into the SRAMs)
+	@slack=$$(sed -n 's/^sram hold into worst \([-0-9.]*\) ns at .*/\1/p' $(CHECK_TESTS)/flat_timing/sram_good.txt); \
+	[ -n "$$slack" ] || { echo "no hold figure into the SRAMs in $(CHECK_TESTS)/flat_timing/sram_good.txt"; exit 1; }; \
+	$(CHECK_PYTHON) tests/cases/bad_inputs.py sram-hold-window --slack $$slack --left 0.015 \
+		constraints/dpd_band_func.sdc $(CHECK_TESTS)/flat_timing/sram_window.sdc > /dev/null || exit 1
+	@status=0; \
+	$(call check_run,scripts/flat_timing.tcl,$(CHECK_TESTS)/flat_timing/sram_window_open.txt,\
+		$(call check_band,fast,$(CHECK_BAND_NETLIST)) CHECK_SDC=$(CHECK_TESTS)/flat_timing/sram_window.sdc \
+		CHECK_MODE=func CHECK_CORNER=fast CHECK_PATHS=hold CHECK_SRAM_CELL=$(CHECK_SRAM) \
+		CHECK_SRAM_HOLD_MARGIN=0.0) | grep '^sram hold into\|^flat timing'; \
+	[ $$status = 0 ] || { echo "the window path fails with no margin: see $(CHECK_TESTS)/flat_timing/sram_window_open.txt"; exit 1; }; \
+	$(call check_run,scripts/flat_timing.tcl,$(CHECK_TESTS)/flat_timing/sram_window.txt,\
+		$(call check_band,fast,$(CHECK_BAND_NETLIST)) CHECK_SDC=$(CHECK_TESTS)/flat_timing/sram_window.sdc \
+		CHECK_MODE=func CHECK_CORNER=fast CHECK_PATHS=hold CHECK_SRAM_CELL=$(CHECK_SRAM) \
+		CHECK_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_func)) | tail -n 1; \
+	[ $$status = 1 ] || { echo "a hold path into an SRAM with 0.015 ns beyond 0.05 ns passed the top's margin"; exit 1; }; \
+	$(call check_failure,$(CHECK_TESTS)/flat_timing/sram_window.txt,$(CHECK_TESTS)/flat_timing/sram_window_open.txt,^FAIL hold into the SRAMs 0\.01)
 
 # The top's final DEF extracted without its fill must fail the flat check
 # that the same layout with its fill passes (make flat-timing first)

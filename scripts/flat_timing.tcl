@@ -81,6 +81,10 @@ if {[llength $port_lines]} {
 
 # SRAM hold, both ways, with an optional margin into the SRAMs
 set sram_margin [check_env CHECK_SRAM_HOLD_MARGIN 0.0]
+if {![string is double -strict $sram_margin]} {
+  lappend failures "no hold margin into the SRAMs: $sram_margin"
+  set sram_margin 0.0
+}
 set sram_lines {}
 if {"hold" in $checks} {
   set sram_cells [get_cells -hierarchical -quiet -filter "ref_name == [check_env CHECK_SRAM_CELL]"]
@@ -113,11 +117,17 @@ if {"hold" in $checks} {
             -fields {slew cap} -digits 3
         }
       }
-      if {$label eq "into" && $slack < $sram_margin} {
-        lappend failures [format "hold into the SRAMs %.4f ns, under the margin of %.3f ns" $slack $sram_margin]
+      if {$label eq "into"} {
+        set beyond [expr {$slack - $sram_margin}]
+        if {$slack < $sram_margin} {
+          lappend failures [format "hold into the SRAMs %.4f ns, under the margin of %.3f ns" $slack $sram_margin]
+        }
       }
     }
     lappend sram_lines [format "sram hold margin into the SRAMs %.3f ns, %d SRAMs" $sram_margin [llength $sram_cells]]
+    if {[info exists beyond]} {
+      lappend sram_lines [format "sram hold into worst %.3f ns beyond the margin" $beyond]
+    }
   } else {
     lappend failures "no SRAM of [check_env CHECK_SRAM_CELL] in the design"
   }

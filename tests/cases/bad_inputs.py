@@ -283,6 +283,31 @@ def scan_gate_misfed(options):
     print(gates[0])
 
 
+def slack_limit_literal(options):
+    """A level's settings with the setup slack limit written as a number, not derived from the period."""
+    text = open(options.input).read()
+    text, count = re.subn(r"^set worst_slack_limit .*$", f"set worst_slack_limit {options.limit}", text, flags=re.M)
+    if count != 1:
+        raise SystemExit("bad inputs: no single worst_slack_limit")
+    open(options.output, "w").write(text)
+    print(options.limit)
+
+
+def sram_hold_window(options):
+    """Hold uncertainty at the SRAM clock pins raised until the worst hold path into an SRAM keeps only LEFT ns."""
+    text = open(options.input).read()
+    pattern = r"^(set_clock_uncertainty -hold )(\S+)( \[get_pins -hierarchical \*/A_CLK\])$"
+    found = re.findall(pattern, text, flags=re.M)
+    if len(found) != 1:
+        raise SystemExit("bad inputs: no single hold uncertainty on A_CLK")
+    value = float(found[0][1]) + float(options.slack) - float(options.left)
+    if value <= float(found[0][1]):
+        raise SystemExit(f"bad inputs: a slack of {options.slack} ns leaves no room for a window")
+    text = re.sub(pattern, rf"\g<1>{value:.4f}\g<3>", text, flags=re.M)
+    open(options.output, "w").write(text)
+    print(f"{value:.4f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -293,7 +318,8 @@ def main():
                            ("unreset-output", unreset_output), ("cell-swapped", cell_swapped),
                            ("liberty-arc-removed", liberty_arc_removed), ("file-cut", file_cut),
                            ("abstract-blanket", abstract_blanket), ("scan-gate-bypassed", scan_gate_bypassed),
-                           ("scan-gate-misfed", scan_gate_misfed)]:
+                           ("scan-gate-misfed", scan_gate_misfed), ("slack-limit-literal", slack_limit_literal),
+                           ("sram-hold-window", sram_hold_window)]:
         command = commands.add_parser(name, help=function.__doc__)
         command.set_defaults(function=function)
         command.add_argument("input")
@@ -316,6 +342,11 @@ def main():
             command.add_argument("--port", required=True)
         if name == "liberty-arc-removed":
             command.add_argument("--type", required=True)
+        if name == "slack-limit-literal":
+            command.add_argument("--limit", required=True)
+        if name == "sram-hold-window":
+            command.add_argument("--slack", required=True)
+            command.add_argument("--left", default="0.015")
         if name == "abstract-blanket":
             command.add_argument("--layer", required=True)
     options = parser.parse_args()
