@@ -21,6 +21,13 @@ RTL_TOP := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/magnitude_estimator.sv \
 	rtl/thornback_dpd.sv
 RTL := $(RTL_BAND) $(RTL_TOP)
 
+# The grade's clk period, as the functional constraints set it. Every bound
+# that follows from the period is derived from it or from the SDC.
+GRADE_CLK_PERIOD_NS := $(shell sed -n 's/^ *set ::clk_period \([0-9.]*\) *$$/\1/p' constraints/thornback_dpd_func.sdc)
+ifeq ($(words $(GRADE_CLK_PERIOD_NS)),0)
+$(error constraints/thornback_dpd_func.sdc sets no clk_period)
+endif
+
 include tools/tools.mk
 include mk/model.mk mk/bench.mk mk/flow.mk mk/flow_top.mk mk/checks.mk mk/eco.mk mk/release.mk mk/ci.mk
 

@@ -3,8 +3,8 @@
 BENCH_TOP := thornback_dpd_tb
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS ?= 7.5
-# The 150 MHz grade's period: every run is made at it too, in Verilator
-BENCH_FAST_PERIOD_NS := 6.666
+# The grade's period (150 MHz): every run is made at it too, in Verilator
+BENCH_FAST_PERIOD_NS := $(GRADE_CLK_PERIOD_NS)
 BENCH_RUNS ?= workload loading swap startup core_reset reg_reset armed_write saturation scan_mode \
 	offset_gaps disarm_race absent_index
 

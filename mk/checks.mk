@@ -61,11 +61,30 @@ check_failure = grep -E -- '$(3)' $(1) > /dev/null || { echo "no failure like '$
 
 .PHONY: checks checks-test
 
-checks: clock-insertion clock-trunks flat-timing scan-enable-timing scan-shift reset-x bench-band-netlist chains-top
+checks: grade-period clock-insertion clock-trunks flat-timing scan-enable-timing scan-shift reset-x bench-band-netlist chains-top
 
-checks-test: clock-insertion-test clock-trunks-test flat-timing-test flat-timing-fill-test scan-enable-timing-test \
+checks-test: grade-period-test clock-insertion-test clock-trunks-test flat-timing-test flat-timing-fill-test scan-enable-timing-test \
 	scan-shift-test reset-x-test \
 	bench-band-netlist-test bench-top-scan-test chains-top-test pin-table-test
+
+# Each level's layout limit on setup slack is 5% of the grade's clk period,
+# and a copy of the partition's settings with the limit written as 0.375 ns,
+# 5% of the slower grade's 7.5 ns, must fail
+GRADE_SETUPS := flow/dpd_band/setup.tcl flow/thornback_dpd/setup.tcl
+.PHONY: grade-period grade-period-test
+grade-period:
+	@mkdir -p $(CHECKS)
+	tclsh scripts/grade_period.tcl $(GRADE_CLK_PERIOD_NS) $(CHECKS)/grade_period.txt $(GRADE_SETUPS)
+
+grade-period-test:
+	@mkdir -p $(CHECK_TESTS)/grade_period
+	$(CHECK_PYTHON) tests/cases/bad_inputs.py slack-limit-literal --limit -0.375 flow/dpd_band/setup.tcl \
+		$(CHECK_TESTS)/grade_period/setup.tcl
+	@tclsh scripts/grade_period.tcl $(GRADE_CLK_PERIOD_NS) $(CHECK_TESTS)/grade_period/good.txt $(GRADE_SETUPS) > /dev/null \
+		|| { cat $(CHECK_TESTS)/grade_period/good.txt; echo "the project's settings fail"; exit 1; }
+	@! tclsh scripts/grade_period.tcl $(GRADE_CLK_PERIOD_NS) $(CHECK_TESTS)/grade_period/bad.txt \
+		$(CHECK_TESTS)/grade_period/setup.tcl > /dev/null || { echo "a limit of -0.375 ns passed"; exit 1; }
+	@$(call check_failure,$(CHECK_TESTS)/grade_period/bad.txt,$(CHECK_TESTS)/grade_period/good.txt,^FAIL dpd_band: worst_slack_limit -0.375 ns)
 
 # Clock insertion and spread (review R7)
 CLOCK_INSERTION_SETTINGS = CHECK_SRAM_CELL=$(CHECK_SRAM) CHECK_SRAM_COUNT=12 CHECK_CLOCKS="clk reg_clk" \
@@ -452,14 +471,20 @@ CHECK_RESET_RTL ?= $(RTL)
 CHECK_RESET_TOP_NETLIST ?= $(BUILD)/thornback_dpd/synth/thornback_dpd.v
 CHECK_RESET_BAND_NETLIST ?= $(BUILD)/dpd_band/synth/dpd_band.v
 
-# $(call reset_x,OUT,FLAGS,SOURCES): status becomes 1 on any failure
+# $(call reset_x,OUT,FLAGS,SOURCES[,PERIOD]): status becomes 1 on any
+# failure, and on a run whose clk period is not the grade's. PERIOD (ns)
+# stands in for the grade's in the check's own test.
 reset_x = mkdir -p $(1) && \
 	printf '%s\n' scripts/reset_x_check/reset_x_tb.sv $(3) $(CHECK_MODELS) -v $(CHECK_CELL_MODELS) > $(1)/files.f && \
 	for file in $(3); do [ -f $$file ] || { echo "missing file: $$file"; status=1; }; done; \
 	if [ $$status = 0 ]; then \
-		$(SIM) $(2) -f $(1)/files.f $(SIM_TOP) reset_x_tb > $(1)/sim.log 2>&1 || status=1; \
+		$(SIM) $(2) -f $(1)/files.f $(SIM_TOP) reset_x_tb +period_ns=$(or $(4),$(GRADE_CLK_PERIOD_NS)) \
+			> $(1)/sim.log 2>&1 || status=1; \
 		grep 'RESET X' $(1)/sim.log; \
 		grep -q 'RESET X PASS' $(1)/sim.log && ! grep -q 'RESET X FAIL' $(1)/sim.log || status=1; \
+		awk -v grade=$(GRADE_CLK_PERIOD_NS) '/^RESET X clk period / { found = 1; if ($$5 + 0 != grade + 0) off = 1 } \
+			END { exit !(found && !off) }' $(1)/sim.log \
+			|| { echo "RESET X FAIL: not run at the grade's clk period of $(GRADE_CLK_PERIOD_NS) ns"; status=1; }; \
 	fi
 
 .PHONY: reset-x reset-x-rtl reset-x-synth reset-x-test
@@ -473,7 +498,8 @@ reset-x-synth:
 	$(call reset_x,$(CHECKS)/reset_x/synth,$(SIM_NETLIST_FLAGS),$(CHECK_RESET_TOP_NETLIST) $(CHECK_RESET_BAND_NETLIST)); \
 	exit $$status
 
-# The synthesized top with the flop behind reg_ack left without its reset
+# The synthesized top with the flop behind reg_ack left without its reset,
+# and the good netlists run at 7.5 ns, the slower grade's period, must fail
 reset-x-test:
 	@mkdir -p $(CHECK_TESTS)/reset_x
 	@status=0; \
@@ -487,6 +513,13 @@ reset-x-test:
 	grep -q 'RESET X FAIL: reg_ack ' $(CHECK_TESTS)/reset_x/bad/sim.log \
 		|| { echo "the failure does not name reg_ack"; exit 1; }; \
 	echo "as expected: reg_ack is unknown behind $$flop"
+	@status=0; \
+	{ $(call reset_x,$(CHECK_TESTS)/reset_x/slow_grade,$(SIM_NETLIST_FLAGS),$(CHECK_RESET_TOP_NETLIST) \
+		$(CHECK_RESET_BAND_NETLIST),7.5); } > $(CHECK_TESTS)/reset_x/slow_grade.txt; \
+	[ $$status = 1 ] || { echo "a run at 7.5 ns passed as the grade's"; exit 1; }; \
+	grep -q "^RESET X FAIL: not run at the grade's clk period" $(CHECK_TESTS)/reset_x/slow_grade.txt \
+		|| { cat $(CHECK_TESTS)/reset_x/slow_grade.txt; echo "the run at 7.5 ns failed for another reason"; exit 1; }; \
+	echo "as expected: $$(grep -m 1 "^RESET X FAIL: not run" $(CHECK_TESTS)/reset_x/slow_grade.txt)"
 
 # The clk arrival by stage (a diagnosis, not a check). CHECK_BREAKDOWN_LABEL
 # names the run in the table; the SPEF variables may point at other

@@ -22,6 +22,6 @@ signoff-mutants:
 early-band: $(BUILD)/dpd_band/place/dpd_band.odb
 	$(SIGNOFF) run signoff/dpd_band.toml --early $(BUILD)/dpd_band/place/dpd_band.def --out $(BUILD)/signoff/early_band
 
-test: model-test signoff-bench signoff-mutants ci-band bench-band-placed equivalence-band equivalence-band-placed \
+test: grade-period grade-period-test model-test signoff-bench signoff-mutants ci-band bench-band-placed equivalence-band equivalence-band-placed \
 	equivalence-band-placed-test equivalence-band-placed-gate-test equivalence-mutant equivalence-mutant-test equivalence-mutant-read7 \
 	equivalence-mutant-read8 equivalence-mutant-readback-test early-band early-top

@@ -138,7 +138,21 @@ set place_density 0.60
 set spare_share 0.01
 set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1}
 set spare_tie sg13g2_tielo
-set worst_slack_limit -0.375
+# 5% of the grade's clk period, which the functional SDC sets unless a run
+# has set ::clk_period before it
+proc grade_clk_period {sdc} {
+  if {[info exists ::clk_period]} {
+    return $::clk_period
+  }
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  if {![regexp -line {^\s*set ::clk_period (\S+)\s*$} $text -> period] || ![string is double -strict $period]} {
+    error "$sdc sets no clk_period"
+  }
+  return $period
+}
+set worst_slack_limit [expr {-0.05 * [grade_clk_period $sdc_func]}]
 
 # Clock tree
 # IHP's Liberty limits every fanout to 8, clock nets too. The tree balances

@@ -1,7 +1,14 @@
 // Four-state reset check of thornback_dpd from an all-X start
 `timescale 1ns/10ps
 module reset_x_tb;
-  localparam real CLOCK_PERIOD = 7.5;
+  // clk runs at the period given by +period_ns, the grade's; reg_clk at 50 MHz
+  function automatic real period_plusarg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.0;
+    return period;
+  endfunction
+  real clock_period = period_plusarg();
   localparam real REGISTER_PERIOD = 20.0;
   localparam int RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 24;
@@ -48,7 +55,7 @@ module reset_x_tb;
   thornback_dpd dut (.*);
 
   bit clocks_on = 1'b0;
-  always #(CLOCK_PERIOD / 2) if (clocks_on) clk = ~clk;
+  always #(clock_period / 2) if (clocks_on) clk = ~clk;
   always #(REGISTER_PERIOD / 2) if (clocks_on) reg_clk = ~reg_clk;
 
   int unknown = 0;
@@ -84,6 +91,11 @@ module reset_x_tb;
   endtask
 
   initial begin
+    if (clock_period <= 0.0) begin
+      $display("RESET X FAIL: no clk period given (+period_ns)");
+      $fatal(1);
+    end
+    $display("RESET X clk period %g ns", clock_period);
     // Both resets assert with every register still unknown
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
