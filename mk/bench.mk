@@ -2,8 +2,10 @@
 
 BENCH_TOP := thornback_dpd_tb
 BENCH_DIR := $(BUILD)/bench
+# The top bench runs at the 133 MHz grade's period, which the layout also
+# meets, and at the grade's (150 MHz) in both simulators. The partition's
+# bench runs at the grade's.
 BENCH_PERIOD_NS ?= 7.5
-# The grade's period (150 MHz): every run is made at it too, in Verilator
 BENCH_FAST_PERIOD_NS := $(GRADE_CLK_PERIOD_NS)
 BENCH_RUNS ?= workload loading swap startup core_reset reg_reset armed_write saturation scan_mode \
 	offset_gaps disarm_race absent_index
@@ -31,11 +33,12 @@ bench_plusargs = +test=$(word 1,$(subst ., ,$(1))) $(addprefix +seed=,$(word 2,$
 # Passed: BENCH PASS is the last line, Verilator's own closing lines aside
 bench_passed = ! grep -q 'BENCH FAIL' $(1) && grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: bench bench-verilator bench-verilator-fast bench-sim
-bench: bench-verilator bench-verilator-fast bench-sim
+.PHONY: bench bench-verilator bench-verilator-fast bench-sim bench-sim-fast
+bench: bench-verilator bench-verilator-fast bench-sim bench-sim-fast
 bench-verilator: $(BENCH_RUNS:%=$(BENCH_DIR)/verilator/%.pass)
 bench-verilator-fast: $(BENCH_RUNS:%=$(BENCH_DIR)/verilator_fast/%.pass)
 bench-sim: $(BENCH_RUNS:%=$(BENCH_DIR)/sim/%.pass)
+bench-sim-fast: $(BENCH_RUNS:%=$(BENCH_DIR)/sim_fast/%.pass)
 
 $(BENCH_DIR)/files.f: $(BENCH_SRC) $(BENCH_CELLS)
 	mkdir -p $(@D)
@@ -71,6 +74,15 @@ $(BENCH_DIR)/sim/%.pass: $(BENCH_DIR)/files.f mk/bench.mk
 	rm -f $@
 	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,$*) > $(@:.pass=.log) 2>&1 || true
 	$(call bench_passed,$(@:.pass=.log)) || { echo "bench run $* failed in the simulator, see $(@:.pass=.log)"; exit 1; }
+	touch $@
+
+$(BENCH_DIR)/sim_fast/%.pass: $(BENCH_DIR)/files.f mk/bench.mk
+	mkdir -p $(@D)
+	rm -f $@
+	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,$*,$(BENCH_FAST_PERIOD_NS)) \
+		> $(@:.pass=.log) 2>&1 || true
+	$(call bench_passed,$(@:.pass=.log)) || { echo "bench run $* at $(BENCH_FAST_PERIOD_NS) ns failed in the simulator, see $(@:.pass=.log)"; exit 1; }
+	grep -q 'clk period $(BENCH_FAST_PERIOD_NS) ns' $(@:.pass=.log) || { echo "bench run $* did not run at $(BENCH_FAST_PERIOD_NS) ns"; exit 1; }
 	touch $@
 
 # The crossing check must catch holding registers that clear on reg_rst_n:
@@ -359,7 +371,7 @@ $(BENCH_DIR)/band/$(BAND_BENCH_TOP): $(BAND_BENCH_SRC) $(BENCH_CELLS)
 
 $(BENCH_DIR)/band/%.pass: $(BENCH_DIR)/band/$(BAND_BENCH_TOP) mk/bench.mk
 	rm -f $@
-	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(@:.pass=.log) 2>&1 || true
+	$< +test=$* +period_ns=$(GRADE_CLK_PERIOD_NS) > $(@:.pass=.log) 2>&1 || true
 	$(call bench_passed,$(@:.pass=.log)) || { echo "partition bench run $* failed, see $(@:.pass=.log)"; exit 1; }
 	touch $@
 
@@ -388,7 +400,7 @@ $(BAND_MUTANT_DIR)/$(BAND_BENCH_TOP): $(BAND_BENCH_SRC) $(BENCH_CELLS) $(BAND_MU
 
 $(BAND_MUTANT_DIR)/%.caught: $(BAND_MUTANT_DIR)/$(BAND_BENCH_TOP) mk/bench.mk
 	rm -f $@
-	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(@:.caught=.log) 2>&1 || true
+	$< +test=$* +period_ns=$(GRADE_CLK_PERIOD_NS) > $(@:.caught=.log) 2>&1 || true
 	grep -q '$(BAND_MUTANT_MESSAGE)' $(@:.caught=.log) \
 		|| { echo "partition bench run $* missed the coef_read_6 reset mutant, see $(@:.caught=.log)"; exit 1; }
 	touch $@

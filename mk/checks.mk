@@ -356,7 +356,7 @@ CHECK_BENCH_BAND_SRC := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 bench_band_netlist = mkdir -p $(1) && \
 	printf '%s\n' $(BENCH_DEFINES) $(2) $(CHECK_BENCH_BAND_SRC) -v $(BENCH_CELLS) > $(1)/files.f && \
 	$(foreach run,$(BAND_BENCH_RUNS),{ $(SIM) $(SIM_NETLIST_FLAGS) -f $(1)/files.f $(SIM_TOP) dpd_band_tb +test=$(run) \
-		+period_ns=$(BENCH_PERIOD_NS) > $(1)/$(run).log 2>&1; $(call bench_passed,$(1)/$(run).log) \
+		+period_ns=$(GRADE_CLK_PERIOD_NS) > $(1)/$(run).log 2>&1; $(call bench_passed,$(1)/$(run).log) \
 		&& echo "partition bench $(run) on $(2): BENCH PASS" \
 		|| { echo "partition bench $(run) on $(2): failed, see $(1)/$(run).log"; status=1; }; };)
 
@@ -387,7 +387,7 @@ bench_top_netlist = mkdir -p $(1) && \
 	printf '%s\n' $(BENCH_DEFINES) $(CHECK_BENCH_TOP_SRC) $(2) $(filter-out tb/dpd_band_tb.sv,$(CHECK_BENCH_BAND_SRC)) \
 		tb/thornback_dpd_tb.sv -v $(BENCH_CELLS) > $(1)/files.f && \
 	{ $(SIM) $(SIM_NETLIST_FLAGS) -f $(1)/files.f $(SIM_TOP) thornback_dpd_tb +test=scan_mode \
-		+period_ns=$(BENCH_PERIOD_NS) > $(1)/scan_mode.log 2>&1; $(call bench_passed,$(1)/scan_mode.log) \
+		+period_ns=$(GRADE_CLK_PERIOD_NS) > $(1)/scan_mode.log 2>&1; $(call bench_passed,$(1)/scan_mode.log) \
 		&& echo "top bench scan_mode on $(CHECK_TOP_NETLIST) and $(2): BENCH PASS" \
 		|| { echo "top bench scan_mode on $(CHECK_TOP_NETLIST) and $(2): failed, see $(1)/scan_mode.log"; status=1; }; }
 

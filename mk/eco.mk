@@ -82,7 +82,7 @@ $(ECO_BASE_BENCH_DIR)/files.f: $(ECO_SRC)/design.json $(BENCH_CELLS) $(RTL)
 eco-bench-base-test: $(ECO_BASE_BENCH_DIR)/files.f
 	@test -n "$(ECO_NEW_RUNS)" -a -n "$(ECO_BASE_MESSAGES)" || { echo "$(ECO_DIR)/settings.mk names no new run or message"; exit 1; }
 	for run in $(ECO_NEW_RUNS); do \
-	  $(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	  $(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) +test=$$run +period_ns=$(GRADE_CLK_PERIOD_NS) \
 	    > $(ECO_BASE_BENCH_DIR)/$$run.log 2>&1 || true; \
 	  if $(call bench_passed,$(ECO_BASE_BENCH_DIR)/$$run.log); then \
 	    echo "$$run passed on the release's RTL"; exit 1; fi; \
