@@ -311,9 +311,10 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff``, and
 ``make handoff-check`` reads them back as integration would: the abstract
-and each timing model on an empty wrapper, the netlists with their
-parasitics under each mode's constraints, and the models' port timing
-against flat timing of the routed top.
+and each timing model on an empty wrapper, the netlists of each level with
+their parasitics under each mode's constraints, each file read in a session
+of its own with nothing outside it, and the models' port timing against
+flat timing of the routed top.
 
 ==================================  ============================================
 File                                Contents
@@ -330,7 +331,8 @@ File                                Contents
                                     its layers, widths and verdict
 ``density_thornback_dpd.txt``       the density figures above
 ``dpd_band/``                       the partition's GDS, abstract, timing
-                                    models, netlist, parasitics, constraints,
+                                    models, netlist, parasitics, constraints
+                                    of both modes (self-contained),
                                     trunk report and density
 ==================================  ============================================
 
@@ -358,10 +360,16 @@ Every read-back passes.
 
 The project's constraints count the port delays from the register nearest
 the mean clock arrival, which the sign-off tools' budget script finds on
-the layout. The hand-off constraints name that register instead, one for
-``clk`` and one for ``reg_clk``, found on the final layout with all three
-corners loaded, and read no other file. Their header gives each register's
-arrival and the mean at each corner.
+the layout. The hand-off constraints of both levels name that register
+instead, one for ``clk`` and one for ``reg_clk`` at the top and one for
+``clk`` in the partition, each found on its level's final layout with all
+three corners loaded, and read no other file. Their header gives each
+register's arrival and the mean at each corner.
+
+The top's constraints carry 0.05 ns of hold uncertainty on every clock and
+cannot name the SRAM clock pins, which lie inside the partitions and are
+timed there with 0.08 ns. Flat timing of the whole block must keep the
+other 0.03 ns on hold into the SRAMs, as ``make flat-timing`` does.
 
 What is open
 ------------

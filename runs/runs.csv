@@ -191,3 +191,14 @@ ci-8fe2b5c,2026-12-21,both,CI (make test),,,,,,,,8fe2b5c fresh clone with an emp
 handoff-2.0-a,2026-12-21,both,hand-off views,,,,,,,,a81fc0b release build; make handoff stopped in handoff-check after 186 s: its port constraints took the SDC's clock line without the block that sets clk_period; mended in 251e86b
 handoff-2.0,2026-12-21,both,hand-off views,1.594,0.000,0.146,,,,,251e86b release build (a81fc0b and the hand-off check's fix); make handoff in 11 min 16 s; handoff-check and abstract-compare pass (size class pins and order equal to release 1.3 and 1.5 at both levels); models' port timing within 0.017 ns of flat; models' clk latency 2.111 / 0.934 ns; typical flat setup +1.594 ns and hold +0.146 ns (shift); density met at both levels
 ci-866095f,2026-12-21,both,CI (make test),,,,,,,,866095f fresh clone with an empty HOME and a bare environment; .ci/run passed in 526 s
+rebuild-aa69a8a,2026-12-21,both,release,,,,,,,,aa69a8a fresh clone with an empty build; make -k signoff in 23 min 49 s: both levels SIGNOFF PASS under --release; every own check passes; final DEFs equal the working build's; make handoff (with handoff-check-test) passed in 6 min 34 s; checks-test 32 s; superseded by release-2.0-b once the bench's periods changed
+ci-aa69a8a,2026-12-21,both,CI (make test),,,,,,,,aa69a8a fresh clone with an empty HOME and a bare environment; .ci/run passed in 296 s; grade-period and its test included
+release-2.0-b,2026-12-21,both,release,,,,,,,,b86098c fresh clone with an empty build; make signoff in 22 min 14 s; both levels SIGNOFF PASS under --release with density and the period goal (dpd_band 29 checks; thornback_dpd 30); every own check passes; final DEFs equal the working build's and rebuild-aa69a8a's; every sign-off and own-check figure equal to release-2.0's
+band-signoff-2.0-b,2026-12-21,dpd_band,sign-off,0.242,0.000,0.084,0,0,266296,17006,b86098c release build; --release; SIGNOFF PASS; mutants 96.7% / 90%; 40.77 mW; IR 0.046%
+top-signoff-2.0-b,2026-12-21,thornback_dpd,sign-off,0.492,0.000,0.070,0,0,362936,83644,b86098c release build; --release; SIGNOFF PASS; mutants 96.7% / 100%; 191.34 mW; IR 0.314%; port skew 0.080 ns
+checks-2.0-b,2026-12-21,both,own checks,0.163,0.000,0.074,,,,,b86098c release build; make checks: setup limits 5% of 6.666 ns; clk mean 2.113 / 0.933 ns; insertion 2.276 ns; spread 0.339 ns; reg_clk 0.465-0.469 / 0.205-0.209 ns; trunks 88 and 89 nets; flat hold func +0.090 / shift +0.074 ns; into the SRAMs +0.102 ns beyond the 0.030 ns margin (+0.132 ns against 0.05 ns); ports in_* +1.124 / out_* +0.776 ns; scan_en top +2.858 / +0.080 ns; reset check at 6.666 ns
+handoff-2.0-b,2026-12-21,both,hand-off views,1.594,0.000,0.146,,,,,b86098c release build; make handoff in 6 min 20 s; partition constraints resolved to u_accumulator.sum_i_14[19]$_DFF_PN0_/CLK; every SDC of both levels read alone at three corners; handoff-check handoff-check-test and abstract-compare pass (size class pins and order equal to release 1.3); models' port timing within 0.017 ns of flat; models' clk latency 2.111 / 0.934 ns; reg_ack 0.39-0.46 ns after the reg_clk pin (fast; flat); typical flat setup +1.594 ns and hold +0.146 ns (shift)
+checks-test-2.0-b,2026-12-21,both,own checks' bad inputs,,,,,,,,b86098c release build; make checks-test passed in 30 s; every check failed on its bad input (limit of -0.375 ns; SRAM hold path 0.0153 ns under the 0.030 ns margin; reset check at 7.5 ns)
+flat-133-2.0-b,2026-12-21,thornback_dpd,flat checks at 7.5 ns,0.997,0.000,0.325,,,,,b86098c release build; make flat-timing-133: PASS; ports in_* +1.958 / out_* +1.610 ns
+bench-2.0-b,2026-12-21,both,bench,,,,,,,,b86098c release build; make bench: 48 top runs pass (12 in Verilator and in the simulator at 7.5 ns and at 6.666 ns)
+register-port-probe-2.0,2026-12-21,thornback_dpd,probe simulation,,,,,,,,RTL of a81fc0b (unchanged since); a probe testbench outside the project over 150 phases of clk against reg_clk at 6.666 and 7.5 ns; register access at most 4 reg_clk edges after the reference edge (5 / 6 after first sight); coefficient read at most 11 / 12 after it (12 / 14 after first sight); failed acknowledge at the fifth edge after the core leaves reset; result on the 14th edge after the take (9th in the partition)
