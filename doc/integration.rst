@@ -20,8 +20,8 @@ Release 2.0 is the 150 MHz grade of release 1.5. For integration:
   budgets of 3.0 ns in and 3.4 ns out, the register port its 10 ns, and
   shift its 40 ns.
 * Every port behaves cycle for cycle as in release 1.5: 15 edges from input
-  to output, ``coef_rdata`` three edges after ``coef_read`` in the
-  partition, and the register handshake of the interface document.
+  to output, both counted, ``coef_rdata`` three edges after ``coef_read`` in
+  the partition, and the register handshake of the interface document.
 * ID reads ``0x5444_5202``: base revision 2, metal revision 0.
 * The outline, the pins, their layers, places and order, and the abstract
   (LEF) are release 1.5's (and 1.3's), so a floorplan made for release 1.5
@@ -144,7 +144,10 @@ The slacks are from flat timing of the release layout (``checks-2.0``)
 with the 0.2 ns window for the neighbours' trees already taken, so they
 are what remains beyond the interface's budgets. They count from the
 block's own mean arrival. The register port has 10 ns of input and output
-delay on its 20 ns clock and far more room.
+delay on its 20 ns clock and far more room for setup. Its hold budgets are
+0 ns from the block's own ``reg_clk`` arrival, so hold on that port is
+closed with the timing models (interface document, "Clock latency at the
+ports").
 
 The timing models of the hand-off give every port's arcs at each corner,
 with the clock tree paths set to the mean arrival, so a chip tree balanced
@@ -156,7 +159,10 @@ Resets
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 asserted asynchronously and released inside the block through two-flop
 synchronizers, so the logic leaves reset at the second rising edge of its
-own clock after the pin rises. ``rst_n`` must stay low for at least 60 ns.
+own clock after the pin rises. ``rst_n`` must stay low for at least 60 ns
+and ``reg_rst_n`` for at least 20 ns (one ``reg_clk`` period), well above
+the least pulse width of the flops' reset pins, 4.14 ns at most at the slow
+corner.
 The resets need no order: each may be asserted and released alone, in
 mid-traffic. A core reset alone clears the sample path and all
 configuration and fails the register access in flight. A register-port
@@ -169,8 +175,9 @@ The register port is a four-phase handshake on ``reg_clk``: the requester
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 stable, holds them until ``reg_ack`` rises, then drops ``reg_req`` and
 waits for ``reg_ack`` to fall. Read data is valid while ``reg_ack`` is high.
-Register accesses are answered within 5 ``reg_clk`` edges and coefficient
-accesses within 12 (interface document, "Handshake").
+Register accesses are answered within 4 ``reg_clk`` edges and coefficient
+accesses within 12, counted from the reference edge that the interface
+document's section "Handshake" defines.
 
 Scan
 ----

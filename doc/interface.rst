@@ -8,12 +8,13 @@ Thornback-DPD specification.
 It describes release 2.0, the 150 MHz grade of the block. ``clk`` runs at
 6.666 ns, where release 1.5 ran at 7.5 ns (133 MHz). The ports, pins,
 outline and abstract are release 1.5's (and 1.3's), and every port behaves
-cycle for cycle as in release 1.5: 15 edges from input to output, 10 in the
-partition, ``coef_rdata`` three edges after ``coef_read``, and the register
-handshake below. Only ID differs, reading ``0x5444_5202``. Release 2.0 also
-meets the 133 MHz grade: its final layout is timed flat at 7.5 ns with
-every figure of that grade (run ``flat-133-2.0``). Release 1.5 stays the
-133 MHz product and is rebuilt from its commit.
+cycle for cycle as in release 1.5: 15 edges from input to output, both
+counted, 10 in the partition, ``coef_rdata`` three edges after
+``coef_read``, and the register handshake below. Only ID differs, reading
+``0x5444_5202``. Release 2.0 also meets the 133 MHz grade: its final layout
+is timed flat at 7.5 ns with every figure of that grade (run
+``flat-133-2.0``). Release 1.5 stays the 133 MHz product and is rebuilt from
+its commit.
 
 Top ports
 ---------
@@ -28,7 +29,8 @@ Port                            Dir  Width  Edge      Function
 ``in_chain{c}_frame``           in   1      west      frame marker, read with valid
 ``in_chain{c}_band{b}_i``       in   14     west      sample, in-phase, signed 2^-13
 ``in_chain{c}_band{b}_q``       in   14     west      sample, quadrature
-``out_chain{c}_valid``          out  1      east      valid, 15 edges after the input
+``out_chain{c}_valid``          out  1      east      valid, on the 14th edge after
+                                                          the input's (15 counted both)
 ``out_chain{c}_frame``          out  1      east      frame marker, 0 when not valid
 ``out_chain{c}_band{b}_i``      out  14     east      predistorted sample, in-phase
 ``out_chain{c}_band{b}_q``      out  14     east      predistorted sample, quadrature
@@ -42,7 +44,8 @@ Port                            Dir  Width  Edge      Function
 ``rst_n``                       in   1      south     core reset, active low, 60 ns
                                                           at least
 ``reg_clk``                     in   1      south     register port clock, 50 MHz
-``reg_rst_n``                   in   1      south     register port reset, active low
+``reg_rst_n``                   in   1      south     register port reset, active low,
+                                                          20 ns at least
 ``scan_en``                     in   1      south     scan shift enable
 ``scan_mode``                   in   1      south     scan mode, bypasses resets
 ``scan_in``                     in   8      south     scan chain inputs
@@ -117,9 +120,24 @@ in release 1.5, 0.114 ns in release 1.3), against its limit of 0.5 ns, and
 sign-off times the port paths with the real arrivals. Release 1.2 measured
 2.135 and 0.941 ns. Releases 1.0 and 1.1 missed the nominal on wires
 extracted with the technology LEF's via resistance (2.268 / 1.018 ns and
-2.389 / 1.021 ns, run ``breakdown-1.1``). The register port's budgets count
-from the mean arrival of ``reg_clk`` in the same way, and are wide enough
-that its 0.46 ns of latency does not matter.
+2.389 / 1.021 ns, run ``breakdown-1.1``).
+
+The register port's budgets count from the mean arrival of ``reg_clk`` at
+the block's registers in the same way. Its 78 registers see ``reg_clk``
+0.465 to 0.469 ns after the pin at the slow corner and 0.205 to 0.209 ns at
+the fast one (``make clock-insertion``, run ``checks-2.0-b``). The maximum
+delays of 10 ns leave that latency no weight, but the minimum delays are 0
+ns on ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``
+and ``reg_rdata``. Sign-off therefore assumes that the requester clocks its
+registers on these ports at the same moment as the block's, no earlier for
+what it sends and no later for what it takes. ``reg_clk`` has no nominal or
+tolerance for a neighbour to match, so integration closes hold on this port
+with the timing models, whose clock tree paths carry the block's ``reg_clk``
+arrival. For example, at the fast corner ``reg_ack`` changes 0.39 to 0.46 ns
+after the pin's edge (flat timing in ``handoff-check``, run
+``handoff-2.0-b``), so a requester whose ``reg_clk`` arrives 1 ns after that
+edge, with little wire between the blocks, takes the new ``reg_ack`` a cycle
+early.
 
 Samples
 ~~~~~~~
@@ -127,11 +145,11 @@ Samples
 A chain presents a sample of both bands when its valid is 1, at up to 15
 valid cycles in 16. Each chain must leave at least one cycle without a valid
 sample in every 16 consecutive cycles, because coefficient accesses are
-served in those gaps. The
-result appears 15 rising edges after the edge that takes the sample, with its
-valid and frame marker. On a cycle without valid, and on every cycle while
-the chain's loaded flag is clear, the data outputs are zero. ``out_frame`` is
-0 whenever ``out_valid`` is 0.
+served in those gaps. The result appears on the 14th rising edge after the
+edge that takes the sample (15 edges, both counted), with its valid and
+frame marker. On a cycle without valid, and on every cycle while the chain's
+loaded flag is clear, the data outputs are zero. ``out_frame`` is 0 whenever
+``out_valid`` is 0.
 
 Partition ports
 ---------------
@@ -160,7 +178,8 @@ Port                       Dir  Width  Function
 ``scan_en``                in   1      scan shift enable
 ``scan_in``                in   2      scan chain inputs
 ``scan_out``               out  2      scan chain outputs
-``out_valid``              out  1      valid, 10 edges after the input register
+``out_valid``              out  1      valid, on the 9th edge after the input
+                                         register's (10 counted both)
 ``out_frame``              out  1      frame marker
 ``out_i``, ``out_q``       out  14     predistorted sample
 =========================  ===  =====  ==========================================
@@ -186,8 +205,8 @@ Register map
 ------------
 
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read as 0
-and ignore writes. Bits not listed read as 0. Partition p is chain p / 2,
-band p % 2.
+and ignore writes, and CONTROL, which is write-only, reads as 0. Bits not
+listed read as 0. Partition p is chain p / 2, band p % 2.
 
 =======  ==========  ======  ==============  ===================================
 Address  Name        Access  Reset           Fields
@@ -281,16 +300,24 @@ loaded only when a new request is raised, and the core's read data has no
 reset either, so neither reset can change a field or a read word while the
 other side may still copy it.
 
-Coefficient accesses (COEF_DATA) wait in the core for a cycle without a valid
-sample in the addressed partition's chain, and the access reaches the
+Coefficient accesses (COEF_DATA) wait in the core for a cycle without a
+valid sample in the addressed partition's chain, and the access reaches the
 partition together with that gap. The other chain's samples do not matter,
-so the two chains' gaps need not coincide. Every other register is served in the cycle after the core takes
-the request, with no wait for a gap.
+so the two chains' gaps need not coincide. Every other register is served in
+the cycle after the core takes the request, with no wait for a gap.
 
-Counted from the ``reg_clk`` edge that first sees ``reg_req`` high to the
-edge after which ``reg_ack`` is high, an access takes at most 5 edges for a
-register and at most 12 for a coefficient, as long as the chain keeps to the gap rule
-above.
+Access times count ``reg_clk`` edges after a reference edge. That is the
+edge that first sees ``reg_req`` high or, if later, the third edge after
+the one at which ``reg_ack`` fell, since until then the core may still be
+dropping its acknowledge of the previous access. ``reg_ack`` is high after
+the fourth edge after the reference edge at the latest for a register, and
+after the twelfth for a coefficient while the chain keeps to the gap rule
+above. On an idle port a register access takes exactly four. A write
+refused while the reset-seen bit is set has ``reg_ack`` high after the
+first edge after the reference edge at the latest. Counted from the edge
+that first sees the request instead, a requester that raises ``reg_req``
+as soon as ``reg_ack`` falls can wait two edges more, so an ID read raised
+then can take six.
 
 Core reset and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,17 +328,19 @@ register side drops its request to the core at once, without waiting for a
 ``reg_clk`` edge, so the core never sees a request from before its reset
 after the reset ends.
 
-A request that is raised but not yet acknowledged when the register side sees
-the core reset ends as failed. Once the core is out of reset and its
-acknowledge is low, the port raises ``reg_ack`` with ``reg_rdata`` at
+The register side takes a request at the edge that first sees ``reg_req``,
+or up to two edges later while the previous acknowledge clears. A request
+that the register side has taken ends as failed if it sees the core reset
+before the core's acknowledge. ``reg_ack`` is then high after the fifth
+``reg_clk`` edge after the core leaves reset, with ``reg_rdata`` at
 ``0x8000_0000``, for a read or a write alike. Bit 31 of ``reg_rdata`` is set
 only in such an acknowledge. A failed access has no effect that survives the
 reset: anything the core did for it is cleared by the reset, or lies in an
 SRAM whose contents are undefined after a core reset. An access whose
 acknowledge reached the register side first completes normally.
 
-While the core is in reset the register side takes no new request.
-``reg_req`` waits, and is taken at the fifth ``reg_clk`` edge after the core
+A request not yet taken when the register side sees the core reset waits as
+a new one does, and is taken at the fifth ``reg_clk`` edge after the core
 leaves reset at the earliest. The register side sees a core reset up to
 three ``reg_clk`` edges after ``rst_n`` falls, so ``rst_n`` must be held low
 for at least 60 ns (three ``reg_clk`` periods). After a shorter pulse, a
@@ -322,21 +351,21 @@ Either reset sets the reset-seen bit of STATUS (bit 16), which stays set
 until software writes 1 to it. While it is set the port performs reads and
 STATUS writes only. Every other write is acknowledged as failed (bit 31) and
 has no effect. The port answers such a write without the core, so
-``reg_ack`` is high after the ``reg_clk`` edge that follows the one that
-takes it. After power-up, and whenever a read of STATUS shows the bit,
-software must clear it and then load both banks of each chain in full, since
-a core reset returns the thresholds, the bank pointers and COEF_ADDR to
-their reset values and leaves the SRAM contents undefined. A loading
-sequence that a core reset interrupts therefore cannot arm a half-written
-set: its next write fails.
+``reg_ack`` is high after the first edge after the reference edge at the
+latest (see "Handshake"). After power-up, and whenever a read of STATUS
+shows the bit, software must clear it and then load both banks of each chain
+in full, since a core reset returns the thresholds, the bank pointers and
+COEF_ADDR to their reset values and leaves the SRAM contents undefined. A
+loading sequence that a core reset interrupts therefore cannot arm a half-
+written set: its next write fails.
 
 ``reg_rst_n`` alone leaves the core's state as it is: the thresholds, the
 coefficients, COEF_ADDR, the error bits, the armed swaps and the bank
 pointers keep their values. The requester is reset with the register side.
 ``reg_req`` must be low while ``reg_rst_n`` is asserted, and a request that
-``reg_rst_n`` cut off is not raised again by itself. Such an access was performed once or not at all, and
-software finds out which by reading back the register, or COEF_ADDR for a
-coefficient access.
+``reg_rst_n`` cut off is not raised again by itself. Such an access was
+performed once or not at all, and software finds out which by reading back
+the register, or COEF_ADDR for a coefficient access.
 
 Where requests meet
 -------------------
@@ -377,6 +406,22 @@ the marked sample that takes its chain's swap      error bit is set either way.
                                                    the marker, a write can turn
                                                    from refused to performed,
                                                    never back.
+Coefficient read-back, threshold read, or a        The order is free. The core
+write to a present index, that meets the marked    serves each in one ``clk``
+sample taking its chain's swap                     cycle, which cannot be placed
+                                                   against the marker from the
+                                                   ports. A read returns the
+                                                   shadow bank of that cycle,
+                                                   either the set about to go
+                                                   live or the set it replaced.
+                                                   A write served while the
+                                                   chain is armed, the swap's
+                                                   cycle included, is refused
+                                                   and sets the error bit. One
+                                                   served after the swap is
+                                                   performed into the new
+                                                   shadow bank and advances
+                                                   COEF_ADDR.
 Arm written in the same cycle as a marked sample   The arm takes effect from the
 reaches the quantizer stage                        next cycle. That sample does not
                                                    swap; the next marked one does.

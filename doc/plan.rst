@@ -193,8 +193,9 @@ SRAM    bits 47:24                 bits 23:0
 
 Each half word is ``{I[11:0], Q[11:0]}``. A register write loads one complex
 coefficient, with the bit mask enabling one half word. Coefficient index i of
-the register map is tap i / 3 and term i % 3 + 1 for i below 6, and 6 and 7
-are the two half words of SRAM 3. Every valid sample reads all SRAMs of its
+the register map is tap i / 3 and term i % 3 + 1 for i below 6. At depth 3,
+index 6 is tap 2, c1 in bits 23:0 of SRAM 3, and index 7 is tap 2, c2 in
+bits 47:24. Every valid sample reads all SRAMs of its
 partition at the same address, and nothing else reads them but a read-back in
 a gap.
 
