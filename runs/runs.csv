@@ -202,3 +202,4 @@ checks-test-2.0-b,2026-12-21,both,own checks' bad inputs,,,,,,,,b86098c release 
 flat-133-2.0-b,2026-12-21,thornback_dpd,flat checks at 7.5 ns,0.997,0.000,0.325,,,,,b86098c release build; make flat-timing-133: PASS; ports in_* +1.958 / out_* +1.610 ns
 bench-2.0-b,2026-12-21,both,bench,,,,,,,,b86098c release build; make bench: 48 top runs pass (12 in Verilator and in the simulator at 7.5 ns and at 6.666 ns)
 register-port-probe-2.0,2026-12-21,thornback_dpd,probe simulation,,,,,,,,RTL of a81fc0b (unchanged since); a probe testbench outside the project over 150 phases of clk against reg_clk at 6.666 and 7.5 ns; register access at most 4 reg_clk edges after the reference edge (5 / 6 after first sight); coefficient read at most 11 / 12 after it (12 / 14 after first sight); failed acknowledge at the fifth edge after the core leaves reset; result on the 14th edge after the take (9th in the partition)
+ci-5ef2502,2026-12-21,both,CI (make test),,,,,,,,5ef2502 fresh clone with an empty HOME and a bare environment; .ci/run passed in 274 s
