@@ -1059,3 +1059,23 @@ were read. Neither layout flows nor sign-off were run for the review.
      - Both sentences are updated, and the scan table gives the tester's
        ``scan_en`` window.
      - Documents only.
+   * - R81
+     - minor
+     - A delay line whose Q taps keep their samples through a core reset
+       passes every run of the bench. The outputs are zero until a chain's
+       first swap, and every run lets valid samples through before that
+       swap, which flush the taps. A stale tap shows only where the first
+       valid sample after the reset carries the marker that takes the swap:
+       it then meets the last Q sample from before the reset through memory
+       tap 1.
+     - None in the RTL. The interface's section "Samples" and the plan now
+       say that a core reset clears the taps. The ``core_reset`` run ends
+       with that case on both chains: traffic stops with samples of at
+       least 1024 in I and Q in the taps, ``rst_n`` pulses, and each chain
+       is loaded and armed with no valid sample, then takes its swap on the
+       first valid sample. The copy whose Q taps keep their samples is
+       ``tests/cases/mutant_tap_x_q_reset.patch``.
+     - ``make bench-taps-test`` (in ``make test``): the RTL passes, and the
+       patched copy fails on the first sample after the reset in all four
+       partitions, at 7.5 and 6.666 ns. The patched copy built once in
+       Verilator, outside ``make``, fails the same way at 6.666 ns.

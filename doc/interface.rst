@@ -151,6 +151,12 @@ frame marker. On a cycle without valid, and on every cycle while the chain's
 loaded flag is clear, the data outputs are zero. ``out_frame`` is 0 whenever
 ``out_valid`` is 0.
 
+A core reset clears every partition's memory tap: the first sample taken
+after the reset is predistorted as if the valid sample before it had been
+zero. This shows at the outputs only where the chain's first swap after the
+reset is taken on that first sample, since the data outputs are zero until
+the first swap.
+
 Partition ports
 ---------------
 

@@ -165,7 +165,8 @@ four paths. The workload run of the testbench prints the measured latency as
 The samples are delayed by four stages in the top, beside the estimator and
 quantizer, so that a partition's input register takes a sample together with
 its envelopes, its region and its bank. The tap delay line shifts only on a
-valid sample, so x(n-1) is the last valid sample before x(n).
+valid sample, so x(n-1) is the last valid sample before x(n). A core reset
+sets every tap to zero, so after it x(n-1) of the first valid sample is 0.
 
 Throughput is one sample per valid cycle per partition, at up to 15 valid
 cycles in 16. ``FIGURE throughput_pct`` is the least, over the partitions, of

@@ -232,6 +232,38 @@ $(BENCH_SWAP_READ_CAUGHT): $(BENCH_SWAP_READ_DIR)/swap_%.caught: $(BENCH_SWAP_RE
 
 test: bench-swap-read-test
 
+# The core_reset run must catch a delay line whose Q taps keep their samples
+# through a core reset: it passes on the RTL, and on a patched copy it must
+# report the first outputs after the reset, at both clock periods. Built
+# without the checks inside the design, as sign-off builds it.
+BENCH_TAPS_DIR := $(BUILD)/bench_taps
+BENCH_TAPS_PATCH := tests/cases/mutant_tap_x_q_reset.patch
+BENCH_TAPS_MESSAGE := BENCH FAIL.*outputs after a core reset differ from taps that the reset cleared
+BENCH_TAPS_PERIODS := $(BENCH_PERIOD_NS) $(BENCH_FAST_PERIOD_NS)
+BENCH_TAPS_CAUGHT := $(BENCH_TAPS_PERIODS:%=$(BENCH_TAPS_DIR)/core_reset_%.caught)
+
+.PHONY: bench-taps-test
+bench-taps-test: $(BENCH_DIR)/sim/core_reset.pass $(BENCH_DIR)/sim_fast/core_reset.pass $(BENCH_TAPS_CAUGHT)
+	@echo "bench run core_reset passes on the RTL and catches the Q taps kept through a core reset at $(BENCH_TAPS_PERIODS) ns"
+
+$(BENCH_TAPS_DIR)/files.f: $(BENCH_SRC) $(BENCH_CELLS) $(BENCH_TAPS_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $(BENCH_TAPS_PATCH)
+	! diff -rq rtl $(@D)/rtl > /dev/null
+	printf '%s\n' $(BENCH_DEFINES) $(patsubst rtl/%,$(@D)/rtl/%,$(BENCH_SRC)) -v $(BENCH_CELLS) > $@
+
+$(BENCH_TAPS_CAUGHT): $(BENCH_TAPS_DIR)/core_reset_%.caught: $(BENCH_TAPS_DIR)/files.f mk/bench.mk
+	rm -f $@
+	$(SIM) $(SIM_BENCH_FLAGS) -f $< $(SIM_TOP) $(BENCH_TOP) $(call bench_plusargs,core_reset,$*) > $(@:.caught=.log) 2>&1 || true
+	if $(call bench_passed,$(@:.caught=.log)); then echo "core_reset at $* ns passed with the Q taps kept through a core reset, see $(@:.caught=.log)"; exit 1; fi
+	grep -q '$(BENCH_TAPS_MESSAGE)' $(@:.caught=.log) \
+		|| { echo "core_reset at $* ns missed the Q taps kept through a core reset, see $(@:.caught=.log)"; exit 1; }
+	touch $@
+
+test: bench-taps-test
+
 # Mutant 21 of the top's mutation run, which no bench can catch, proved equal
 # to the original loader from reset. The mutant's synthesized netlist is
 # proved against the mutated RTL and then against the original.

@@ -2186,6 +2186,77 @@ module thornback_dpd_tb;
                                   value, addr, delay, outcome));
   endtask
 
+  // Every partition of chain c has samples of at least 1024 in I and Q in
+  // the taps that the next sample's memory taps read
+  function automatic bit taps_filled(input int c);
+    for (int p = 2 * c; p < 2 * c + 2; p++)
+      for (int m = 0; m < depth - 1; m++)
+        if (magnitude(history_x[p][m].i) < 1024 || magnitude(history_x[p][m].q) < 1024)
+          return 0;
+    return 1;
+  endfunction
+
+  // Load and arm chain c with no valid sample on it, then let its traffic
+  // run with the marker on the first valid sample, which takes the swap
+  task automatic swap_on_first_sample(input int c);
+    int swaps = swap_count[c];
+    longint taken = taken_count[c];
+    int cycles = 0;
+
+    program_random_thresholds(c);
+    load_regions(c, COEF_NORMAL);
+    control_write(32'(1) << c);
+    require(taken_count[c] == taken, $sformatf("bench: chain %0d took %0d samples while it was loaded",
+                                               c, taken_count[c] - taken));
+    frame_request[c] = 1;
+    traffic[c] = TRAFFIC_PERIODIC;
+    while (frame_request[c] && cycles < 100) begin
+      @(posedge clk);
+      cycles++;
+    end
+    require(!frame_request[c], $sformatf("bench: no valid sample on chain %0d took the marker", c));
+    require(taken_count[c] == taken + 1,
+            $sformatf("bench: %0d samples of chain %0d before the one with the marker", taken_count[c] - taken - 1, c));
+    wait_clk(LATENCY + 4);
+    require(swap_count[c] == swaps + 1, $sformatf("bench: chain %0d did not swap on its first sample", c));
+  endtask
+
+  // The taps after a core reset (interface, "Samples"). Traffic stops with
+  // large samples in the taps, rst_n pulses, and each chain is loaded and
+  // swapped with no valid sample before the one that carries the marker.
+  // That sample's outputs must come from taps that the reset cleared; stale
+  // taps would add the last sample before the reset through memory tap 1.
+  task automatic history_after_reset();
+    int errors;
+    int cycles = 0;
+    bit [1:0] stopped = 2'b00;
+
+    traffic[0] = TRAFFIC_PERIODIC;
+    traffic[1] = TRAFFIC_PERIODIC;
+    data_profile = DATA_EXTREME;
+    while (stopped != 2'b11 && cycles < 2000) begin
+      @(posedge clk);
+      #1.5;
+      cycles++;
+      for (int c = 0; c < 2; c++)
+        if (!stopped[c] && taps_filled(c)) begin
+          traffic[c] = TRAFFIC_OFF;
+          stopped[c] = 1;
+        end
+    end
+    data_profile = DATA_NORMAL;
+    require(stopped == 2'b11, "bench: no large samples in the taps before the core reset");
+    wait_clk(LATENCY + 4);
+    pulse_core_reset(reset_cycles());
+    wait_clk(4);
+    clear_reset_seen();
+    errors = error_count;
+    swap_on_first_sample(0);
+    swap_on_first_sample(1);
+    wait_clk(100);
+    require(error_count == errors, "outputs after a core reset differ from taps that the reset cleared");
+  endtask
+
   task automatic test_core_reset();
     int unsigned id;
     int unsigned clear_id;
@@ -2407,6 +2478,8 @@ module thornback_dpd_tb;
     // Core reset with a marked sample on the outputs
     reset_under_marker(0);
     clear_reset_seen();
+
+    history_after_reset();
     drain();
   endtask
 
