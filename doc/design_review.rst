@@ -1078,4 +1078,10 @@ were read. Neither layout flows nor sign-off were run for the review.
      - ``make bench-taps-test`` (in ``make test``): the RTL passes, and the
        patched copy fails on the first sample after the reset in all four
        partitions, at 7.5 and 6.666 ns. The patched copy built once in
-       Verilator, outside ``make``, fails the same way at 6.666 ns.
+       Verilator, outside ``make``, fails the same way at 6.666 ns. A copy
+       that loses the reset of the I taps fails the same way, and copies
+       that lose the reset of the envelope or cross-product taps pass
+       ``core_reset`` (simulator, 6.666 ns, run by hand). In the RTL a
+       tap's envelope and cross product enter only the gain that multiplies
+       that tap's own sample, which the reset sets to zero, so no output is
+       expected to show them; this is not proved.

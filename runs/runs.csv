@@ -203,3 +203,7 @@ flat-133-2.0-b,2026-12-21,thornback_dpd,flat checks at 7.5 ns,0.997,0.000,0.325,
 bench-2.0-b,2026-12-21,both,bench,,,,,,,,b86098c release build; make bench: 48 top runs pass (12 in Verilator and in the simulator at 7.5 ns and at 6.666 ns)
 register-port-probe-2.0,2026-12-21,thornback_dpd,probe simulation,,,,,,,,RTL of a81fc0b (unchanged since); a probe testbench outside the project over 150 phases of clk against reg_clk at 6.666 and 7.5 ns; register access at most 4 reg_clk edges after the reference edge (5 / 6 after first sight); coefficient read at most 11 / 12 after it (12 / 14 after first sight); failed acknowledge at the fifth edge after the core leaves reset; result on the 14th edge after the take (9th in the partition)
 ci-5ef2502,2026-12-21,both,CI (make test),,,,,,,,5ef2502 fresh clone with an empty HOME and a bare environment; .ci/run passed in 274 s
+bench-taps-15fb7f8,2026-12-22,thornback_dpd,bench fault test,,,,,,,,15fb7f8; make bench-taps-test: core_reset passes on the RTL at 7.5 and 6.666 ns in the simulator and fails on tests/cases/mutant_tap_x_q_reset.patch at both (first sample after the reset in all four partitions); the patched copy built once in Verilator outside make fails the same way at 6.666 ns
+bench-15fb7f8,2026-12-22,both,bench,,,,,,,,15fb7f8 working build; make bench: 48 top runs pass (12 in Verilator and in the simulator at 7.5 ns and at 6.666 ns)
+ci-15fb7f8,2026-12-22,both,CI (make test),,,,,,,,15fb7f8 fresh clone with an empty HOME and a bare environment; .ci/run passed in 562 s
+signoff-15fb7f8,2026-12-22,both,sign-off (make signoff),0.242 / 0.492,,0.084 / 0.070,,0,,,15fb7f8 fresh clone and empty build; 47 min 11 s; SIGNOFF PASS under the release bars at both levels (29 and 30 checks); gatesim 18 / 24 items and bench pass with the new core_reset; every own check passes; DEFs byte-equal to release-2.0-b's; every line of both report excerpts equals release-2.0-b's but the check times
