@@ -1062,13 +1062,13 @@ were read. Neither layout flows nor sign-off were run for the review.
    * - R81
      - minor
      - A delay line whose Q taps keep their samples through a core reset
-       passes every run of the bench. The outputs are zero until a chain's
-       first swap, and every run lets valid samples through before that
-       swap, which flush the taps. A stale tap shows only where the first
-       valid sample after the reset carries the marker that takes the swap:
-       it then meets the last Q sample from before the reset through memory
-       tap 1.
-     - None in the RTL. The interface's section "Samples" and the plan now
+       shows at the outputs only where the first valid sample after the
+       reset carries the marker that takes the chain's first swap: that
+       sample then meets the last Q sample from before the reset through
+       memory tap 1. The outputs are zero until the swap, and any valid
+       sample before it flushes the taps, so a run that lets samples
+       through before the swap cannot tell.
+     - None in the RTL. The interface's section "Samples" and the plan
        say that a core reset clears the taps. The ``core_reset`` run ends
        with that case on both chains: traffic stops with samples of at
        least 1024 in I and Q in the taps, ``rst_n`` pulses, and each chain
