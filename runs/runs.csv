@@ -207,3 +207,4 @@ bench-taps-15fb7f8,2026-12-22,thornback_dpd,bench fault test,,,,,,,,15fb7f8; mak
 bench-15fb7f8,2026-12-22,both,bench,,,,,,,,15fb7f8 working build; make bench: 48 top runs pass (12 in Verilator and in the simulator at 7.5 ns and at 6.666 ns)
 ci-15fb7f8,2026-12-22,both,CI (make test),,,,,,,,15fb7f8 fresh clone with an empty HOME and a bare environment; .ci/run passed in 562 s
 signoff-15fb7f8,2026-12-22,both,sign-off (make signoff),0.242 / 0.492,,0.084 / 0.070,,0,,,15fb7f8 fresh clone and empty build; 47 min 11 s; SIGNOFF PASS under the release bars at both levels (29 and 30 checks); gatesim 18 / 24 items and bench pass with the new core_reset; every own check passes; DEFs byte-equal to release-2.0-b's; every line of both report excerpts equals release-2.0-b's but the check times
+ci-ab5cdf3,2026-12-22,both,CI (make test),,,,,,,,ab5cdf3 fresh clone with an empty HOME and a bare environment; .ci/run passed in 661 s
