@@ -7,7 +7,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # The SRAM's fast view is at -55 C, 15 C colder than the cells' corner, so it
 # asks for less hold than the SRAM needs at -40 C. Hold into the SRAMs keeps
-# 0.03 ns more for that (plan, timing budget).
+# 0.03 ns more for that (plan, timing budget). An uncertainty set on a pin
+# takes the place of the clock's there for setup as well as hold, so the
+# pins get the clock's setup figure too.
+set_clock_uncertainty -setup 0.22 [get_pins -hierarchical */A_CLK]
 set_clock_uncertainty -hold 0.08 [get_pins -hierarchical */A_CLK]
 
 # Long-life derates
