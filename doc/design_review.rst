@@ -1085,3 +1085,21 @@ were read. Neither layout flows nor sign-off were run for the review.
        tap's envelope and cross product enter only the gain that multiplies
        that tap's own sample, which the reset sets to zero, so no output is
        expected to show them; this is not proved.
+   * - R82
+     - moderate
+     - An uncertainty set on a pin takes the place of the clock's at that
+       pin for setup and hold alike. The SRAM clock pins of the partition
+       need 0.08 ns for hold (R28), and the setup checks into the SRAMs
+       need the clock's 0.22 ns, which the limits ask of every setup check.
+     - Both partition SDCs set ``-setup 0.22`` and ``-hold 0.08`` on
+       ``*/A_CLK``. The plan's timing budget and the integration notes'
+       corner table say so.
+     - Run ``sram-setup-1167a50``, the open timer by hand on the final
+       netlist of ``dpd_band`` and its slow-corner SPEF: the worst setup
+       into an SRAM is +2.090 ns with the 0.22 ns line in the path, and
+       reads +2.310 ns from a copy of the SDC that sets only the hold figure
+       on those pins, with no uncertainty in the path. Hold into the SRAMs
+       keeps its 0.08 ns. ``signoff-1167a50``: SIGNOFF PASS at both levels
+       under the release bars, with the partition's layout and views
+       byte-equal to release 2.0's. Sign-off's ``sdc`` check passes with
+       either SDC, so it does not show this case.

@@ -311,7 +311,9 @@ fast       1.32 V -40 C  1.32 V -55 C  minimum   hold
 Setup carries a late derate of 1.10 on cells and 1.05 on nets and 0.22 ns
 of uncertainty, and hold an early derate of 0.95 and 0.05 ns (0.08 ns at
 the SRAM clock pins, since the SRAM's fast view is 15 C colder than the
-cells'). The data transition limit is 0.8 ns and the clock's 0.4 ns.
+cells'). The partition's constraints name both the setup and the hold
+uncertainty on those pins, since a pin's uncertainty replaces the clock's
+for both checks. The data transition limit is 0.8 ns and the clock's 0.4 ns.
 
 Hand-off views
 --------------

@@ -519,7 +519,10 @@ fast and typical cell views, whose gap also holds the process corner, so
 this is an upper bound and an estimate). Applied to the largest fast hold
 requirement, 0.49 ns, the shortfall is at most 0.027 ns. The constraints
 therefore carry 0.08 ns of hold uncertainty at the SRAM clock pins in place
-of 0.05 ns, and the layout repairs hold into the SRAMs to that. The slow
+of 0.05 ns, and the layout repairs hold into the SRAMs to that. An
+uncertainty set on a pin takes the place of the clock's there for both
+checks, so the same pins also carry the clock's 0.22 ns of setup
+uncertainty. The slow
 corner, where the SRAM's hold requirement is largest (up to 1.25 ns), uses
 a view at the cells' own temperature. The closure record gives the worst
 SRAM hold paths of the hand-off layout.

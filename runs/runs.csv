@@ -208,3 +208,8 @@ bench-15fb7f8,2026-12-22,both,bench,,,,,,,,15fb7f8 working build; make bench: 48
 ci-15fb7f8,2026-12-22,both,CI (make test),,,,,,,,15fb7f8 fresh clone with an empty HOME and a bare environment; .ci/run passed in 562 s
 signoff-15fb7f8,2026-12-22,both,sign-off (make signoff),0.242 / 0.492,,0.084 / 0.070,,0,,,15fb7f8 fresh clone and empty build; 47 min 11 s; SIGNOFF PASS under the release bars at both levels (29 and 30 checks); gatesim 18 / 24 items and bench pass with the new core_reset; every own check passes; DEFs byte-equal to release-2.0-b's; every line of both report excerpts equals release-2.0-b's but the check times
 ci-ab5cdf3,2026-12-22,both,CI (make test),,,,,,,,ab5cdf3 fresh clone with an empty HOME and a bare environment; .ci/run passed in 661 s
+band-timing-77a2783,2026-12-24,dpd_band,sign-off timing group,0.242,,0.084,,,,,77a2783 fresh clone; make final-band (DEF byte-equal to release 2.0's); signoff --only timing: 8 checks pass; sdc 22 of 22 items with -hold 0.08 alone on */A_CLK
+band-timing-1167a50,2026-12-24,dpd_band,sign-off timing group,0.242,,0.084,,,,,1167a50 constraints (-setup 0.22 and -hold 0.08 on */A_CLK) in a working build; make final-band (DEF and views byte-equal to release 2.0's); signoff --only timing: 8 checks pass; sdc 22 of 22 items; figures equal band-timing-77a2783's
+sram-setup-1167a50,2026-12-24,dpd_band,timing into the SRAMs by hand,2.090,,0.276,,,,,1167a50 final netlist and slow SPEF in the open timer; worst setup into an SRAM +2.090 ns with 0.22 ns of uncertainty; +2.310 ns with 77a2783's SDC (no uncertainty in the path); record runs/sram_setup_uncertainty.rst
+signoff-1167a50,2026-12-24,both,sign-off (make signoff),0.242 / 0.492,,0.084 / 0.070,,0,,,1167a50 fresh clone and empty build; 23 min 33 s; SIGNOFF PASS under the release bars at both levels (29 and 30 checks); every own check passes; DEFs byte-equal to release-2.0-b's; every line of both report excerpts equals release-2.0-b's but the check times
+handoff-1167a50,2026-12-24,both,hand-off (make handoff),,,,,,,,1167a50 on the build of signoff-1167a50; 431 s; handoff-check and handoff-check-test pass (every constraint file of both levels read on its own); abstract-compare passes; the partition's hand-off SDCs carry -setup 0.22 and -hold 0.08 on */A_CLK
