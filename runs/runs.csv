@@ -213,3 +213,4 @@ band-timing-1167a50,2026-12-24,dpd_band,sign-off timing group,0.242,,0.084,,,,,1
 sram-setup-1167a50,2026-12-24,dpd_band,timing into the SRAMs by hand,2.090,,0.276,,,,,1167a50 final netlist and slow SPEF in the open timer; worst setup into an SRAM +2.090 ns with 0.22 ns of uncertainty; +2.310 ns with 77a2783's SDC (no uncertainty in the path); record runs/sram_setup_uncertainty.rst
 signoff-1167a50,2026-12-24,both,sign-off (make signoff),0.242 / 0.492,,0.084 / 0.070,,0,,,1167a50 fresh clone and empty build; 23 min 33 s; SIGNOFF PASS under the release bars at both levels (29 and 30 checks); every own check passes; DEFs byte-equal to release-2.0-b's; every line of both report excerpts equals release-2.0-b's but the check times
 handoff-1167a50,2026-12-24,both,hand-off (make handoff),,,,,,,,1167a50 on the build of signoff-1167a50; 431 s; handoff-check and handoff-check-test pass (every constraint file of both levels read on its own); abstract-compare passes; the partition's hand-off SDCs carry -setup 0.22 and -hold 0.08 on */A_CLK
+ci-0bfe2dd,2026-12-24,both,CI (make test),,,,,,,,0bfe2dd fresh clone with an empty HOME and a bare environment; .ci/run passed in 329 s
